@@ -1,0 +1,210 @@
+==========================
+Ucluelet-NRT design review
+==========================
+
+Before design work started, the plan was reviewed by reviewers who had only the
+requirements and the plan. They worked concrete cases through it, recomputed its budgets,
+and reported only faults that they could show, each with its failing case. The plan was
+then fixed, and the Ucluelet-NRT specification carries every fix below. The last column
+names the bench run, check or sign-off step that covers each case.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Every slot's lookup reads one memory (all pipes at index 0x0005, or a table packed
+       into memory 0 by a memory field in the high index bits). A write-shadow or commit
+       to that memory never gets a cycle. With the interface memory in egress bits
+       [9:8], every table of 256 interfaces or fewer reads only memory 0, so no interface
+       write lands at line rate.
+     - serious
+     - The memory is selected by the low index bits in both tables, the interface table
+       is not read on a miss, and the status shows busy and the wait. No bound exists
+       without delaying a lookup, which the requirements forbid, so the specification
+       states the wait.
+     - bench run test=hotspot
+   * - 2
+     - A core reset lands while a read's acknowledge is crossing to ``clk_mgmt``. The
+       reset clears the core's read data, and ``mgmt_ack`` rises with zero or mixed data.
+     - serious
+     - The read data hold register has no reset, its value is captured into a
+       ``clk_mgmt`` register before ``mgmt_ack`` rises, and the minimum core reset
+       length covers that capture.
+     - bench run test=cross_reset
+   * - 3
+     - At 1,024 entries per shard, a write-shadow to 0x0500 names a memory that does not
+       exist. The command waits forever, or the index aliases to 0x0100 and overwrites a
+       live entry.
+     - serious
+     - None needed at the chosen 2,048 entries, where every index is in range. The range
+       check and a sticky index error exist under the size parameter for a 1,024 build.
+     - bench runs test=random,seed=1 and test=random,seed=2 (indices over the whole
+       range)
+   * - 4
+     - Commit writes a whole row without reading it. Write-shadow 0x010, write-shadow
+       0x020, commit 0x010 puts 0x020's copies into row 0x010, served with good parity.
+     - serious
+     - Commit is a read-modify-write under the same free-cycle rule.
+     - bench run test=commands
+   * - 5
+     - A command pending across a core reset runs during the table clear and leaves rows
+       uncleared, or a write-shadow is cut between its read and its write and software
+       later sees busy low and no error, as after a success.
+     - serious
+     - Commands wait until the clear is done. A sticky ``core_reset_seen`` flag, cleared
+       by writing one, tells software that the tables were cleared. An access pending
+       across the reset is performed after it, on the reset state, with no claim that
+       this is harmless to repeat.
+     - bench run test=core_reset, ``make xcheck``
+   * - 6
+     - A clock-gated register whose enable is low during reset keeps its old or unknown
+       value, such as the held response header after a reset in mid-traffic.
+     - minor
+     - Clock gates open while their domain is in reset.
+     - ``make xcheck``, bench run test=core_reset
+   * - 7
+     - Staging registers rewritten while a command waits change that command (stage E1,
+       issue write-shadow A, stage E2, and A receives E2).
+     - minor
+     - The staged entry and index are copied into the command at issue.
+     - bench run test=commands
+   * - 8
+     - No minimum reset length was stated. A pulse shorter than a clock period is missed
+       by the synchronizer, and a short core reset lets a repeated read overwrite the
+       read data during its capture.
+     - minor
+     - The specification derives each minimum, 32 ``clk_core`` and 4 ``clk_mgmt`` cycles
+       for ``rst_core_n`` and 4 ``clk_mgmt`` cycles for ``rst_mgmt_n``, with both clocks
+       running.
+     - bench runs test=core_reset, test=mgmt_reset and test=cross_reset
+   * - 9
+     - A pipe presenting in its slot during the table clear launches a read on a memory
+       that the clear is writing.
+     - minor
+     - Slot strobes start, and requests are taken, only after the clear.
+     - bench runs test=latency and test=core_reset
+   * - 10
+     - One flipped active-copy bit serves the other copy, which has good parity, with no
+       miss flag.
+     - minor
+     - The active bit is stored three times, a lookup takes the majority, and a
+       disagreement is counted as a neighbor error.
+     - bench run test=errors
+   * - 11
+     - With a register beside each memory pair (the option for L = 13), a command read
+       and a lookup read in one pair in the same cycle lose one of the two results.
+     - minor
+     - None needed at L = 11, which has no pair register. With the option, a command's
+       read data bypasses the pair register, or the free-cycle rule applies to the pair.
+     - no test at L = 11, where the case cannot occur. With the option, bench run
+       test=hotspot.
+   * - 12
+     - At 172.8 x 138.24 um the shard cannot reach 52% utilization. Its macros take 47%,
+       which leaves 0.066 um2 for each of 18,000 cells, once the hold buffers into the
+       memories are counted.
+     - serious
+     - The outline is sized from the first placement at 52% with macros included, first
+       estimate 190.08 x 138.24 um. All memories of a shard share one write data bus, so
+       hold delay is added once for each net.
+     - the floorplan check (make check-floorplan) in CI
+   * - 13
+     - An 8 um pin channel between a memory pair has 388 tracks on M3 and M5 for at least
+       397 nets, and four pairs with a workable channel do not fit 172.8 um. Widening the
+       shard put the die at 1.58:1 with a vertical spine, too close to the 1.6 limit.
+     - serious
+     - Pin channel of 12.5 um and shard 190.08 um wide. The die is planned with a
+       horizontal spine between the north and south pairs, 406.08 x 328.32 um (1.24:1),
+       with the request links and header buses along the spine.
+     - global route of the shard with its congestion map, and the floorplan check (make
+       check-floorplan) in CI
+   * - 14
+     - A shard height of 138.2 um is off the row and track grid, so the MX and R180
+       copies put their pins off the top's tracks.
+     - minor
+     - Every outline is a multiple of 8.64 um (138.24 um).
+     - the floorplan check (make check-floorplan) in CI
+   * - 15
+     - Fed at single points on 50 um bumps, the top's static drop comes to about 2.9%,
+       over its 1.5% share, while the shard's 1.0% is five times what it needs.
+     - minor
+     - The budget is split 0.5% to the shard and 2.0% to the top, and the bumps are given
+       to sign-off as pad-sized areas 50 um apart or closer.
+     - signoff ir at both levels and make check-ir
+
+The reviewers also checked the twelve home-to-target routes and their answers, the use of
+the lanes, the fixed alignment and latency, the data widths and the 802.1Q tag, the zero
+rows, the slot strobe timing against the 615 ps budgets, a management reset while the core
+acknowledges, the scan chains and the stage timing at the slow corner, and found them
+sound.
+
+Second review
+=============
+
+The fixed plan was reviewed again in the same way. Five cases came out of it, and the
+specification carries their fixes too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A flow at line rate to one neighbor reads that entry's memory in every cycle. A
+       command to that memory, even the update of that very neighbor, then waits for as
+       long as the flow lasts.
+     - serious
+     - Each shard's target station, and the interface table, keep the row of the last
+       lookup and answer a repeat from it without enabling the memory. What remains is
+       lookups alternating between two rows of one memory in every cycle. They hold a
+       command off until the first cycle without such a read, and the specification
+       states it.
+     - bench run test=hotspot
+   * - 2
+     - The 615 ps pipe budgets did not say what clock arrival they count from. Counted
+       from the clock pin, the output paths would lose the insertion delay to the edge
+       strips out of the 300 ps left inside the block.
+     - serious
+     - The budgets count from the mean clock arrival at the pipe port registers, as
+       sign-off measures them. The block's Liberty model carries the insertion delay to
+       those registers, and the clock report gives it.
+     - sign-off timing of the top (port budgets and skew at the port registers)
+   * - 3
+     - The core-reset flag sat on the ``clk_mgmt`` side, so a management reset, alone or
+       with a core reset, cleared it, and software no longer learned that the tables had
+       been cleared.
+     - serious
+     - ``core_reset_seen`` lives in ``clk_core`` with reset value 1, is cleared only by
+       software, and a management reset leaves it.
+     - bench runs test=mgmt_reset and test=cross_reset
+   * - 4
+     - A reset could change the crossing registers under a transfer. A management reset
+       cleared the captured address and data while the core was performing the access,
+       and a clock gate opened by the core reset could load the read data hold register
+       while the management side captured it.
+     - serious
+     - The captured address, data and write bit, and the read data hold register, have
+       no reset and change only on their own load enable, never through a clock gate
+       that a reset opens.
+     - bench runs test=mgmt_reset and test=cross_reset, ``make xcheck``
+   * - 5
+     - A disagreement of the active bits was found at the target station, but no lane
+       carried it to the top, so it could not be counted, and whether it meant a miss was
+       not stated.
+     - minor
+     - The vote error travels on answer lanes A and B and on the local answer. The
+       majority copy is returned as a hit, and the disagreement is counted in
+       ``NB_ERRORS``.
+     - bench run test=errors

@@ -1,0 +1,752 @@
+==========================
+Ucluelet-NRT specification
+==========================
+
+Ucluelet-NRT is the neighbor rewrite table of a four-pipe router. A packet pipe sends a
+13-bit next-hop index, and 11 cycles later it gets back a 128-bit rewrite header
+(destination MAC, source MAC and 802.1Q tag) with a miss flag. The block is built in ASAP7
+and runs its core at 1.06 GHz, a period of 943 ps.
+
+What is seen at the pins and registers, cycle by cycle, is in the Ucluelet-NRT interface
+specification. This document explains how the block works and where its sizes and margins
+come from.
+
+
+Design
+======
+
+The four pipes share one lookup per cycle. A slot counter gives each pipe every fourth
+cycle, staggered, so the block resolves one lookup in every cycle (1.06 G lookups/s). The neighbor table is split over four shards by the top two index bits. Every
+shard is an instance of one partition, ``nrt_shard``, which holds 2,048 entries in eight
+256x128 memories and a ring station. The stations form a bidirectional ring, and no packet
+travels more than two hops each way.
+
+The top level, ``nrt_top``, holds what the shards share:
+
+* the pipe port registers, in strips along the west and east edges, and their links to the
+  shards
+* the egress interface table of 1,024 entries (source MAC, VLAN ID and tag mode) in four
+  256x64 memories, read once per cycle for the pipe that owns the slot
+* header assembly, which checks parity, sets the miss flag and builds the header
+* the management path, a register port in its own 200 MHz clock through which software
+  writes both tables.
+
+===============  =============  ===================================================
+Level            Module         Instances
+===============  =============  ===================================================
+top              ``nrt_top``    one
+shard partition  ``nrt_shard``  ``u_shard0`` to ``u_shard3``, one abstract for all
+===============  =============  ===================================================
+
+Pipe N's home shard is shard N, and its port registers sit in the edge strip beside
+``u_shardN``. A lookup of pipe N enters the ring at its home station, travels to the shard
+that holds the entry, reads one memory there and comes back the same way. The top then
+reads the interface table with the egress index of the entry and builds the header.
+
+The two clocks are ``clk_core`` (943 ps) and ``clk_mgmt`` (5 ns), asynchronous to each
+other, with the resets ``rst_core_n`` and ``rst_mgmt_n``. The modes are ``func`` and
+``shift``. In ``shift`` both clocks run at 10 ns with ``scan_en`` high.
+
+
+Lookups
+=======
+
+Slots
+-----
+
+A two-bit slot counter in ``clk_core`` counts 0, 1, 2, 3 and wraps. Pipe N owns the
+cycles in which the counter equals N. The registered output ``pipeN_slot`` is high in the
+cycle before the slot, so the pipe's forwarding stage can register it and drive its
+request in the slot itself. A request in any other cycle is dropped and counted. Since
+exactly one pipe owns each cycle, at most one lookup enters the block per cycle. The
+exact acceptance rule is in the interface specification, section Slots and acceptance.
+
+Pipeline
+--------
+
+A lookup passes one register per stage. Every route through the ring takes the same
+number of stages, because requests and answers that travel fewer than two hops wait in
+delay registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 80 12
+
+   * - Stage
+     - Register loaded at the end of the cycle
+     - Level
+   * - 0
+     - pipe port registers in the edge strip (valid, index)
+     - top
+   * - 1
+     - home station, request lane A out with its route, or local delay 1
+     - shard
+   * - 2
+     - first hop, into the target's one-hop delay, the intermediate's lane B out of Y, or
+       local delay 2
+     - shard
+   * - 3
+     - target alignment
+     - shard
+   * - 4
+     - address latched by the one selected memory, or the held row chosen
+     - shard
+   * - 5
+     - answer out of the target station, after the vote, copy select and memory select
+     - shard
+   * - 6
+     - first hop back, into the home's one-hop delay, the intermediate's lane B out of X,
+       or local delay 2
+     - shard
+   * - 7
+     - source alignment, answer to the top
+     - shard
+   * - 8
+     - answers merged, interface memory address latched, entry registered
+     - top
+   * - 9
+     - parity checks, miss, header assembly
+     - top
+   * - 10
+     - pipe output registers in the edge strip
+     - top
+
+The top computes the route between stage 0 and stage 1 from the home shard and the two
+shard bits of the index. A request present at the pins in cycle c is taken into stage 0 at
+the end of cycle c, and stage k is loaded at the end of cycle c + k. The output registers
+are loaded at the end of cycle c + 10, so the response is seen at the pins in cycle c + 11.
+This gives the latency L = 11, within the 14 that the requirements allow.
+
+The longest stage is stage 9, where the interface memory's read data goes through the
+parity check and into the header. It was estimated at about 730 ps of the 943 ps at the
+slow corner with derates. Both memory models have a typical view only (read access 218 ps,
+address setup 50 ps), so every timing figure that involves a memory is an estimate until
+it is timed on the layout with the sign-off derate for such views.
+
+Two stages can be added if placed timing shows the need:
+
+* a register beside each memory pair after stage 4. It shortens the read path from the
+  farthest memory at the outer edge to the station at the inner corner, up to about 250 um
+  of wire (estimate). It costs 128 flops for each pair, 512 in a shard and 2,048 in the
+  block. It also changes the command rule, because a command's read data must then bypass
+  the pair register, or a command must wait for a cycle in which no lookup reads either
+  memory of the pair.
+* a register after the interface memory read, which splits stage 9. It costs about 120
+  flops at the top, for the 64-bit interface row and the neighbor fields carried beside it
+  (estimate).
+
+Each one adds a cycle to every lookup, not only to the slow path, because the latency is
+the same for every pipe and shard. With both, L = 13. We fix L when the first placed
+netlist meets timing, and the ``PARAMS`` register reports it.
+
+Formats
+-------
+
+The 13-bit index is split into shard ``[12:11]``, row ``[10:3]`` and memory ``[2:0]``. We
+put the memory in the low bits so that consecutive indices fall in different memories. A
+small or densely packed table then spreads its lookups over all eight memories of a shard,
+which leaves most cycles of every memory free for table commands. For example, index
+0x1A2B is shard 3, row 0x45, memory 3.
+
+A neighbor entry has 61 bits.
+
+==========  ========  =====================================================
+Field       Bits      Meaning
+==========  ========  =====================================================
+dmac        [60:13]   destination MAC
+egress      [12:3]    egress L3 interface, index into the interface table
+DEI         [2]       drop eligible bit of the tag
+untagged    [1]       send this neighbor without a tag
+valid       [0]       entry in use
+==========  ========  =====================================================
+
+A row of a shard memory holds two copies of the entry and the active-copy bit.
+
+==========  ===========  ========================================================
+Field       Bits         Meaning
+==========  ===========  ========================================================
+copy 0      [61:0]       entry 0 in [60:0], its parity in [61]
+copy 1      [123:62]     entry 1 in [122:62], its parity in [123]
+active      [126:124]    number of the active copy, stored three times
+            [127]        always 0
+==========  ===========  ========================================================
+
+A parity bit is the XOR of the 61 entry bits, so a copy of 62 bits has even parity. A
+lookup takes the majority of the three active bits and returns that copy. If the three
+bits disagree, the lookup still returns the majority copy as a normal hit and counts a
+neighbor error. With a single active bit, one flipped bit would quietly serve the other
+copy, whose parity is good. A row of zeros has good parity and two entries that are not
+valid, so a lookup of a cleared row misses.
+
+The 10-bit egress index is split into interface memory ``[1:0]`` and row ``[9:2]``, for the
+same reason as the neighbor index. An interface row has 64 bits.
+
+==========  ========  ============================================
+Field       Bits      Meaning
+==========  ========  ============================================
+smac        [47:0]    source MAC
+vlan        [59:48]   VLAN ID
+tagmode     [61:60]   tag mode, see below
+parity      [62]      XOR of bits [61:0]
+            [63]      always 0
+==========  ========  ============================================
+
+=======  ============  ====================================
+Mode     Tag           Contents
+=======  ============  ====================================
+0        untagged      no tag
+1        C-tag         TPID 0x8100, VID from the row
+2        S-tag         TPID 0x88A8, VID from the row
+3        priority tag  TPID 0x8100, VID 0
+=======  ============  ====================================
+
+The header is the destination MAC in ``[127:80]``, the source MAC in ``[79:32]`` and the
+802.1Q tag in ``[31:0]``. The tag is TPID ``[31:16]``, PCP ``[15:13]`` (always 0), DEI
+``[12]`` from the entry and VID ``[11:0]``. The whole tag is zero when the tag mode is 0 or
+the entry's untagged flag is set.
+
+A lookup misses when the selected entry is not valid, when the selected copy's parity
+fails, or when the interface row's parity fails. The interface table is read only for a
+valid entry with good parity, so an invalid entry costs no interface read. On a miss the
+header is all zero.
+
+As an example, take a neighbor with destination MAC 00:11:22:33:44:55, egress 5, DEI 1,
+tagged and valid. Its entry is 0x0002_2446_688A_A02D (61 bits), which has an even number
+of ones, so its parity bit is 0. Egress 5 is interface memory 1, row 1. If that row holds
+source MAC 02:00:00:00:00:05, VLAN 100 and tag mode 1, the header is
+0x0011_2233_4455_0200_0000_0005_8100_1064.
+
+Ring
+----
+
+The ring order is 0, 1, 2, 3. Every station has two ring ports, X and Y, and the four
+instances are oriented so that the ports face these neighbors:
+
+========  ===========  ===========
+Shard     X faces      Y faces
+========  ===========  ===========
+0         3            1
+1         2            0
+2         1            3
+3         0            2
+========  ===========  ===========
+
+A local request stays in its home station. A one-hop request leaves by the port that faces
+the target. A two-hop request always leaves by X, and the intermediate station forwards it
+out of its Y. Answers retrace the request's path. Every hop takes one cycle, register to
+register.
+
+Each link direction has a lane A, which carries a packet's first hop, and a lane B, which
+carries a forwarded packet. Because two-hop requests always go X then Y, a request lane B
+is needed only on Y, and an answer lane B only on X. The flag ``last`` tells the receiving
+station that it is the packet's destination (target for a request, home for an answer).
+
+=============  ===================  ==============================================  =====
+Lane           Ports                Fields                                          Bits
+=============  ===================  ==============================================  =====
+request A      X and Y, in and out  valid, last, index ``[10:0]``                   13
+request B      Y, in and out        valid, index ``[10:0]``                         12
+answer A       X and Y, in and out  valid, last, copy ``[61:0]``, vote error        65
+answer B       X, in and out        valid, copy ``[61:0]``, vote error              64
+=============  ===================  ==============================================  =====
+
+The twelve routes between different shards follow.
+
+====  ======  ====  ============  ====================  =====================================
+Home  Target  Out   Intermediate  Arrives at target on  Answer path
+====  ======  ====  ============  ====================  =====================================
+0     1       Y                   Y, lane A             1.Y lane A to 0.Y
+0     2       X     3             Y, lane B             2.Y lane A to 3.Y, 3.X lane B to 0.X
+0     3       X                   X, lane A             3.X lane A to 0.X
+1     0       Y                   Y, lane A             0.Y lane A to 1.Y
+1     2       X                   X, lane A             2.X lane A to 1.X
+1     3       X     2             Y, lane B             3.Y lane A to 2.Y, 2.X lane B to 1.X
+2     0       X     1             Y, lane B             0.Y lane A to 1.Y, 1.X lane B to 2.X
+2     1       X                   X, lane A             1.X lane A to 2.X
+2     3       Y                   Y, lane A             3.Y lane A to 2.Y
+3     0       X                   X, lane A             0.X lane A to 3.X
+3     1       X     0             Y, lane B             1.Y lane A to 0.Y, 0.X lane B to 3.X
+3     2       Y                   Y, lane A             2.Y lane A to 3.Y
+====  ======  ====  ============  ====================  =====================================
+
+A two-hop request reaches the intermediate on its X lane A with ``last`` low. The target
+of a two-hop request sends its answer on lane A of the port it came in by, with ``last``
+low, and the intermediate forwards it on answer lane B out of its X. A one-hop answer goes
+back on lane A with ``last`` high. For example, pipe 0 reading an entry in shard 2 sends
+its request out of 0.X in stage 1. Shard 3 forwards it out of 3.Y in stage 2, and shard 2
+takes it into its target alignment register in stage 3.
+
+Every request reaches its target alignment register at the end of stage 3, whatever its
+route, and the block accepts at most one request per cycle, because one pipe owns each
+cycle. Two requests accepted in different cycles therefore reach alignment in
+different cycles, so at most one target alignment register in the whole block is valid in
+any cycle. The same holds for every other stage. Each ring register belongs to exactly one
+stage (request lane A out to stage 1, request lane B out to stage 2, answer lane A out to
+stage 5, answer lane B out to stage 6), so no register is ever asked to hold two packets,
+at most one memory of the block is read for lookups in any cycle, and the top can merge
+the four answers at stage 8 with an OR. The RTL asserts that at most one target alignment
+register is valid and that at most one memory is enabled for lookups in any cycle.
+
+
+Table updates
+=============
+
+Software writes the tables through the management port, a four-phase handshake in
+``clk_mgmt``. A bridge captures each access and carries it into ``clk_core``, where a
+register block holds staging registers and a command register for each table. The port is
+never held waiting for a table. A command sets ``busy`` in the status register and runs in
+the background, and software polls ``busy`` before it issues the next command.
+
+A neighbor is updated in two phases, so no lookup ever sees a half-written entry.
+
+Write-shadow
+  reads the row, replaces the copy that is not active (the inverse of the majority of the
+  active bits) with the staged entry and its parity, and writes the row back. The active
+  copy does not change, so lookups keep returning the old entry.
+
+Commit
+  reads the row, sets the three active bits to the copy that the command names, and
+  writes the row back. Lookups switch to the new copy at that write.
+
+Commit reads the row first because the memory has no bit mask. A commit that wrote back
+the row held from the last write-shadow would, after write-shadows to indices 0x010 and
+then 0x020 (two rows of memory 0), put the copies of 0x020 into the row of 0x010, with
+good parity. At issue the staged
+entry, the index, the operation, the copy and the error-injection bits are copied into the
+command, so staging writes made while a command waits change only the next command.
+
+As an example, say the entry at index 0x0010 is active in copy 0. Software stages the new
+entry, issues write-shadow for 0x0010 (copy 1 receives it), polls until ``busy`` is low,
+then issues commit 0x0010 with copy 1. Lookups return the old entry until the commit's
+write and the new one afterwards. A commit back to copy 0 undoes the change.
+
+The top sends each shard command over a bus in ``clk_core`` with a valid for the addressed
+shard only, and the shard returns a done pulse with the row as it read it. An interface
+write is one whole-row write, and an interface read returns the row. Command formats and
+the register map are in the interface specification, section Registers.
+
+Memory access rule
+------------------
+
+Every memory is single ported. A command takes a memory cycle, for its read or its write,
+only in a cycle in which no lookup enables that memory, so a command never delays a
+lookup. A row is written whole in one cycle, so a lookup sees it either before or after a
+write and never a mix.
+
+Held row
+--------
+
+Each shard's target station keeps a tag (memory, row, valid) for the last lookup issued
+in that shard, and a register with the row that the lookup read. A lookup whose memory and
+row equal the valid tag does not enable the memory and is answered from the held row. A
+command write to that memory and row clears the tag, even when a lookup matches the tag in
+the same cycle, and so does the table clear. The top keeps the same kind of tag (egress,
+valid) and held row for the interface table.
+
+The held row matters for a hot entry. Without it, a line-rate flow to one neighbor reads
+the same memory in every cycle and holds every command to that memory off for as long as
+the flow lasts. With it, a run of lookups to one entry reads its memory only once, and the
+memory is free for commands in every following cycle of the run.
+
+Command wait
+------------
+
+One case still makes a command wait. Lookups that alternate between two rows of one
+memory, in every cycle, miss the tag each time and enable that memory in every cycle. A
+command to that memory then waits until the first cycle without such a read. The same
+holds for any pattern in which every cycle's lookup enables the command's memory with a
+row other than the tag's. No bound on the wait is possible without delaying a lookup,
+which the requirements forbid. The low-bit interleave and the skipped interface read on a
+miss make the case rare, and the ``wait`` field of the status register shows how long the
+current command has been outstanding.
+
+
+Special cases
+=============
+
+Clearing
+--------
+
+After a core reset every row of every memory in both tables is written to zero. All 36
+memories are written at once, one row per cycle, so the clear takes 256 cycles. Each shard
+then raises ``clear_done``, and the top raises its own status bit once all four shards and
+the interface table are done. Slot strobes start only then, so no lookup is ever taken
+during the clear, and table commands are sent only after it. A request during the clear is
+dropped and counted. The clear is the one time when every memory is active in every cycle,
+which is what the power grid is sized for anyway.
+
+Resets
+------
+
+Both reset pins are active low and asynchronous. Each is synchronized into its own clock
+by two flops and then acts synchronously, so every flop can be a scan flop. Clock gates are
+open while their domain is in reset, so every gated register is cleared. While a domain is
+in reset its ports accept nothing. No slot strobe is given, and ``mgmt_ack`` does not rise
+for an access that has not yet been performed.
+
+A core reset alone clears every core register except the read data hold register of the
+management bridge, and ends every lookup in flight without a response. The response
+outputs go to zero and the slot strobes stop. After the reset both tables are cleared
+(256 cycles), the status bit ``core_reset_seen`` is set, and slots start again. The
+management side of the bridge is not touched. An access that the core has not yet
+performed waits and is performed after the reset, on the reset state, and an access whose
+request is still raised when the reset ends is performed then even if it was performed
+before. The interface specification, section Where requests meet, gives the outcome for
+each phase of a transfer.
+
+A management reset alone clears the bridge's ``clk_mgmt`` side (its state, its request
+level, ``mgmt_ack`` and the captured read data) but not the captured address, data and
+write bit. Lookups, commands, counters and ``core_reset_seen`` go on as before. The core
+sees the request level fall and drops its acknowledge, and the bridge takes no new access
+until the synchronized acknowledge is low. An access in progress is performed once or not
+at all, and software gets no acknowledge for it.
+
+The minimum lengths hold with both clocks running.
+
+``rst_mgmt_n`` low for at least 4 ``clk_mgmt`` cycles
+  The pin must be low across two clock edges to be caught by the synchronizer, whose first
+  flop may go metastable at the first edge. The synchronized reset then stays low for at
+  least two more cycles. In the first the bridge state is cleared, and over both the
+  acknowledge synchronizer, which has no reset, fills with the true level of the core's
+  acknowledge. That adds up to 4 cycles.
+
+``rst_core_n`` low for at least 32 ``clk_core`` cycles and 4 ``clk_mgmt`` cycles
+  The core needs two or three cycles for its synchronizer and one cycle in which every
+  register clears. Were a stage cleared only by its valid bit flushing through, the full
+  depth of 11 stages would come on top, 14 cycles in all. We fix 32 cycles, more than
+  twice that, so the bound holds however a stage is cleared. The handshake needs the
+  ``clk_mgmt`` part. When the reset lands while the core's acknowledge is crossing to
+  ``clk_mgmt``, the management side may still catch it and capture the read data. That
+  takes two synchronizer edges, one capture edge and one edge for the unknown phase
+  between the clocks, so 4 ``clk_mgmt`` cycles. The read data hold register has no reset,
+  and the core reloads it only after its reset ends, so the captured data are those of the
+  access performed before the reset. At the functional clocks 32 ``clk_core`` cycles are
+  30.2 ns, longer than the 20 ns of 4 ``clk_mgmt`` cycles, so the ``clk_core`` part
+  governs there. In ``shift`` both clocks run at 10 ns and the ``clk_core`` part governs
+  too.
+
+Both resets together, each at its minimum length and from any start state, leave the
+bridge idle with ``mgmt_ack`` and ``mgmt_rdata`` low, no access pending, both tables
+cleared and ``core_reset_seen`` set. An access in progress was performed once before the
+resets or not at all. If ``rst_mgmt_n`` ends first, an access taken after it is
+acknowledged only after the core reset and its performance.
+
+In ``scan_mode`` the reset synchronizers are bypassed and the reset pins act directly, so
+the tester controls reset.
+
+Clock-domain crossing
+---------------------
+
+The management bridge is the only crossing. It passes an access from ``clk_mgmt`` to
+``clk_core`` and the reply back with two levels, a request and an acknowledge, each
+through a two-flop synchronizer (the ``nrt_sync`` wrapper). The data cross as held
+registers that the synchronized level qualifies.
+
+* The bridge captures address, write bit and data in ``clk_mgmt`` registers when it takes
+  an access, then raises the request level. These registers have no reset and change only
+  when the bridge takes the next access, which it does only after the core's acknowledge
+  has fallen, so they are stable whenever the core uses them.
+* The core performs the access when it sees the synchronized request rise, loads the read
+  data hold register (the register's value for a read, zero for a write) and raises its
+  acknowledge. The hold register has no reset, is not behind a clock gate that a reset
+  opens, and changes only on its own load enable.
+* The management side synchronizes the acknowledge, captures the hold register into a
+  ``clk_mgmt`` register and raises ``mgmt_ack``. The hold register has then been stable
+  for at least two ``clk_mgmt`` edges.
+* When ``mgmt_req`` falls the bridge lowers its request level, the core lowers its
+  acknowledge, and once the synchronized acknowledge is low the bridge lowers ``mgmt_ack``.
+
+We bound each crossing data path by a maximum delay of one ``clk_core`` period, which is
+less than the two synchronizer stages that its qualifying level passes, and cut its hold
+check. The flag ``core_reset_seen`` lives in ``clk_core``, so a management reset cannot
+lose it, and it is read through the bridge like any other register.
+
+
+Sizing
+======
+
+The sizing parameter is the number of entries per shard, ``ENTRIES_PER_SHARD``. The
+requirements accept 1,024 to 2,048, and we chose 2,048. With 256 rows per memory that is
+eight 256x128 memories per shard, 32 in the block, and 8,192 neighbors in all.
+
+At 2,048 every 13-bit index is in range (four shards of 2,048 make 2^13), and every
+10-bit egress index is in range (four memories of 256 rows make 2^10). No index error can
+therefore occur, and the range check exists only under the parameter. Should a build
+ever use 1,024, the memory field becomes ``[1:0]`` and the row ``[9:2]``, a lookup with
+index bit 10 set returns a miss, and a command with it is refused with a sticky index
+error and sent to no shard. Bit 3 of the status register is kept free for that error and
+reads 0 in this build. Capacity follows the parameter, and throughput does not.
+
+
+Floorplan
+=========
+
+The four shards form a two by two array. A horizontal spine of top logic runs between the
+north and south pairs, from the west strip to the east strip, and a plain channel
+separates the two shards of each pair.
+
+.. code-block:: text
+
+    north edge: clk_mgmt, management and scan pins
+    +----+--------------------------+---+--------------------------+----+
+    |    | u_shard0 (R0)            |   |            u_shard3 (MY) |    |
+    | p0 |  memory pairs            | c |            memory pairs  | p3 |
+    |    |  logic band     station  | h |  station     logic band  |    |
+    |    +--------------------------+---+--------------------------+    |
+    |    |  spine: interface memories, header assembly, management |    |
+    |    +--------------------------+---+--------------------------+    |
+    |    |  logic band     station  | c |  station     logic band  |    |
+    | p1 |  memory pairs            | h |            memory pairs  | p2 |
+    |    | u_shard1 (MX)            |   |          u_shard2 (R180) |    |
+    +----+--------------------------+---+--------------------------+----+
+    south edge: clk_core and rst_core_n at the center
+
+Outlines
+--------
+
+Every outline is a multiple of 8.64 um. That is the least common multiple of the row
+height (0.27 um), the placement site (0.054 um) and the pitch of every routing layer from
+M1 to M9 (0.036 to 0.08 um), so an outline edge falls on the grid of every layer in every
+orientation, and the mirrored copies keep their pins on the top's tracks.
+
+=================================  ========================  ==============================
+Region                             Size (um)                 Grid units of 8.64 um
+=================================  ========================  ==============================
+die                                406.08 x 328.32           47 x 38
+shard                              190.08 x 138.24           22 x 16
+west and east strips               8.64 x 328.32             1 x 38
+channel between a pair             8.64 x 138.24             1 x 16
+spine                              388.80 x 51.84            45 x 6
+=================================  ========================  ==============================
+
+Across, the die is a strip, a shard, a channel, a shard and a strip, 2 x 8.64 + 2 x 190.08
++ 8.64 = 406.08 um. Down, it is a shard, the spine and a shard, 2 x 138.24 + 51.84 =
+328.32 um. The aspect ratio is 1.24, inside the 1.2 to 1.6 that the requirements allow and
+far enough from both ends to let the shard change size after the first placement.
+
+The shard is sized from its memories and the utilization target. A 256x128 memory is
+16.72 x 84.0 um with its signal pins on the west edge on M4, read data at the lower end.
+The eight memories stand in four mirrored pairs along the shard's outer edge, the two
+memories of a pair facing a shared pin channel of 12.5 um. A pair is 2 x 16.72 + 12.5 =
+45.94 um wide, four pairs take 183.76 um, and the 190.08 um width leaves 6.32 um for
+spacing. The pin channel offers about 600 vertical tracks on M3 and M5 for the roughly 400
+nets of a pair (estimate). Below the memories a logic band of 138.24 - 84.0 = 54.24 um runs
+along the spine side, and the station sits at the inner corner, next to the ring pins.
+All memories of a shard share one write data bus, so the hold delay that the memories need
+is added once for each bit rather than once for each memory.
+
+The memories fill 8 x 16.72 x 84.0 = 11,236 um2, 43% of the shard's 26,277 um2. At the
+52% utilization target, macros included, 13,664 um2 are filled, which leaves 2,428 um2 for
+standard cells and taps, or about 0.135 um2 for each of the estimated 18,000 cells. Most of
+those cells are hold buffers and repeaters, which are small, so this fits. The outline is
+revised from the first placement if it does not.
+
+The interface memories are 16.72 x 42.0 um. They stand in the spine in two mirrored pairs
+at the center, with the header assembly beside them, and the spine's 51.84 um leave
+9.84 um of rows above and below them. The strips are one grid unit wide. A strip holds the
+port registers of two pipes, about 300 flops (estimate), which fill a small part of its
+2,837 um2. The width is set by the grid, not by the contents.
+
+The channel between the shards of a pair is 8.64 um, below the 12 um that the requirements
+allow for a plain channel. The spine holds logic and memories and is not a plain channel.
+
+Placement and links
+-------------------
+
+All four instances use the same abstract. In the abstract, which is ``u_shard0`` in
+orientation R0, the ring X pins are on the east side and the ring Y pins, the home request
+and answer, the command bus, clock, reset and scan pins are on the south side, all near
+the south-east corner where the station sits.
+
+==========  ===========  ===================  ===============  ========  =========
+Instance    Orientation  Lower left (um)      Station corner   X side    Y side
+==========  ===========  ===================  ===============  ========  =========
+u_shard0    R0           (8.64, 190.08)       south-east       east      south
+u_shard1    MX           (8.64, 0.00)         north-east       east      north
+u_shard2    R180         (207.36, 0.00)       north-west       west      north
+u_shard3    MY           (207.36, 190.08)     south-west       west      south
+==========  ===========  ===================  ===============  ========  =========
+
+Every station therefore faces the die center. The links are 0.Y to 1.Y and 2.Y to 3.Y,
+which cross the spine (51.84 um), and 1.X to 2.X and 3.X to 0.X, which cross a channel
+(8.64 um). Because the ring is folded into the two by two array, the wrap link from shard
+3 to shard 0 is as short as any other link.
+
+A mirror maps an output pin onto the position of the same output pin in the facing shard,
+not onto its input. We therefore place each output bit of a lane next to the matching
+input bit, so that every link is a straight wire with a jog of one or two tracks. The
+abstract has 758 pins, 284 on the east side (the X lanes) and 474 on the south side.
+At two tracks apart on M4 (east) and M5 (south), they take about 27 um and 46 um of edge
+next to the corner.
+
+The top routes over a partition only on M7, which is vertical, so every east-west top
+signal runs in the spine. The pipe request links run from the strips along the spine to
+the home shard's pins near the center, about 200 um (estimate), and the header buses run from the center back out to the strips. The
+management and scan wires come down the north channel from the north pins, and the clock
+and reset come up the south channel.
+
+The top's pins are placed as the requirements ask. Pipe 0 is on the west edge beside
+``u_shard0``, pipe 1 on the west edge beside ``u_shard1``, pipe 2 on the east edge beside
+``u_shard2`` and pipe 3 on the east edge beside ``u_shard3``, each in the pin order that is
+handed off with the block. The management port and the scan pins are on the north edge,
+and ``clk_core`` and ``rst_core_n`` at the south center.
+
+
+Clocking
+========
+
+``clk_core`` enters at the south center and rises up the south channel to the die center,
+where the four shard clock pins lie at the inner corners. From there, branches serve the
+spine registers and the interface memories, and two trunks run along the spine to the west
+and east strips. Each shard has its own tree from its clock pin. The top's tree takes the
+shard's insertion delay from the shard's timing view and drives the shard clock pins
+early by that amount, so that the shard's registers and the top's registers see about the
+same clock arrival. The clock report gives the insertion delay at the pipe port
+registers.
+
+``clk_mgmt`` enters with the management port at the north and runs down the north channel
+to the management logic in the spine. It clocks only the bridge's management side.
+
+Clock gates are the ``nrt_clock_gate`` wrapper around the library's integrated clock gate.
+Each gate passes the clock whenever ``scan_en`` is high or its domain is in reset. The
+registers that must keep their value through a reset, the read data hold register and the
+bridge's captured access, are not behind such a gate.
+
+Port budgets
+------------
+
+A port budget is the part of the cycle spent outside the block. Every budget counts from
+the mean clock arrival at the registers behind the ports, as sign-off measures it. The
+block's Liberty timing model carries the insertion delay to the pipe port registers, so
+the chip clocks its forwarding stages against the model, and the 615 ps are measured from
+where our registers are actually clocked.
+
+The pipe ports have 615 ps outside in each direction, 65% of the period, because the
+forwarding stages use the header in the same cycle. That leaves 943 - 615 = 328 ps inside,
+or 300 ps after the 28 ps setup uncertainty, for the input buffer and the wire to the port
+register, or for the register's clock-to-output and the wire to the pin. This is why the
+port registers stand in the edge strips right behind their pins, and why the slot strobe
+is a register there too.
+
+The management port has 2.0 ns outside in each direction out of 5 ns, which leaves about
+3 ns for the wire of some 140 um from the north pins to the bridge in the spine. The scan
+ports have 50% of the 10 ns shift period outside.
+
+A shard's pins have budgets of their own. They must hold in all four positions, so each
+group is set for its worst context in the floorplan. Every shard pin is one register away
+from the station or the memories' command logic, near the inner corner. The table splits
+the 915 ps that remain after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 52
+
+   * - Pins
+     - Outside (ps)
+     - Inside (ps)
+     - Worst context outside
+   * - ring lanes, in and out
+     - 566
+     - 349
+     - the neighbor's 349 ps and a crossing of 217 ps over a channel (8.64 um) or the
+       spine (51.84 um)
+   * - home request in
+     - 613
+     - 302
+     - the top's port register in the edge strip, the route decode and up to about
+       200 um of wire along the spine
+   * - home answer out
+     - 472
+     - 443
+     - the top's merge and the interface memory address, about 40 um from the pins
+   * - command bus in, command result and ``clear_done`` out
+     - 472
+     - 443
+     - the management logic in the spine, up to about 150 um away
+   * - ``rst_core_n`` and ``scan_en`` in
+     - 283
+     - 632
+     - the top's reset synchronizer and test controls near the die center, with most of
+       the cycle left for the fan-out to every register of the shard
+   * - ``scan_in`` in, ``scan_out`` out
+     - 472
+     - 443
+     - the neighboring part of the chain at the top
+
+A ring link is therefore 349 ps in the sending shard, 217 ps across and 349 ps in the
+receiving shard, 915 ps in all. The minimum delays are 0 ps at every shard pin, so each
+side fixes its own hold. In ``shift`` the shard's scan ports have half the 10 ns period
+outside.
+
+
+Power grid
+==========
+
+The shard uses M1 to M6. Its cells take the M1 and M2 rails of the rows, M5 straps run
+over the memories and connect to their M4 power pins, and M6 straps form the shard's power
+pins. The top uses M1 to M7 for signals and M8 and M9 for a mesh that is fed from bump
+points on M9. The top reaches the shard's M6 straps through via stacks, and its own rows
+in the spine, strips and channels are strapped up to the mesh. Each bump is given to
+sign-off as a pad-sized area on the M9 straps, at a pitch of 50 um or less for each rail.
+
+The static drop budget is 2.5% for each rail, and the two levels share it because their
+drops add on the way from a bump to a shard cell. The shard gets 0.5% and the top 2.0%. At
+the nominal 0.7 V that is 3.5 mV and 14.0 mV. The shard's own drop, from its M6 pins over
+a short span, is estimated at about 0.2%. The top's drop across the die is the larger
+share, and fed at single points on bumps 50 um apart it was estimated at about 2.9%. Fed
+as areas, as above, it is expected to fit the 2.0%. Sign-off takes the requirements'
+powers for the memories, 3.0 mW for each 256x128 (24 mW in a shard) and 2.0 mW for each
+256x64 (8 mW at the top), all active in every cycle. These powers are estimates. In
+operation only one memory reads for lookups in a cycle, so the figure is pessimistic
+except during the clear.
+
+
+Scan
+====
+
+The block has full scan with nine chains, so no chain mixes clocks.
+
+========  ============  =========================================================
+Chain     Clock         Flops
+========  ============  =========================================================
+0 and 1   ``clk_core``  a share of the top's core flops, and ``u_shard0``'s two chains
+2 and 3   ``clk_core``  a share of the top's core flops, and ``u_shard1``'s two chains
+4 and 5   ``clk_core``  a share of the top's core flops, and ``u_shard2``'s two chains
+6 and 7   ``clk_core``  a share of the top's core flops, and ``u_shard3``'s two chains
+8         ``clk_mgmt``  the bridge's management side
+========  ============  =========================================================
+
+Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. Inside shard s, chain k
+uses the shard's ``scan_in[k - 2s]`` and ``scan_out[k - 2s]``. The chains are stitched by
+location after the first global placement, so the RTL ties the scan outputs to zero.
+
+``scan_en`` selects shift and opens every clock gate. ``scan_mode`` bypasses the reset
+synchronizers, so the reset pins act directly, and holds every memory chip enable low, so
+shifting never writes a memory. The memories are outside the chains. Both clocks run at
+10 ns in ``shift``.
+
+
+Threshold voltages
+==================
+
+Cells are LVT by default. SLVT is used only where timing needs it, on at most 32% of the
+cells. We hold each level to that share, so the whole block meets it too.
+
+
+Size estimates
+==============
+
+These are the requirements' estimates. Synthesis settles them, and the run records keep
+the results.
+
+===============  ==================  =================  ===============================
+Level            Cells (estimate)    Memories           Utilization
+===============  ==================  =================  ===============================
+shard            18,000              8 x 256x128        52% of its outline, macros in
+top, own logic   10,000              4 x 256x64
+whole block      82,000              36
+===============  ==================  =================  ===============================
+
+The shard's function alone synthesizes to a few thousand cells. Hold buffers into the
+memories and repeaters make up most of the rest, so the first synthesis and placement
+settle the count. The unique logic is 28,000 cells, one shard and the top.
