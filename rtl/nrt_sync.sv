@@ -1,0 +1,15 @@
+// Two-flop synchronizer for a level from another clock domain
+module nrt_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first;
+
+  always_ff @(posedge clk) begin
+    first <= d;
+    q <= first;
+  end
+
+endmodule
