@@ -1,0 +1,39 @@
+# Shard abstract for the top: a Liberty view of one corner and the LEF
+#
+# Each corner gets a session of its own, because with several corners loaded
+# every view would take the slow clock-to-output. The constraints have no
+# driving cell, which the model would otherwise count into every arc.
+
+set kit $::env(NRT_KIT)
+set corner $::env(NRT_CORNER)
+set out $::env(NRT_OUT)
+set suffix [dict get {slow SS typical TT fast FF} $corner]
+
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+    read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(NRT_MACRO_LEFS) {
+    read_lef $lef
+}
+foreach vt {LVT SLVT} {
+    foreach library [list AO_${vt}_${suffix}_nldm_211120.lib.gz INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
+                         OA_${vt}_${suffix}_nldm_211120.lib.gz SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
+                         SEQ_${vt}_${suffix}_nldm_220123.lib] {
+        read_liberty $kit/lib/NLDM/asap7sc7p5t_$library
+    }
+}
+foreach lib $::env(NRT_MACRO_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(NRT_DB)
+read_sdc $::env(NRT_SDC)
+source $kit/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name nrt_shard_$corner $out/nrt_shard_$corner.lib
+
+# The LEF has no corner: the slow session writes it.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/nrt_shard.lef
+}

@@ -1,0 +1,17 @@
+# Clock tree preparation
+
+# Clock wires are estimated on M5, where the tree runs.
+set_wire_rc -clock -layer M5
+
+# The tree builder would put the memories on a macro tree of their own,
+# clocked well ahead of the registers. Their clock pins are taken off the
+# clock here and hung on the register tree once it is built.
+set ::memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    lappend ::memory_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+    $pin disconnect
+}
+puts "memory clock pins taken off the tree: [llength $::memory_clock_pins]"

@@ -1,0 +1,8 @@
+# Layout picture from a DEF, without the power mesh that would hide the cells
+foreach lef $::env(NRT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(NRT_DEF)
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(NRT_IMAGE)

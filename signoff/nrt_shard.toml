@@ -1,0 +1,58 @@
+# Shard partition, hardened once and placed four times in the top
+include = "signoff/nrt_shard.limits.toml"
+design = "designs/nrt_shard.json"
+
+[files]
+synth = "build/shard/synth/nrt_shard.v"
+odb = "build/shard/orfs/results/asap7/nrt_shard/base/6_final.odb"
+gds = "build/shard/orfs/results/asap7/nrt_shard/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nrt_shard.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nrt_shard.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# The chains are stitched after global placement, so the scan ports are
+# rewired and scan_en reaches every flop only in the layout.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Port budgets of the partition, as shares of the period in both modes. They
+# follow from the floorplan and are derived in the constraints.
+[[timing.port]]
+name = ["x_req_a_*", "y_req_a_*", "y_req_b_*", "x_ans_a_*", "y_ans_a_*", "x_ans_b_*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["home_req_*"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["home_ans_*", "cmd_*", "clear_done"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["rst_core_n", "scan_en"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
