@@ -368,9 +368,9 @@ STATUS (0x0003)
      - [31:16]
      - RO
      - 0
-     - ``clk_core`` cycles since the current or last command was issued. It counts on
-       after the command is done, saturates at 0xFFFF, and stays 0 until the first
-       command after reset.
+     - ``clk_core`` cycles that the current or last command has been busy. It restarts
+       at 0 at each issue, counts while ``busy`` is 1, holds its value once the command
+       is done, and saturates at 0xFFFF.
 
 Bit 3 reads 0. It is kept for the index error of a build with 1,024 entries per shard,
 where it would be a W1C flag.
@@ -742,10 +742,12 @@ its outcome. Where the order is free, a testbench must accept either outcome.
      - The set wins, and the bit stays 1.
 
 A core reset does not touch the management side of the bridge. The core performs an
-access whenever it sees the request level high with its own acknowledge low. Its
-acknowledge is low after the reset, so an access whose request level is still high when
-the reset ends is performed then, on the reset state. This gives the following outcomes
-for the phase of a transfer in which the core reset asserts.
+access whenever it sees the synchronized request level high with its own acknowledge low.
+The core reset clears that acknowledge only once the synchronized request is low, so an
+access that was performed before the reset keeps its acknowledge up and is not performed
+again, while an access whose request arrived but was not yet performed is performed once
+after the reset, on the reset state. This gives the following outcomes for the phase of a
+transfer in which the core reset asserts.
 
 .. list-table::
    :header-rows: 1
@@ -760,24 +762,21 @@ for the phase of a transfer in which the core reset asserts.
      - Performed once, after the reset, on the reset state. ``mgmt_ack`` does not rise
        during the reset.
    * - Access performed, its acknowledge crossing to ``clk_mgmt``
-     - If the management side catches the acknowledge, ``mgmt_ack`` rises, also during
-       the reset, with the read data of the access performed before the reset. If it
-       misses it, the access is performed again after the reset and that result is
-       returned. Which happens is free. In the first case the access is also performed
-       again if the request level is still high when the reset ends, as in the next row.
+     - The acknowledge stays up through the reset. ``mgmt_ack`` rises, possibly during
+       the reset, with the read data of the access performed before the reset, which the
+       reset does not clear. The access is not performed again.
    * - ``mgmt_ack`` high, waiting for ``mgmt_req`` to fall
-     - The handshake completes normally. If the request level is still high when the
-       reset ends, the access is performed a second time and its result is not returned.
+     - The handshake completes normally. Nothing is performed again.
    * - Request level low, acknowledge not yet fallen
      - The reset drops the acknowledge and the handshake completes. Nothing is performed
        again.
 
-A read performed twice does no harm. A write performed twice takes effect twice, the
-second time on the reset state. A command write may then issue its command again after
-the clear, and a write of 1 to ``core_reset_seen`` may clear the flag that this very reset
-set. An access in the first cycle after a core reset ends is performed normally, and a
-command it issues waits for the clear. An access in the first cycle after a management
-reset of at least the minimum length is taken normally.
+Every access is therefore performed exactly once. A write that was still pending when the
+core reset ended is performed after it, but its write of 1 to ``core_reset_seen`` is
+ignored, so software always learns of the reset. Its other fields take effect. An access
+in the first cycle after a core reset ends is performed normally, and a command it issues
+waits for the clear. An access in the first cycle after a management reset of at least
+the minimum length is taken normally.
 
 
 Reset values of the outputs

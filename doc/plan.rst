@@ -389,9 +389,10 @@ management bridge, and ends every lookup in flight without a response. The respo
 outputs go to zero and the slot strobes stop. After the reset both tables are cleared
 (256 cycles), the status bit ``core_reset_seen`` is set, and slots start again. The
 management side of the bridge is not touched. An access that the core has not yet
-performed waits and is performed after the reset, on the reset state, and an access whose
-request is still raised when the reset ends is performed then even if it was performed
-before. The interface specification, section Where requests meet, gives the outcome for
+performed waits and is performed after the reset, on the reset state. The core's
+acknowledge is cleared by the reset only once the request has fallen, so an access that
+was performed before the reset is never performed again, and every access is performed
+exactly once. A write performed after the reset cannot clear ``core_reset_seen``. The interface specification, section Where requests meet, gives the outcome for
 each phase of a transfer.
 
 A management reset alone clears the bridge's ``clk_mgmt`` side (its state, its request
