@@ -140,6 +140,11 @@ module nrt_tb;
   longint mgmt_reset_start = 0;
   longint mgmt_release_cycle = 0;
   bit [31:0] held_rdata = '0;
+  bit scan_reset = 1'b0;
+
+  // A counter clear is performed at some cycle between the raise of its write and the acknowledge, so events
+  // in that window may or may not be counted.
+  bit counter_clear_open = 1'b0;
 
   // clock generation: the core half periods are rounded to the picosecond and still add up to the period
   initial begin
@@ -205,6 +210,7 @@ module nrt_tb;
 
   // core reset: responses due soon may still come, later ones never
   function automatic void assert_core_reset();
+    scan_mode = scan_reset;
     rst_core_n = 1'b0;
     core_in_reset = 1'b1;
     core_reset_start = core_cycle;
@@ -259,6 +265,25 @@ module nrt_tb;
       if (mgmt_rdata !== 32'd0 || mgmt_ack !== 1'b0) begin
         fail($sformatf("after the management reset mgmt_ack %b mgmt_rdata %h, expected 0", mgmt_ack, mgmt_rdata));
       end
+    end
+  endfunction
+
+  // In scan_mode the reset synchronizer is bypassed, so the pin clears the outputs at the first edge. The bench
+  // then returns to functional mode while the pin is still low, and the rest of the reset is an ordinary one.
+  function automatic void check_scan_reset();
+    if (!scan_reset || !core_in_reset) begin
+      return;
+    end
+    if (core_cycle == core_reset_start + 1) begin
+      for (int p = 0; p < PIPES; p++) begin
+        if (slot[p] !== 1'b0 || rsp_valid[p] !== 1'b0 || rsp_miss[p] !== 1'b0 || rsp_header[p] !== '0) begin
+          fail($sformatf("pipe %0d slot %b valid %b header %h miss %b one cycle into a reset in scan_mode", p,
+                         slot[p], rsp_valid[p], rsp_header[p], rsp_miss[p]));
+        end
+      end
+    end else if (core_cycle == core_reset_start + 8) begin
+      scan_mode = 1'b0;
+      scan_reset = 1'b0;
     end
   endfunction
 
@@ -438,13 +463,25 @@ module nrt_tb;
     end
     model.observed(record.index, egress, nb_low, nb_high, if_low, if_high, record.cycle);
     if (rsp_miss[pipe]) begin
-      model.count(COUNT_MISSES, 1'b1);
+      model.count(COUNT_MISSES, !counter_clear_open);
     end
     if (error_high != 0) begin
-      model.count(COUNT_NB_ERRORS, error_low != 0);
+      model.count(COUNT_NB_ERRORS, error_low != 0 && !counter_clear_open);
     end
     if (if_error_high != 0) begin
-      model.count(COUNT_IF_ERRORS, if_error_low != 0);
+      model.count(COUNT_IF_ERRORS, if_error_low != 0 && !counter_clear_open);
+    end
+  endfunction
+
+  // Every pipe reached every shard: the four local and twelve remote routes. A response from the wrong route
+  // or the wrong entry fails in check_pipe.
+  function automatic void check_pairs();
+    for (int p = 0; p < PIPES; p++) begin
+      for (int s = 0; s < SHARDS; s++) begin
+        if (!pair_seen[p][s]) begin
+          fail($sformatf("no response checked for pipe %0d from shard %0d", p, s));
+        end
+      end
     end
   endfunction
 
@@ -467,13 +504,13 @@ module nrt_tb;
           pending[p].push_back(record);
           req_valid[p] = 1'b1;
           req_index[p] = 13'(record.index);
-          model.count(COUNT_LOOKUPS, 1'b1);
+          model.count(COUNT_LOOKUPS, !counter_clear_open);
           accepted_total++;
           last_activity_cycle = core_cycle;
         end
       end else if (rogue_percent > 0 && random_below(100) < rogue_percent) begin
         req_valid[p] = 1'b1;
-        model.count(COUNT_DROPS, core_cycle > core_release_cycle + 4);
+        model.count(COUNT_DROPS, core_cycle > core_release_cycle + 4 && !counter_clear_open);
         last_activity_cycle = core_cycle;
       end
     end
@@ -486,6 +523,7 @@ module nrt_tb;
     for (int p = 0; p < PIPES; p++) begin
       check_pipe(p);
     end
+    check_scan_reset();
     control_resets();
     if (!core_in_reset && !slots_running && core_cycle == core_release_cycle + 200) begin
       model.clear_done = EITHER;
@@ -628,6 +666,7 @@ module nrt_tb;
       model.register_write(address, data, raise_cycle);
       if (address == ADDR_CONTROL && data[8]) begin
         history_valid_from = core_cycle + 1;
+        counter_clear_open = 1'b1;
       end
     end
     model.register_read(address, expect_raise, known_raise);
@@ -637,6 +676,7 @@ module nrt_tb;
       @(negedge clk_mgmt);
       if (!rst_mgmt_n) begin
         mgmt_req = 1'b0;
+        counter_clear_open = 1'b0;
         return;
       end
       if (mgmt_ack === 1'b1) begin
@@ -646,10 +686,12 @@ module nrt_tb;
       if (waited == 4000) begin
         fail($sformatf("no acknowledge for address %h", address));
         mgmt_req = 1'b0;
+        counter_clear_open = 1'b0;
         return;
       end
     end
     acked = 1'b1;
+    counter_clear_open = 1'b0;
     rdata = mgmt_rdata;
     ack_cycle = core_cycle;
     mgmt_req = 1'b0;
@@ -825,6 +867,8 @@ module nrt_tb;
     reg_check(ADDR_IF_ROW0 + 16'd1);
   endtask
 
+  // Saturation at 2^32 - 1 is out of reach of these runs (over four seconds of lookups), so the counters are
+  // checked below saturation only.
   task automatic check_counters();
     for (int k = 0; k < COUNTERS; k++) begin
       reg_check(ADDR_LOOKUPS + 16'(k));
@@ -837,23 +881,43 @@ module nrt_tb;
     return make_entry(dmac, 10'(egress), 1'($urandom), random_below(8) == 0, 1'b1);
   endfunction
 
-  // Fill a table: interface rows with every tag mode, neighbor entries in every shard and memory.
+  // Fill a table: interface rows with every tag mode, neighbor entries in every shard and memory. Once every
+  // memory has an entry, the next ones go to the rows 128 away from the first ones, so that both halves of each
+  // memory hold distinct entries.
   int populated_egress[$];
+
+  function automatic int pool_index(int i);
+    return ((i % SHARDS) << SHARD_INDEX_BITS) | (random_below(256) << 3) | ((i / SHARDS) % MEMORIES_PER_SHARD);
+  endfunction
 
   task automatic populate(int neighbors, int interfaces);
     int index;
     int egress;
+    int chosen_index[$];
+    int chosen_egress[$];
     for (int i = 0; i < interfaces; i++) begin
-      do begin
+      if (i >= 2 * IF_MEMORIES) begin
+        egress = chosen_egress[i - 2 * IF_MEMORIES] ^ (1 << (EGRESS_BITS - 1));
+      end else begin
+        egress = (random_below(256) << 2) | (i % IF_MEMORIES);
+      end
+      while (egress inside {populated_egress}) begin
         egress = random_below(1 << EGRESS_BITS);
-      end while (egress inside {populated_egress});
+      end
+      chosen_egress.push_back(egress);
       populated_egress.push_back(egress);
       write_interface(egress, {16'($urandom), $urandom}, 12'($urandom), 2'(i));
     end
     for (int i = 0; i < neighbors; i++) begin
-      do begin
-        index = ((i % SHARDS) << SHARD_INDEX_BITS) | (random_below(256) << 3) | ((i / SHARDS) % 8);
-      end while (index inside {index_pool} || index == excluded_index);
+      if (i >= SHARDS * MEMORIES_PER_SHARD) begin
+        index = chosen_index[i - SHARDS * MEMORIES_PER_SHARD] ^ (128 << 3);
+      end else begin
+        index = pool_index(i);
+      end
+      while (index inside {index_pool} || index == excluded_index) begin
+        index = pool_index(i);
+      end
+      chosen_index.push_back(index);
       if (random_below(8) == 0 || populated_egress.size() == 0) begin
         egress = random_below(1 << EGRESS_BITS);
       end else begin
@@ -895,7 +959,7 @@ module nrt_tb;
     longint window_lookups;
     real rate;
     start_up();
-    populate(48, 16);
+    populate(2 * SHARDS * MEMORIES_PER_SHARD, 16);
     start_traffic(100, 10);
     core_cycles(100);
     @(negedge clk_core);
@@ -912,6 +976,7 @@ module nrt_tb;
     $display("FIGURE lookup_rate_gps %.4f", rate);
     quiesce();
     check_counters();
+    check_pairs();
   endtask
 
   // Rules: latency of every pipe-shard pair, zero row misses, slot acceptance, drops out of slot and in the
@@ -931,13 +996,7 @@ module nrt_tb;
     core_cycles(1000);
     quiesce();
     check_counters();
-    for (int p = 0; p < PIPES; p++) begin
-      for (int s = 0; s < SHARDS; s++) begin
-        if (!pair_seen[p][s]) begin
-          fail($sformatf("no response checked for pipe %0d from shard %0d", p, s));
-        end
-      end
-    end
+    check_pairs();
     if (misses_seen == 0 || hits_seen == 0) begin
       fail("latency run saw no hit or no zero-row miss");
     end
@@ -1085,6 +1144,8 @@ module nrt_tb;
   task automatic test_hotspot();
     bit [31:0] first_status;
     bit [31:0] second_status;
+    bit [31:0] held_status;
+    longint start_cycle;
     int hot;
     int other;
     int held_a;
@@ -1092,18 +1153,26 @@ module nrt_tb;
     start_up();
     populate(16, 6);
 
-    // every lookup to one neighbor entry: a command to that row and one to its memory complete
-    hot = index_pool[0];
-    other = hot ^ (1 << 3);
-    traffic_mode = TRAFFIC_FIXED;
-    fixed_index = hot;
-    traffic_rate = 100;
-    traffic_on = 1'b1;
-    core_cycles(30);
-    write_neighbor(hot, random_entry(populated_egress[1]));
-    write_neighbor(other, random_entry(populated_egress[2]));
-    write_neighbor(hot, random_entry(populated_egress[3]));
-    read_neighbor_row(hot);
+    // every lookup to one neighbor entry: a command to that row and one to its memory complete, and the
+    // lookups after each write see the new row (in every shard, the first entries of the pool)
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      hot = index_pool[shard];
+      other = hot ^ (1 << 3);
+      traffic_mode = TRAFFIC_FIXED;
+      fixed_index = hot;
+      traffic_rate = 100;
+      traffic_on = 1'b1;
+      core_cycles(30);
+      write_neighbor(hot, random_entry(populated_egress[1]));
+      write_neighbor(other, random_entry(populated_egress[2]));
+      core_cycles(30);
+      stage_neighbor(random_entry(populated_egress[3]));
+      neighbor_command(hot, OP_WRITE_SHADOW, 1'b0);
+      core_cycles(30);
+      neighbor_command(hot, OP_COMMIT, shadow_copy(hot));
+      core_cycles(30);
+      read_neighbor_row(hot);
+    end
 
     // every lookup to one interface row through entries in different memories and shards
     for (int i = 0; i < 4; i++) begin
@@ -1146,6 +1215,22 @@ module nrt_tb;
     fixed_index = held_a;
     core_cycles(16);
     wait_idle(1);
+
+    // the wait field holds its value once the command is done, and restarts at the next issue
+    reg_read(ADDR_STATUS, held_status);
+    core_cycles(100);
+    reg_read(ADDR_STATUS, first_status);
+    if (first_status[31:16] != held_status[31:16] || held_status[31:16] < second_status[31:16]) begin
+      fail($sformatf("wait field %0d then %0d after the command was done, %0d while it was held off",
+                     held_status[31:16], first_status[31:16], second_status[31:16]));
+    end
+    start_cycle = core_cycle;
+    neighbor_command(held_a ^ (100 << 3), OP_READ, 1'b0);
+    reg_read(ADDR_STATUS, first_status);
+    if (first_status[31:16] == 0 || first_status[31:16] > core_cycle - start_cycle) begin
+      fail($sformatf("wait field %0d for a read command issued within the last %0d cycles", first_status[31:16],
+                     core_cycle - start_cycle));
+    end
     index_pool.push_back(held_a ^ (100 << 3));
     read_neighbor_row(held_a ^ (100 << 3));
 
@@ -1240,6 +1325,18 @@ module nrt_tb;
     reg_check(ADDR_CONTROL);
     check_counters();
 
+    // clears under traffic with errors and drops: an event in the cycle of the clear is not counted, which the
+    // ports show only as far as the window between the write's request and its acknowledge
+    start_traffic(100, 10);
+    rogue_percent = 30;
+    for (int i = 0; i < 4; i++) begin
+      core_cycles(60 + random_below(60));
+      reg_write(ADDR_CONTROL, 32'h100);
+    end
+    core_cycles(100);
+    quiesce();
+    check_counters();
+
     // a second vote error with the other copy, then a write-shadow that must take the minority side
     reg_write(ADDR_CONTROL, 32'h2);
     neighbor_command(voted, OP_COMMIT, shadow_copy(voted));
@@ -1326,8 +1423,10 @@ module nrt_tb;
     end else if (sweep_ack_cycle > core_release_cycle && !performed) begin
       fail($sformatf("command acknowledged after the core reset (offset %0d) but not performed", offset));
     end
-    if (sweep_acked && sweep_ack_cycle <= reset_cycle && performed) begin
-      fail($sformatf("command acknowledged before the core reset (offset %0d) and performed again", offset));
+    // an acknowledge seen before the release can only come from an access performed before the reset
+    if (sweep_acked && sweep_ack_cycle <= core_release_cycle && performed) begin
+      fail($sformatf("command acknowledged in cycle %0d, before the core reset ended in cycle %0d (offset %0d), %s",
+                     sweep_ack_cycle, core_release_cycle, offset, "and performed again"));
     end
     if (performed) begin
       model.busy = EITHER;
@@ -1339,6 +1438,23 @@ module nrt_tb;
     wait_idle(4);
     reg_check(ADDR_STATUS);
     read_neighbor_row(row);
+  endtask
+
+  // core reset k cycles into a write of 1 to both W1C bits of STATUS: performed before the reset or after it,
+  // core_reset_seen reads 1 once the reset is over
+  task automatic core_reset_in_status_write(int offset);
+    fork
+      raw_access(1'b1, ADDR_STATUS, 32'h0000_0014);
+      begin
+        core_cycles(offset);
+        core_reset_request = 32;
+      end
+    join
+    wait (core_reset_request == 0);
+    outcome_first += sweep_acked && sweep_ack_cycle > core_release_cycle;
+    outcome_second += !(sweep_acked && sweep_ack_cycle > core_release_cycle);
+    wait_clear_done();
+    reg_check(ADDR_STATUS);
   endtask
 
   // core reset k cycles into a read: the value before the reset, or the reset value if performed after it
@@ -1470,7 +1586,7 @@ module nrt_tb;
       index_pool.delete();
       // access in the first management cycle after the release
       reg_read(ADDR_STATUS, status);
-      if (status[STATUS_CLEAR_DONE] || !status[STATUS_CORE_RESET_SEEN]) begin
+      if (status[STATUS_CLEAR_DONE] || !status[STATUS_CORE_RESET_SEEN] || status[31:16] != 0) begin
         fail($sformatf("status %h right after the core reset", status));
       end
       wait_clear_done();
@@ -1481,6 +1597,28 @@ module nrt_tb;
       check_counters();
       populate(8, 2);
     end
+
+    // reset in scan_mode: the outputs clear one cycle after the pin falls
+    start_traffic(100, 20);
+    core_cycles(40);
+    if (!slots_running) begin
+      fail("no slot strobes before the reset in scan_mode");
+    end
+    scan_reset = 1'b1;
+    core_reset(40);
+    wait_clear_done();
+    core_cycles(LATENCY + 4);
+
+    // a write to STATUS pending across a core reset leaves core_reset_seen set
+    traffic_on = 1'b0;
+    measure_access();
+    for (int offset = 0; offset <= access_cycles; offset += 3) begin
+      core_reset_in_status_write(offset);
+    end
+    if (outcome_first == 0) begin
+      fail("no STATUS write was performed after the core reset");
+    end
+    report_outcomes("core reset in a STATUS write", "performed after it", "performed before it");
 
     // a command in the first cycle after the release waits for the clear
     row = (3 << SHARD_INDEX_BITS) | (12 << 3) | 4;
