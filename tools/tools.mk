@@ -52,3 +52,11 @@ EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) tools/eqche
 
 # simulation
 POPPY ?= poppy
+
+# the simulator's command line for the project's own four-state and scan runs
+SIM_RUN = $(POPPY) sim --timescale 1ps/1ps --threads $(THREADS)
+SIM_NO_ASSERT = --no-assert
+SIM_NO_SPECIFY = -nospecify
+SIM_TOP = --top
+SIM_FILE_LIST = -f
+SIM_DEFINE = -D
