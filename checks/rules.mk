@@ -1,0 +1,139 @@
+# Own sign-off scripts: the targets that the sign-off command does not measure
+
+CHECKS_OUT := $(BUILD)/checks
+SIGNOFF_RUNS := $(BUILD)/signoff
+CHECK_THREADS ?= 3
+
+.PHONY: own-checks check-slvt check-ir check-clock-slew check-flat-timing xcheck scan-shift scan-shift-shard \
+        scan-shift-top check-selftest
+own-checks: check-slvt check-ir check-clock-slew check-flat-timing xcheck scan-shift
+
+check-clock-slew check-flat-timing xcheck scan-shift scan-shift-shard scan-shift-top check-selftest: \
+  THREADS = $(CHECK_THREADS)
+
+# Final files of each level. Until a level is routed, the placed DEF stands in for the SLVT count.
+SHARD_FINAL_DEF ?= $(SHARD_ECO)/6_final.def
+TOP_FINAL_DEF ?= $(TOP_RESULTS)/6_final.def
+SLVT_SHARD_DEF = $(firstword $(wildcard $(SHARD_FINAL_DEF)) $(SHARD)/place.def)
+SLVT_TOP_DEF = $(firstword $(wildcard $(TOP_FINAL_DEF)) $(BUILD)/top/nrt_top_place.def)
+SCAN_SHARD_NETLIST ?= $(SHARD_ECO)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+
+# What sign-off read and extracted for each level
+SHARD_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/nrt_shard
+TOP_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/nrt_top
+
+# kit views by corner, and the memories' single view
+CELL_LEFS := $(KIT_TECH_LEF) $(foreach flavor,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+RAM_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+RAM_LIBS := $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+cell_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+              OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,\
+              $(KIT_LIB_DIR)/asap7sc7p5t_$(group)))
+
+# SLVT share
+SLVT_CHECK = python3 checks/slvt.py --shard $(1) --top $(2)
+check-slvt:
+	$(call SLVT_CHECK,$(SLVT_SHARD_DEF),$(SLVT_TOP_DEF))
+
+# static IR drop of both levels added up
+IR_CHECK = python3 checks/ir.py --shard $(1) --top $(2)
+check-ir:
+	$(call IR_CHECK,$(SHARD_SIGNOFF_RUN),$(TOP_SIGNOFF_RUN))
+
+# clock-path slew, where an SDC limits it: $(call CLOCK_SLEW_CHECK,LEVEL,SDCS,RUN,LEFS,SLOW_LIBS,FAST_LIBS)
+CLOCK_SLEW_CHECK = python3 checks/clock_slew.py --level $(1) --sdc $(2) --def $(3)/layout/final.def \
+                   --parasitics $(3)/parasitics --lefs '$(4)' --slow-libs '$(5)' --fast-libs '$(6)' \
+                   --run '$(PNR_RUN)' --out $(CHECKS_OUT)/clock_slew
+check-clock-slew:
+	$(call CLOCK_SLEW_CHECK,nrt_shard,$(wildcard constraints/nrt_shard.*.sdc),$(SHARD_SIGNOFF_RUN),\
+	  $(CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef,$(call cell_libs,SS) $(RAM_LIBS),$(call cell_libs,FF) $(RAM_LIBS))
+	$(call CLOCK_SLEW_CHECK,nrt_top,$(wildcard constraints/nrt_top.*.sdc),$(TOP_SIGNOFF_RUN),\
+	  $(CELL_LEFS) $(RAM_LEFS) $(SHARD_ABSTRACT_LEF),\
+	  $(call cell_libs,SS) $(RAM_LIBS) $(SHARD_ABSTRACT)/nrt_shard_slow.lib,\
+	  $(call cell_libs,FF) $(RAM_LIBS) $(SHARD_ABSTRACT)/nrt_shard_fast.lib)
+
+# flat timing of the top with its four shards, each mode at the slow and the fast corner
+FLAT_TIMING = python3 checks/flat_timing.py
+check-flat-timing:
+	$(FLAT_TIMING) --top-netlist $(TOP_SIGNOFF_RUN)/layout/final.v --shard-netlist $(SHARD_SIGNOFF_RUN)/layout/final.v \
+	  --top-parasitics $(TOP_SIGNOFF_RUN)/parasitics --shard-parasitics $(SHARD_SIGNOFF_RUN)/parasitics \
+	  --sdc-prefix constraints/nrt_top --lefs '$(CELL_LEFS) $(RAM_LEFS)' \
+	  --slow-libs '$(call cell_libs,SS) $(RAM_LIBS)' --fast-libs '$(call cell_libs,FF) $(RAM_LIBS)' \
+	  --run '$(PNR_RUN)' --out $(CHECKS_OUT)/flat_timing
+
+# Four-state simulation of the RTL through each reset. The RTL's own assertions
+# are left out: they fire on the unknown start state before any reset.
+CHECK_SIM = $(SIM_RUN)
+XCHECK_RUN = $(CHECK_SIM) $(SIM_NO_ASSERT) $(1) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+             checks/icg_model.sv checks/xcheck_tb.sv $(SIM_TOP) xcheck_tb
+xcheck:
+	@mkdir -p $(CHECKS_OUT)
+	$(call XCHECK_RUN,$(TOP_RTL)) > $(CHECKS_OUT)/xcheck.log 2>&1 || { tail -30 $(CHECKS_OUT)/xcheck.log; exit 1; }
+	grep -q '^XCHECK PASS' $(CHECKS_OUT)/xcheck.log
+	grep '^XCHECK' $(CHECKS_OUT)/xcheck.log
+
+# Scan shift through every chain. The kit's cell models are written for the
+# RVT flavor, and the L and SL cells of the netlists take them under their names.
+SCAN_OUT := $(CHECKS_OUT)/scan
+KIT_CELL_MODELS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
+SCAN_CELL_MODELS := $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v
+$(SCAN_OUT)/cells_%.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# $(call SCAN_SHIFT,NAME,NETLISTS,TRACE_OPTIONS,SIM_OPTIONS): trace the chains, then shift through them
+SCAN_SHIFT = python3 checks/scan_chains.py $(3) --plusargs $(SCAN_OUT)/$(1).args && \
+             $(CHECK_SIM) $(SIM_NO_SPECIFY) $(4) $(SCAN_CELL_MODELS) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+             $(2) checks/scan_shift_tb.sv $(SIM_TOP) scan_shift_tb $(SIM_FILE_LIST) $(SCAN_OUT)/$(1).args > $(SCAN_OUT)/$(1).log 2>&1; \
+             status=$$?; grep -E '^(SCAN|MISMATCH|ERROR)' $(SCAN_OUT)/$(1).log; \
+             [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_OUT)/$(1).log
+
+scan-shift: scan-shift-shard scan-shift-top
+scan-shift-shard: $(SCAN_CELL_MODELS)
+	$(call SCAN_SHIFT,nrt_shard,$(SCAN_SHARD_NETLIST),--netlist $(SCAN_SHARD_NETLIST) --module nrt_shard --chains 2)
+scan-shift-top: $(SCAN_CELL_MODELS)
+	$(call SCAN_SHIFT,nrt_top,$(SCAN_TOP_NETLIST) $(SCAN_SHARD_NETLIST),--netlist $(SCAN_TOP_NETLIST) --module nrt_top \
+	  --chains 9 --partition $(SCAN_SHARD_NETLIST) nrt_shard 2,$(SIM_DEFINE) SCAN_TOP)
+
+# Each check must fail once on a bad input, and for the right reason:
+# $(call EXPECT_FAIL,NAME,COMMAND,PATTERN)
+SELFTEST := $(CHECKS_OUT)/selftest
+define EXPECT_FAIL
+	if ( $(2) ) > $(SELFTEST)/$(1).txt 2>&1; then cat $(SELFTEST)/$(1).txt; echo "$(1): the check passed a bad input"; exit 1; fi
+	grep -q -E '$(strip $(3))' $(SELFTEST)/$(1).txt || { cat $(SELFTEST)/$(1).txt; echo "$(1): failed, but not on the fault"; exit 1; }
+	@echo "$(1): fails as it must: $$(grep -m1 -E '$(strip $(3))' $(SELFTEST)/$(1).txt)"
+endef
+
+SELFTEST_RTL = $(patsubst rtl/%,$(SELFTEST)/rtl/%,$(TOP_RTL))
+check-selftest: $(SCAN_CELL_MODELS)
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/rtl
+	$(call EXPECT_FAIL,slvt,$(call SLVT_CHECK,tests/cases/slvt_over.def,tests/cases/slvt_over.def),^FAIL +nrt_shard: 3 of 5)
+	$(call EXPECT_FAIL,ir,$(call IR_CHECK,tests/cases/ir_over/nrt_shard,tests/cases/ir_over/nrt_top),^FAIL +VDD)
+
+	# The flow's own final DEF and parasitics stand in for a sign-off run, which may be busy.
+	mkdir -p $(SELFTEST)/shard_run/layout $(SELFTEST)/shard_run/parasitics
+	ln -s $(SHARD_FINAL_DEF) $(SELFTEST)/shard_run/layout/final.def
+	ln -s $(SHARD_ECO)/6_final.spef $(SELFTEST)/shard_run/parasitics/SS.spef
+	ln -s $(SHARD_ECO)/6_final.spef $(SELFTEST)/shard_run/parasitics/FF.spef
+	{ cat constraints/nrt_shard.func.sdc; echo 'set_max_transition 20 -clock_path [get_clocks clk_core]'; } \
+	  > $(SELFTEST)/nrt_shard.tight.sdc
+	$(call EXPECT_FAIL,clock_slew,$(call CLOCK_SLEW_CHECK,nrt_shard,$(SELFTEST)/nrt_shard.tight.sdc,$(SELFTEST)/shard_run,\
+	  $(CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef,$(call cell_libs,SS) $(RAM_LIBS),$(call cell_libs,FF) $(RAM_LIBS)),\
+	  ^FAIL +nrt_shard tight slow: [1-9][0-9]* of)
+
+	$(call EXPECT_FAIL,flat_timing,$(FLAT_TIMING) --judge tests/cases/flat_timing_negative.log,^FAIL +func slow: setup -)
+
+	cp $(TOP_RTL) $(SELFTEST)/rtl/
+	sed -i 's/^\( *\)rsp_miss <= 1.b0;/\1rsp_miss <= rsp_miss;/' $(SELFTEST)/rtl/nrt_pipe_port.sv
+	! cmp -s rtl/nrt_pipe_port.sv $(SELFTEST)/rtl/nrt_pipe_port.sv
+	$(call EXPECT_FAIL,xcheck,$(call XCHECK_RUN,$(SELFTEST_RTL)),^UNKNOWN .* rsp_miss x)
+
+	sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(SCAN_SHARD_NETLIST) > $(SELFTEST)/scan_enable_cut.v
+	! cmp -s $(SCAN_SHARD_NETLIST) $(SELFTEST)/scan_enable_cut.v
+	$(call EXPECT_FAIL,scan_enable_cut,$(call SCAN_SHIFT,scan_enable_cut,$(SELFTEST)/scan_enable_cut.v,\
+	  --netlist $(SELFTEST)/scan_enable_cut.v --module nrt_shard --chains 2),SCAN FAIL)
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_SHARD_NETLIST) > $(SELFTEST)/scan_link_broken.v
+	$(call EXPECT_FAIL,scan_link_broken,$(call SCAN_SHIFT,scan_link_broken,$(SELFTEST)/scan_link_broken.v,\
+	  --netlist $(SELFTEST)/scan_link_broken.v --module nrt_shard --chains 2),^FAIL +chain [01]: nothing drives)
+	@echo "check-selftest: every check failed on its bad input"
