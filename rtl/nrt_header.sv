@@ -172,7 +172,17 @@ module nrt_header
                             1'b0, header_tpid[0], 3'd0,
                             3'd0, header_vlan};
 
+  // Assertions start at the first reset, since the state before it is arbitrary. The flag
+  // feeds nothing else, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // one answer per cycle
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(answer_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0(answer_valid));
 
 endmodule

@@ -155,7 +155,17 @@ module nrt_interface_table
   assign lookup_row = read_done ? read_data[read_memory][IF_ROW_BITS-2:0] : held_row;
   assign command_read_row = read_data[done_memory];
 
+  // Assertions start at the first reset, since the state before it is arbitrary. The flag
+  // feeds nothing else, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // one lookup read per cycle
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lookup_enable));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0(lookup_enable));
 
 endmodule

@@ -207,10 +207,20 @@ module nrt_shard_command
     end
   end
 
+  // Assertions start at the first reset, since the state before it is arbitrary. The flag
+  // feeds nothing else, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // command bus use
-  command_when_idle: assert property (@(posedge clk_core) disable iff (reset)
+  command_when_idle: assert property (@(posedge clk_core) disable iff (reset || !checks_armed)
     cmd_valid |-> state == STATE_IDLE && clear_done);
-  clear_writes_zero: assert property (@(posedge clk_core) disable iff (reset)
+  clear_writes_zero: assert property (@(posedge clk_core) disable iff (reset || !checks_armed)
     clearing |-> service_wdata == '0);
 
 endmodule

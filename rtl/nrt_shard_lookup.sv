@@ -111,8 +111,18 @@ module nrt_shard_lookup
     end
   end
 
+  // Assertions start at the first reset, since the state before it is arbitrary. The flag
+  // feeds nothing else, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // one lookup read per cycle
-  lookup_single: assert property (@(posedge clk_core) disable iff (reset)
+  lookup_single: assert property (@(posedge clk_core) disable iff (reset || !checks_armed)
     $onehot0(lookup_enable));
 
 endmodule

@@ -253,18 +253,28 @@ module nrt_station
     end
   end
 
+  // Assertions start at the first reset, since the state before it is arbitrary. The flag
+  // feeds nothing else, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // lane checks
-  request_arrival_single: assert property (@(posedge clk_core) disable iff (reset)
+  request_arrival_single: assert property (@(posedge clk_core) disable iff (reset || !checks_armed)
     $onehot0({local_request_valid, x_req_a_in_valid, y_req_a_in_valid}));
-  request_y_one_hop: assert property (@(posedge clk_core) disable iff (reset)
+  request_y_one_hop: assert property (@(posedge clk_core) disable iff (reset || !checks_armed)
     y_req_a_in_valid |-> y_req_a_in_last);
-  target_single: assert property (@(posedge clk_core) disable iff (reset)
+  target_single: assert property (@(posedge clk_core) disable iff (reset || !checks_armed)
     !(arrival_valid && y_req_b_in_valid));
-  answer_arrival_single: assert property (@(posedge clk_core) disable iff (reset)
+  answer_arrival_single: assert property (@(posedge clk_core) disable iff (reset || !checks_armed)
     $onehot0({local_answer_valid, x_ans_a_in_valid, y_ans_a_in_valid}));
-  answer_x_one_hop: assert property (@(posedge clk_core) disable iff (reset)
+  answer_x_one_hop: assert property (@(posedge clk_core) disable iff (reset || !checks_armed)
     x_ans_a_in_valid |-> x_ans_a_in_last);
-  source_single: assert property (@(posedge clk_core) disable iff (reset)
+  source_single: assert property (@(posedge clk_core) disable iff (reset || !checks_armed)
     !(homeward_valid && x_ans_b_in_valid));
 
 endmodule

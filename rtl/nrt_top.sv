@@ -642,7 +642,17 @@ module nrt_top
     .if_command_read_row (if_command_read_row)
   );
 
+  // Assertions start at the first reset, since the state before it is arbitrary. The flag
+  // feeds nothing else, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each answer arrives at the merge while the slot counter again shows its pipe, which is its home shard.
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) (home_ans_valid & ~(4'd1 << slot_count)) == '0);
+  assert property (@(posedge clk_core) disable iff (!core_rst_n || !checks_armed) (home_ans_valid & ~(4'd1 << slot_count)) == '0);
 
 endmodule
