@@ -15,7 +15,7 @@ module nrt_tb;
     outcome_t outcomes[$];
   endclass
 
-  typedef enum int {TRAFFIC_POOL, TRAFFIC_FIXED, TRAFFIC_ALTERNATE} traffic_mode_t;
+  typedef enum int {TRAFFIC_POOL, TRAFFIC_FIXED, TRAFFIC_ALTERNATE, TRAFFIC_SWEEP} traffic_mode_t;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -113,6 +113,9 @@ module nrt_tb;
   bit alternate_next = 1'b0;
   int index_pool[$];
   int excluded_index = -1;
+  int sweep_next = 0;
+  int sweep_count = 0;
+  int gap_index = -1;
 
   // core process state
   bit [3:0] slot_registered = '0;
@@ -189,11 +192,21 @@ module nrt_tb;
   // pipe index choice
   function automatic int choose_index(int pipe);
     int index;
+    if (gap_index >= 0) begin
+      index = gap_index;
+      gap_index = -1;
+      return index;
+    end
     case (traffic_mode)
       TRAFFIC_FIXED: index = fixed_index;
       TRAFFIC_ALTERNATE: begin
         index = alternate_index[alternate_next];
         alternate_next = !alternate_next;
+      end
+      TRAFFIC_SWEEP: begin
+        index = sweep_next;
+        sweep_next = (sweep_next + 1) % (1 << INDEX_BITS);
+        sweep_count++;
       end
       default: begin
         if (index_pool.size() == 0 || random_below(100) < random_percent) begin
@@ -928,6 +941,30 @@ module nrt_tb;
     end
   endtask
 
+  // a row and its complement in every memory of both tables, the egress numbers used returned
+  task automatic fill_complement_rows(ref int egresses[$]);
+    bit [60:0] entry;
+    int row;
+    int egress;
+    entry = random_entry(populated_egress[0]);
+    for (int memory = 0; memory < SHARDS * MEMORIES_PER_SHARD; memory++) begin
+      row = random_below(256);
+      for (int half = 0; half < 2; half++) begin
+        write_neighbor(((memory / MEMORIES_PER_SHARD) << SHARD_INDEX_BITS) | ((row ^ (half * 255)) << 3) |
+                       (memory % MEMORIES_PER_SHARD), entry);
+      end
+    end
+    egresses.delete();
+    for (int memory = 0; memory < IF_MEMORIES; memory++) begin
+      row = random_below(256);
+      for (int half = 0; half < 2; half++) begin
+        egress = ((row ^ (half * 255)) << 2) | memory;
+        write_interface(egress, {16'($urandom), $urandom}, 12'($urandom), 2'd1);
+        egresses.push_back(egress);
+      end
+    end
+  endtask
+
   task automatic start_traffic(int rate, int random_share);
     traffic_mode = TRAFFIC_POOL;
     traffic_rate = rate;
@@ -1150,6 +1187,8 @@ module nrt_tb;
     int other;
     int held_a;
     int held_b;
+    int target;
+    bit [1:0] operation;
     start_up();
     populate(16, 6);
 
@@ -1254,6 +1293,45 @@ module nrt_tb;
     core_cycles(16);
     wait_idle(1);
     read_interface_row(10'h019);
+
+    // A read command needs one free cycle of its memory, a write-shadow a second one after its read. Lookups of
+    // two rows of one shard 0 memory hold both off, then a single request elsewhere frees that memory for one
+    // cycle, and only the read may finish while the alternation goes on.
+    quiesce();
+    held_a = (40 << 3) | 6;
+    held_b = (41 << 3) | 6;
+    target = (140 << 3) | 6;
+    write_neighbor(held_a, random_entry(populated_egress[1]));
+    write_neighbor(held_b, random_entry(populated_egress[2]));
+    write_neighbor(target, random_entry(populated_egress[3]));
+    for (int pass = 0; pass < 2; pass++) begin
+      operation = (pass == 0) ? OP_READ : OP_WRITE_SHADOW;
+      stage_neighbor(random_entry(populated_egress[4 + pass]));
+      start_alternating(held_a, held_b);
+      core_cycles(20);
+      reg_write(ADDR_NB_COMMAND, neighbor_command_word(target, operation, 1'b0));
+      model.busy = KNOWN_HIGH;
+      core_cycles(60);
+      reg_check(ADDR_STATUS);
+      gap_index = (1 << SHARD_INDEX_BITS) | (7 << 3) | 5;
+      core_cycles(60);
+      if (operation == OP_READ) begin
+        model.busy = EITHER;
+        wait_idle(1);
+        for (int word = 0; word < 4; word++) begin
+          reg_check(ADDR_NB_ROW0 + 16'(word));
+        end
+      end else begin
+        reg_check(ADDR_STATUS);
+        model.busy = EITHER;
+      end
+      traffic_mode = TRAFFIC_FIXED;
+      fixed_index = held_a;
+      core_cycles(16);
+      wait_idle(1);
+    end
+    index_pool.push_back(target);
+    read_neighbor_row(target);
     quiesce();
     check_counters();
   endtask
@@ -1570,11 +1648,36 @@ module nrt_tb;
   task automatic test_core_reset();
     bit [31:0] status;
     int row;
+    int egresses[$];
     start_up();
     populate(16, 4);
     reg_check(ADDR_STATUS);
     reg_write(ADDR_STATUS, 32'h4);
     reg_check(ADDR_STATUS);
+
+    // Every row of both tables reads zero after a core reset. Each memory holds a row and its complement
+    // before it, so that every row address bit of the clear is 1 for one of them and 0 for the other.
+    fill_complement_rows(egresses);
+    core_reset(32);
+    wait_clear_done();
+    sweep_count = 0;
+    traffic_mode = TRAFFIC_SWEEP;
+    traffic_rate = 100;
+    traffic_on = 1'b1;
+    wait (sweep_count >= (1 << INDEX_BITS));
+    quiesce();
+    index_pool.delete();
+    foreach (egresses[i]) begin
+      row = pool_index(i);
+      write_neighbor(row, random_entry(egresses[i]));
+      index_pool.push_back(row);
+    end
+    start_traffic(100, 0);
+    core_cycles(200);
+    quiesce();
+    check_counters();
+    index_pool.delete();
+    populate(16, 4);
 
     // mid-traffic at the minimum length: lookups in flight end, header and miss clear, clear drops counted
     for (int i = 0; i < 3; i++) begin

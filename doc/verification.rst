@@ -1,0 +1,287 @@
+=========================
+Ucluelet-NRT verification
+=========================
+
+Ucluelet-NRT is verified at its pins. One self-checking testbench drives the four pipe
+ports, the management port and both resets of ``nrt_top`` and compares every output with
+a reference model written from the Ucluelet-NRT specification and the interface
+specification. The bench never looks inside the design, so the same runs check the RTL,
+the synthesized and the final netlists, and the shard partition, whose mutants are placed
+in ``u_shard0`` of the top. Two own checks cover what a functional run cannot see, the
+four-state behaviour after each reset and the scan chains.
+
+
+Reference model
+===============
+
+The model (``model/nrt_model_pkg.sv``) holds both tables, the registers and the five
+counters, and is updated by the bench as it drives the ports. Where the specification
+leaves an order free, the model keeps every allowed outcome rather than guessing one.
+
+* Each table row is a list of versions. A command write adds a version that no lookup
+  requested some cycles before the command's register write can see, and that every
+  lookup requested after the command's done must see. Between the two, a lookup may
+  return the old or the new row, and once a response has shown which, the window is
+  narrowed for all later lookups.
+* A lookup's outcomes are built from the row's visible versions and, for a valid entry
+  with good parity, the interface row's visible versions: header, miss flag, neighbor and
+  interface error.
+* A counter is a range, low and high. Events whose count is certain raise both ends, an
+  event that may fall outside the count (near a counter clear, or in the first cycles after
+  a reset) raises only the high end. A read must lie in the range, and a read taken with
+  nothing in flight pins the counter.
+* ``busy`` and ``clear_done`` are known low, known high or either. ``wait`` is checked by
+  the runs that need it, not by the model.
+
+
+Testbench
+=========
+
+The bench (``tb/nrt_tb.sv``) checks these rules in every cycle of every run:
+
+* no slot strobe during the core reset or the clear, the first strobe at least 256 and
+  fewer than 320 cycles after ``rst_core_n`` rises, then exactly one strobe in every cycle
+  in the order 0, 1, 2, 3
+* every accepted request answered exactly 11 cycles later, on its own pipe, with a header
+  and miss flag that the model allows, and no response without a request
+* header and miss unchanged between responses, and zero from the fourth cycle of a core
+  reset
+* the management handshake: ``mgmt_ack`` only after ``mgmt_req``, ``mgmt_rdata`` steady
+  while ``mgmt_ack`` is high and held until the next acknowledge, 0 for a write, and both
+  low during and after a management reset.
+
+Every request out of its slot or during the clear is a drop, and the counters are read
+back after each phase of traffic. Management accesses are checked for their order, not
+their cycle count, because the phase between the clocks is free. A single driver process
+performs every access, which keeps the bench's build to about a minute.
+
+Runs
+----
+
+design.json lists ten runs. Each prints ``FIGURE latency_cycles`` and ends with
+``BENCH PASS`` or ``BENCH FAIL``. The rules are named by the sections of the
+specification (S) and of the interface specification (I). The review rows are those of
+the Ucluelet-NRT design review, first (R1) and second (R2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 24 16
+
+   * - Run
+     - Covers
+     - Rules
+     - Review rows
+   * - ``test=workload``
+     - every pipe requests in every slot for 4,400 cycles over 64 entries, two in every
+       memory, and 16 interface rows with all four tag modes, one lookup per cycle, all
+       16 pipe-shard pairs, counters. Prints ``FIGURE lookup_rate_gps`` and gives the
+       activity for power.
+     - S Lookups, S Formats, I Responses, I Counters
+     -
+   * - ``test=latency``
+     - all 16 pipe-shard pairs at exactly 11 cycles, zero rows miss, requests out of slot
+       and during the clear dropped and counted, at full and partial load
+     - I Slots and acceptance, I Responses, S Clearing
+     - R1-9
+   * - ``test=commands``
+     - write-shadow and commit under traffic, write-shadows of two rows of one memory
+       and then their commits, a commit back to the old copy, staging writes and an
+       overrun while a command waits, read-back of every register, unlisted addresses,
+       read with op 3
+     - S Table updates, I Commands, I Registers, I Where requests meet
+     - R1-4, R1-7
+   * - ``test=hotspot``
+     - lookups to one entry of each shard and to one interface row while commands update
+       them, lookups alternating between two rows of one memory holding a command and an
+       interface write off, the growth and hold of ``wait``, and one free cycle of the
+       memory that lets a read finish but not a write-shadow
+     - S Memory access rule, S Held row, S Command wait, I Commands
+     - R1-1, R2-1
+   * - ``test=errors``
+     - parity injected into the active copy (miss), the shadow copy (no effect) and an
+       interface row (miss), an invalid entry that skips the interface read, an active
+       bit flipped each way (hit, counted), exact counters and counter clears under
+       traffic
+     - S Formats, I Responses, I Counters, I Where requests meet
+     - R1-10, R2-5
+   * - ``test=core_reset``
+     - a row and its complement in every memory of both tables, then a core reset and a
+       lookup of all 8,192 indices, resets at the minimum length in mid-traffic and in
+       ``scan_mode``, a write to ``STATUS`` pending across the reset, a command issued in
+       the first cycle after it, a reset in every cycle of a write-shadow and every other
+       cycle of a commit
+     - S Clearing, S Resets, I Where requests meet, I Reset values of the outputs
+     - R1-5, R1-6, R1-8, R1-9
+   * - ``test=mgmt_reset``
+     - management resets alone, at the minimum length, in every cycle of a staging
+       write and a commit and every other cycle of a read, an access in the first cycle after each,
+       ``core_reset_seen`` kept high and low, lookups unaffected
+     - S Resets, I Where requests meet
+     - R1-8, R2-3, R2-4
+   * - ``test=cross_reset``
+     - a core reset in every cycle of a staging read and every other cycle of a counter
+       read, both resets together at the minimum length from six random states, with
+       and without a command held off, then every register and the written rows
+     - S Resets, S Clock-domain crossing, I Where requests meet
+     - R1-2, R1-8, R2-3, R2-4
+   * - ``test=random,seed=1``, ``test=random,seed=2``
+     - 160 random steps of neighbor and interface writes over the whole index range,
+       commands of every kind, register reads and writes, counter clears and hot
+       entries, under changing traffic with drops
+     - all of the above
+     - R1-3
+
+The first review's rows 12 to 15 and the second review's row 2 concern the floorplan,
+timing and power grid and are covered by sign-off and the floorplan check, not by the
+bench. Row 11 of the first review cannot occur at L = 11.
+
+To run the bench alone, build it with Verilator from the RTL files of design.json, the
+memory models in ``tb/models``, the clock gate model ``checks/icg_model.sv``, the model and
+the bench, and give the run and the clock period::
+
+   verilator --binary --timing --assert --top-module nrt_tb -o Vnrt_tb rtl/nrt_pkg.sv \
+     <the other RTL files> tb/models/*.sv checks/icg_model.sv model/nrt_model_pkg.sv tb/nrt_tb.sv
+   obj_dir/Vnrt_tb +test=hotspot +period_ns=0.943
+
+``+seed=N`` seeds the random choices and ``+verbose`` prints every management access.
+
+
+Sign-off runs
+=============
+
+Sign-off builds the bench itself and runs all ten runs in four ways. The figures are
+those of the runs named in the last section.
+
+Bench
+  The runs on the RTL of the top (``signoff/nrt_top.toml``) and again with the shard
+  configuration (``signoff/nrt_shard.toml``), which is the same bench on the same top.
+
+Gate simulation
+  Every run on the synthesized and on the final netlist, from three random start states
+  and from all ones, with zero-delay cells and the memory models of ``tb/models``. The
+  start state fills the memories too, so the runs judge no output before a reset has
+  acted, which the bench already respects.
+
+Coverage
+  Lines and branches of the RTL over all runs together, at least 90% each.
+
+Mutants
+  Single-bit changes of the RTL (an operator, condition, constant or register inverted
+  or stuck, or a lost reset), 30 drawn over all modules and 20 more in control logic,
+  each run against the ten runs. A mutant is caught when a run fails or hangs. A mutant
+  proved to change no output, or one that changes only a memory's pins while it is idle,
+  is replaced and does not count.
+
+
+Own checks
+==========
+
+``make xcheck``
+  A four-state simulation of the RTL from an unknown start state through each reset,
+  the core reset, the management reset and both together. Once a reset has acted, no
+  control output (slot strobes, response valids and miss flags, ``mgmt_ack``) may be
+  unknown, while requests and accesses run. The RTL's own assertions are left out, since
+  they fire on the unknown state before the first reset.
+
+``make scan-shift``
+  Traces each scan chain in the shard's and the top's netlists and shifts patterns
+  through it with ``scan_mode`` and ``scan_en`` high. Every bit must reach its
+  ``scan_out`` after exactly the traced chain length. The functional bench holds
+  ``scan_en`` low and uses ``scan_mode`` only for a reset.
+
+
+What is not covered
+===================
+
+Counter saturation
+  A counter saturates after 2\ :sup:`32` - 1 events, over four seconds of lookups at
+  line rate, and ``wait`` after 65,535 cycles of a held-off command. Neither is reached
+  in a run, so only counting below saturation is checked.
+
+Clock gates that only save power
+  Several gate enables can be stuck open with no change at any output. A proof replaces
+  most such mutants, and the rest are listed below.
+
+The 1,024-entry build
+  The range check and its status bit exist only under the size parameter, which the
+  bench does not change.
+
+The following mutants survive, and no stimulus at the block's pins can show them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - top 20
+     - ``target_return[0]`` of ``u_shard2``'s station stuck at 0, the choice of the answer
+       path at a target
+     - The answer then leaves by the other port and reaches the home shard through
+       another shard's register, with the same copy in the same cycle.
+   * - top 102
+     - ``y_ans_a_out_last`` of ``u_shard1`` stuck at 1
+     - The two-hop answers that it marks as last are taken by the receiving station as
+       home answers, which deliver the same copy in the same cycle through that
+       station's register instead of the forwarding lane.
+   * - shard 5
+     - the test input of the gate of ``cmd_row`` inverted, so the register loads in
+       every cycle
+     - ``cmd_row`` takes each command's read row before the done pulse instead of with
+       it. The top copies ``cmd_row`` into ``NB_ROW`` only with the done pulse, when both
+       hold the same row.
+   * - shard 13
+     - enable of the gate of ``home_ans_copy`` stuck at 1
+     - The register loads in every cycle, but the top takes a shard's answer only with its
+       valid, and with a valid both load the same value.
+   * - shard 19
+     - reset of the target alignment valid lost
+     - The register is loaded from the reset stage before it in every cycle, so it is
+       clear one cycle into the reset. A lookup it launches in that cycle ends in stages
+       that the reset clears, and its memory read is overwritten by the clear. Every
+       core reset lasts at least 32 cycles.
+   * - shard 25
+     - the majority vote of the active bits without the term of bits 124 and 125
+     - It differs from the majority only for active bits 126 to 124 equal to 011. A
+       commit writes ``{c, c, c}`` with at most bit 124 inverted, a write-shadow keeps
+       them, and the clear writes 000, so that pattern is never stored.
+   * - shard 96
+     - bit 5 of the clear's row counter inverted
+     - The clear then visits the rows in another order, but still every one of the 256
+       rows in 256 cycles, and ends in the same cycle.
+   * - shard 98
+     - the held-row tag dropped at a command's read as well as at its write
+     - The next lookup of that row reads the memory again and gets the same row, which
+       the read did not change. The extra read falls in the cycle after the command's
+       read, when the command does not need the memory, so no command is delayed.
+
+Shard 5 and 13 change the shard's own outputs, ``cmd_row`` and ``home_ans_copy`` between
+valids, which a partition-level bench could see. The interface specification defines the
+partition's ports but not their values between valids.
+
+
+Results
+=======
+
+Sign-off's function checks, ``signoff run --only design,bench,mutants,coverage``, ran at
+commit 8fce0ba on a tree with uncommitted changes, among them the testbench with the free
+cycle test of ``test=hotspot`` and the sweep of ``test=core_reset`` described above:
+
+==============================  ============  =====================
+Figure                          Top           Shard partition
+==============================  ============  =====================
+bench runs passed               10 of 10      10 of 10
+lookup rate (test=workload)     1.0604 G/s    1.0604 G/s
+latency, every run              11 cycles     11 cycles
+lines covered                   526 of 526    192 of 192
+branches covered                210 of 210    74 of 74
+mutants caught, all modules     29 of 30      26 of 30
+mutants caught, control logic   19 of 20      18 of 20
+survivors                       20, 102       5, 13, 19, 25, 96, 98
+==============================  ============  =====================
+
+The ten runs took 2.9 s of simulation together in the top's run. ``test=core_reset`` is
+the longest, with 133,246 cycles and 68,253 lookups in a run of the same bench at that
+commit, 8,192 of them in the sweep after the reset. Gate simulation needs the synthesized
+and final netlists and was not part of these runs.
