@@ -36,12 +36,14 @@ endef
 LAYPNR ?= /usr/local/bin/laypnr
 ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) PNR_TOOL=laypnr
 
-# Shard clock tree. The router's tree builder spends skew on data paths
-# unless a limit bounds it. The reset and scan enable reach every register,
-# so every register counts as a port register and the whole tree is held
-# near its mean arrival. The slew aim keeps the typical corner's clock pins
-# under their limit.
-SHARD_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 50
+# Shard clock tree. The reset and scan enable reach every register, so every
+# register counts as a port register and the whole tree must stay near its
+# mean arrival. The router's tree builder spends skew on data paths unless
+# told not to: within a limit of 30 ps it left one register 45 ps before the
+# mean at sign-off, against 47 ps allowed. Built without timing, the tree is
+# balanced to about 6 ps, and the limit then bounds what repair may change.
+# The slew aim keeps the typical corner's clock pins under their limit.
+SHARD_CTS_ARGS = -max_skew 15 -max_slew 50 -no_timing
 
 # A tool session of the router for the project's own scripts (abstracts, reports)
 PNR_RUN = $(LAYPNR) -threads $(THREADS) -exit -no_init
