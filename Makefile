@@ -64,13 +64,21 @@ SHARD_HEIGHT ?= 120.96
 SHARD_CONFIG := $(NRT_ROOT)/flow/nrt_shard/config.mk
 SHARD_ORFS := $(SHARD)/orfs
 SHARD_RESULTS := $(SHARD_ORFS)/results/asap7/nrt_shard/base
-ORFS_SHARD = $(call orfs,$(SHARD_CONFIG),$(SHARD_ORFS),SHARD_NETLIST=$(SHARD_NETLIST) \
-             SHARD_WIDTH=$(SHARD_WIDTH) SHARD_HEIGHT=$(SHARD_HEIGHT) CTS_ARGS='$(SHARD_CTS_ARGS)')
+# Slack that timing repair keeps in hand from the clock tree on, in ps. The
+# hold margin covers the gap between the flow's timing and sign-off's.
+SHARD_SETUP_MARGIN ?= 10
+SHARD_HOLD_MARGIN ?= 20
+
+SHARD_ORFS_VARS = SHARD_NETLIST=$(SHARD_NETLIST) SHARD_WIDTH=$(SHARD_WIDTH) SHARD_HEIGHT=$(SHARD_HEIGHT) \
+                  CTS_ARGS='$(SHARD_CTS_ARGS)' SETUP_SLACK_MARGIN=$(SHARD_SETUP_MARGIN) \
+                  HOLD_SLACK_MARGIN=$(SHARD_HOLD_MARGIN)
+ORFS_SHARD = $(call orfs,$(SHARD_CONFIG),$(SHARD_ORFS),$(SHARD_ORFS_VARS))
 
 SHARD_FLOORPLAN_SCRIPTS := $(addprefix flow/nrt_shard/,macro_place.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
 SHARD_PLACE_SCRIPTS := $(addprefix flow/nrt_shard/,place_settings.tcl scan_stitch.tcl)
 
-.PHONY: synth-shard floorplan-shard gplace-shard place-shard report-shard ci-shard cts-shard route-shard
+.PHONY: synth-shard floorplan-shard gplace-shard place-shard report-shard ci-shard cts-shard route-shard \
+        eco-shard gds-shard
 
 # synthesis
 $(eval $(call content_stamp,$(SHARD)/stamps/synth,$(SHARD_RTL) $(SHARD_SDC) $(SYNTH_SCRIPT) tools/tools.mk,\
@@ -109,10 +117,11 @@ $(SHARD)/place.done: $(SHARD)/stamps/place
 	touch $@
 place-shard: $(SHARD)/place.done $(SHARD)/place.figures
 
-# clock tree, the memories hung on the register tree, and repair against it
+# clock tree, the memories on a branch of their own, and repair against it
 SHARD_CTS_SCRIPTS := $(addprefix flow/nrt_shard/,cts_prepare.tcl cts_repair.tcl)
 $(eval $(call content_stamp,$(SHARD)/stamps/cts,$(SHARD_RESULTS)/3_place.odb $(SHARD_RESULTS)/3_place.sdc \
-  flow/nrt_shard/config.mk $(SHARD_CTS_SCRIPTS) $(SHARD_SDC),'$(FLOW_DONT_USE)' '$(SHARD_CTS_ARGS)'))
+  flow/nrt_shard/config.mk $(SHARD_CTS_SCRIPTS) $(SHARD_SDC),'$(FLOW_DONT_USE)' '$(SHARD_CTS_ARGS)' \
+  '$(SHARD_SETUP_MARGIN) $(SHARD_HOLD_MARGIN)'))
 $(SHARD)/stamps/cts: $(SHARD)/place.done
 $(SHARD)/cts.done: $(SHARD)/stamps/cts
 	$(ORFS_SHARD) do-4_1_cts do-4_cts
@@ -128,12 +137,49 @@ $(SHARD)/cts.clock: $(SHARD)/cts.done flow/nrt_shard/clock_report.tcl $(SHARD_SD
 
 # global and detailed routing, M2 to M6
 $(eval $(call content_stamp,$(SHARD)/stamps/route,$(SHARD_RESULTS)/4_cts.odb $(SHARD_RESULTS)/4_cts.sdc \
-  flow/nrt_shard/config.mk flow/nrt_shard/route_settings.tcl,'$(FLOW_DONT_USE)'))
+  flow/nrt_shard/config.mk flow/nrt_shard/route_settings.tcl,'$(FLOW_DONT_USE)' \
+  '$(SHARD_SETUP_MARGIN) $(SHARD_HOLD_MARGIN)'))
 $(SHARD)/stamps/route: $(SHARD)/cts.done
 $(SHARD)/route.done: $(SHARD)/stamps/route
 	$(ORFS_SHARD) do-5_1_grt do-5_2_route
 	touch $@
 route-shard: $(SHARD)/route.done
+
+# ECO round on the routed database. The fill and final stages then run in
+# the flow's variant eco, which starts from the ECO's database.
+SHARD_ECO := $(SHARD_ORFS)/results/asap7/nrt_shard/eco
+ORFS_SHARD_ECO = $(call orfs,$(SHARD_CONFIG),$(SHARD_ORFS),$(SHARD_ORFS_VARS) FLOW_VARIANT=eco)
+$(eval $(call content_stamp,$(SHARD)/stamps/eco,$(SHARD_RESULTS)/5_2_route.odb flow/nrt_shard/eco.tcl \
+  flow/nrt_shard/route_settings.tcl $(SHARD_SDC),'$(FLOW_DONT_USE)' '$(SHARD_SETUP_MARGIN) $(SHARD_HOLD_MARGIN)'))
+$(SHARD)/stamps/eco: $(SHARD)/route.done
+$(SHARD)/eco.done: $(SHARD)/stamps/eco
+	@mkdir -p $(SHARD_ECO)
+	NRT_DB=$(SHARD_RESULTS)/5_2_route.odb NRT_SDC=$(NRT_ROOT)/$(SHARD_SDC) NRT_OUT=$(SHARD_ECO) NRT_KIT=$(KIT_DIR) \
+	NRT_MACRO_LIBS='$(SHARD_MACRO_LIBS)' NRT_MACRO_LEFS='$(SHARD_MACRO_LEFS)' NRT_DONT_USE='$(FLOW_DONT_USE)' \
+	NRT_ROUTE_SETTINGS=$(NRT_ROOT)/flow/nrt_shard/route_settings.tcl \
+	NRT_SETUP_MARGIN=$(SHARD_SETUP_MARGIN) NRT_HOLD_MARGIN=$(SHARD_HOLD_MARGIN) \
+	$(PNR_RUN) -log $(SHARD)/eco.log flow/nrt_shard/eco.tcl
+	touch $@
+eco-shard: $(SHARD)/eco.done
+
+# Fillers, the final report with the final DEF next to the database, and the
+# GDS, from the ECO's database
+SHARD_FINAL := $(SHARD_ECO)/6_final
+$(SHARD)/gds.done: $(SHARD)/eco.done
+	$(ORFS_SHARD_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+	  do-6_report do-gds
+	touch $@
+gds-shard: $(SHARD)/gds.done $(SHARD)/final.clock
+$(SHARD)/final.clock: $(SHARD)/gds.done flow/nrt_shard/clock_report.tcl $(SHARD_SDC)
+	$(call SHARD_CLOCK_REPORT,$(SHARD_FINAL).odb,$(SHARD)/final,NRT_ROUTED=1)
+
+# picture of the routed shard, drawn by OpenROAD from the final DEF
+.PHONY: picture-shard
+picture-shard: $(SHARD)/nrt_shard.png
+$(SHARD)/nrt_shard.png: $(SHARD)/gds.done flow/nrt_shard/picture.tcl
+	NRT_KIT=$(KIT_DIR) NRT_MACRO_LEFS='$(SHARD_MACRO_LEFS)' NRT_DEF=$(SHARD_FINAL).def NRT_IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -threads 2 -no_init -exit $(NRT_ROOT)/flow/nrt_shard/picture.tcl \
+	  > $(SHARD)/picture.log 2>&1
 
 # Figures and checks of a placed database: cells, utilization, slack at the
 # slow corner, and the checks that the landing needs.
@@ -164,18 +210,18 @@ equiv-shard: $(SHARD)/gplace.v
 equiv-shard-synth: $(SHARD_NETLIST)
 	$(call SHARD_EQUIV,$(SHARD_NETLIST),$(SHARD)/equiv_synth)
 
-# Timing and layout abstract for the top: one session a corner, from the
-# placed database until the shard is routed
-SHARD_ABSTRACT_DB ?= $(SHARD_RESULTS)/3_place.odb
+# Timing and layout abstract for the top, from the routed shard: one session
+# a corner
+SHARD_ABSTRACT_DB ?= $(SHARD_FINAL).odb
 SHARD_ABSTRACT := $(SHARD)/abstract
 SHARD_ABSTRACT_LEF := $(SHARD_ABSTRACT)/nrt_shard.lef
 SHARD_ABSTRACT_LIBS := $(foreach corner,slow typical fast,$(SHARD_ABSTRACT)/nrt_shard_$(corner).lib)
 .PHONY: abstract-shard
 abstract-shard: $(SHARD_ABSTRACT_LEF) $(SHARD_ABSTRACT_LIBS)
-$(SHARD_ABSTRACT)/view.sdc: $(SHARD_SDC) $(SHARD)/place.done
+$(SHARD_ABSTRACT)/view.sdc: $(SHARD_SDC) $(SHARD)/gds.done
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(SHARD_SDC) > $@
-$(SHARD_ABSTRACT)/nrt_shard_%.lib: $(SHARD)/place.done $(SHARD_ABSTRACT)/view.sdc flow/nrt_shard/abstract.tcl
+$(SHARD_ABSTRACT)/nrt_shard_%.lib: $(SHARD)/gds.done $(SHARD_ABSTRACT)/view.sdc flow/nrt_shard/abstract.tcl
 	NRT_DB=$(SHARD_ABSTRACT_DB) NRT_SDC=$(SHARD_ABSTRACT)/view.sdc NRT_KIT=$(KIT_DIR) NRT_CORNER=$* \
 	NRT_MACRO_LIBS='$(SHARD_MACRO_LIBS)' NRT_MACRO_LEFS='$(SHARD_MACRO_LEFS)' NRT_OUT=$(SHARD_ABSTRACT) \
 	$(PNR_RUN) -log $(SHARD_ABSTRACT)/$*.log flow/nrt_shard/abstract.tcl
@@ -191,4 +237,8 @@ clean-shard:
 CI_TARGETS := ci-shard early-shard
 -include flow/nrt_top/rules.mk
 
-ci: $(CI_TARGETS)
+# ---------------------------------------------------------------------------
+# Own sign-off scripts and the landing checks
+
+-include checks/rules.mk
+include scripts/ci.mk

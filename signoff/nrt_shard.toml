@@ -2,10 +2,12 @@
 include = "signoff/nrt_shard.limits.toml"
 design = "designs/nrt_shard.json"
 
+# The final stages run in the flow's variant eco, after the ECO round on the
+# routed database. Sign-off reads the DEF, written next to the database.
 [files]
 synth = "build/shard/synth/nrt_shard.v"
-odb = "build/shard/orfs/results/asap7/nrt_shard/base/6_final.odb"
-gds = "build/shard/orfs/results/asap7/nrt_shard/base/6_final.gds"
+def = "build/shard/orfs/results/asap7/nrt_shard/eco/6_final.def"
+gds = "build/shard/orfs/results/asap7/nrt_shard/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,4 +1,5 @@
-# Shard abstract for the top: a Liberty view of one corner and the LEF
+# Shard abstract for the top, from the routed database: a Liberty view of one
+# corner and the LEF
 #
 # Each corner gets a session of its own, because with several corners loaded
 # every view would take the slow clock-to-output. The constraints have no
@@ -27,9 +28,22 @@ foreach lib $::env(NRT_MACRO_LIBS) {
     read_liberty $lib
 }
 read_db $::env(NRT_DB)
+
+# The port delays count from the built tree, whose insertion delay the model
+# carries to the top.
+set ::clock_tree_built 1
 read_sdc $::env(NRT_SDC)
+set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
-estimate_parasitics -placement
+
+# A placed database has no wires to extract: its views take the placement estimate.
+if {[info exists ::env(NRT_PLACED)]} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $out/nrt_shard_$corner.spef
+    read_spef $out/nrt_shard_$corner.spef
+}
 
 write_timing_model -library_name nrt_shard_$corner $out/nrt_shard_$corner.lib
 

@@ -43,6 +43,8 @@ set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 if {[info exists ::env(NRT_ROUTED)]} {
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $report.spef
+    read_spef $report.spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

@@ -40,7 +40,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# placement
+# Placement. At a density of 0.62 the logic packed below the middle memory
+# pair so tightly that global routing overflowed there.
 export PLACE_DENSITY ?= 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -56,10 +57,9 @@ export PRE_CTS_TCL = $(SHARD_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(SHARD_FLOW)/cts_repair.tcl
 export SHARD_CONSTRAINTS = $(NRT_ROOT)/constraints/nrt_shard.func.sdc
 
-# routing
+# global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SHARD_FLOW)/route_settings.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
-# timing repair, from the tree on
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# Timing repair from the tree on aims at SETUP_SLACK_MARGIN and
+# HOLD_SLACK_MARGIN, which the Makefile sets for the flow and the ECO alike.

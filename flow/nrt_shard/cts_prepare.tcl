@@ -3,9 +3,10 @@
 # Clock wires are estimated on M5, where the tree runs.
 set_wire_rc -clock -layer M5
 
-# The tree builder would put the memories on a macro tree of their own,
-# clocked well ahead of the registers. Their clock pins are taken off the
-# clock here and hung on the register tree once it is built.
+# With the memories among its sinks, the tree builder balanced them against
+# the registers, and the whole tree came out about 75 ps slower. Their clock
+# pins are taken off the clock here and get a branch of their own once the
+# tree is built.
 set ::memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -1,4 +1,4 @@
-# Memories on the register tree, then timing repair against the built tree
+# Memory clocks, then timing repair against the built tree
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -18,10 +18,49 @@ while {1} {
     set trunk [[$inst findITerm Y] getNet]
 }
 
-# Each memory gets a buffer of its own on the trunk, placed beside the
-# trunk's driver (or its port), and the long wires up to the pins, up to
-# 230 um away, are buffered. The far memories are still clocked 40 to 90 ps after the registers, which
-# the hold repair below pays for on the shared write bus.
+# The memories get a branch of their own from the trunk: one buffer, beside
+# the trunk's driver (or its port), that drives a buffer for each memory, so
+# the trunk sees a single load more. The long wires up to the pins, up to
+# 290 um away, are then buffered. Once routed, the memories are still clocked
+# 45 to 160 ps after the registers at the slow corner, since the clock enters
+# at the south-east corner. The hold repair below pays for it on the shared
+# write bus.
+set branch [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clkmem_branch]
+set branch_net [odb::dbNet_create $block clkmem_branch_net]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $trunk
+[$branch findITerm Y] connect $branch_net
+$branch setLocation {*}$trunk_place
+$branch setPlacementStatus PLACED
+
+# The tree stays as built: every register is a port register, whose arrival
+# must stay near the mean. Its cells and nets are marked dont_touch, which
+# holds for the later steps too, so that neither the repairs nor the buffering
+# of the memory clocks below change it.
+set clock_cells 0
+set nets [list [$port getNet]]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] || $inst eq $branch} continue
+            $inst setDoNotTouch 1
+            incr clock_cells
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    set nets $next
+}
+puts "clock tree: $clock_cells cells kept as built"
+
+# memory buffers
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 foreach entry $::memory_clock_pins {
     lassign $entry name original_net
@@ -31,7 +70,7 @@ foreach entry $::memory_clock_pins {
     set buffer [odb::dbInst_create $block $buffer_master clkmem_$label]
     set net [odb::dbNet_create $block clkmem_${label}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm A] connect $branch_net
     [$buffer findITerm Y] connect $net
     $pin connect $net
     $buffer setLocation {*}$trunk_place

@@ -14,7 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name shard -voltage_domains CORE -pins M6
 add_pdn_stripe -grid shard -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid shard -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid shard -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.54
+# The M5 pitch is half the M6 pitch: at 4.32 um the rails beside the memory
+# halos, where the strap at the row's end gets no via, dropped 0.51% on VSS.
+add_pdn_stripe -grid shard -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_stripe -grid shard -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.54
 add_pdn_connect -grid shard -layers {M1 M2}
 add_pdn_connect -grid shard -layers {M2 M5}

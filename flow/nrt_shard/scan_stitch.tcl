@@ -55,8 +55,18 @@ foreach chain $chains index {0 1} {
         $buffer_input disconnect
         $buffer_input connect $previous
     } else {
+        # Without a buffer of its own the port would meet the last flop's
+        # functional net, and every switching port needs a cell at its pin.
         set tie_net $port_net
-        [$block findBTerm "scan_out\[$index\]"] connect $previous
+        set port [$block findBTerm "scan_out\[$index\]"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$index]
+        set buffered [odb::dbNet_create $block scan_out_buffered_$index]
+        $port connect $buffered
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $buffered
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
     }
     foreach iterm [$tie_net getITerms] {
         set tie [$iterm getInst]
@@ -70,3 +80,6 @@ foreach chain $chains index {0 1} {
     }
     puts "scan chain $index: [llength $chain] flops"
 }
+
+# supplies of the new buffers
+global_connect
