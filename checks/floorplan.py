@@ -18,6 +18,7 @@ ASPECT_MIN = 1.2
 ASPECT_MAX = 1.6
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOP_ROUTING_LAYER = {"nrt_shard": "M6", "nrt_top": "M7"}
+CHAINS = {"nrt_shard": 2, "nrt_top": 9}
 SHARD_ORIENTATION = {"u_shard0": "N", "u_shard1": "FS", "u_shard2": "S", "u_shard3": "FN"}
 
 
@@ -116,7 +117,11 @@ def read_def(path):
             "x": int(place.group(2)) / dbu,
             "y": int(place.group(3)) / dbu,
         })
-    return box, components, pins, read_tracks(text, dbu)
+    nets = {}
+    for item in statements(text, "NETS"):
+        words = item.split()
+        nets[words[1].replace("\\", "")] = re.findall(r"\( (\S+) (\S+) \)", item)
+    return box, components, pins, read_tracks(text, dbu), nets
 
 
 def read_settings(path):
@@ -168,6 +173,22 @@ def common(report, level, box, components, pins, settings, sizes, classes):
     if missing:
         raise Unreadable(f"no LEF size for {', '.join(missing[:5])}")
     return width, height
+
+
+def check_scan(report, level, components, nets):
+    """Every flop is a scan flop, and each chain's ends reach a flop's scan input or a scan output."""
+    flops = [item for item in components if re.match(r"(DFF|SDF|DHL|DLL)", item["master"])]
+    plain = [item["name"] for item in flops if not item["master"].startswith("SDF")]
+    report.rule("scan flops", flops and not plain, f"{len(flops)} flops, {len(plain)} without scan " + ", ".join(plain[:3]))
+    chains = CHAINS[level]
+    net_of_port = {pin: name for name, ends in nets.items() for inst, pin in ends if inst == "PIN"}
+    loose = []
+    for index in range(chains):
+        for port, wanted in ((f"scan_in[{index}]", ("SI", "scan_in[0]", "scan_in[1]")), (f"scan_out[{index}]", ("QN", "Q", "Y"))):
+            ends = [pin for inst, pin in nets.get(net_of_port.get(port, ""), []) if inst != "PIN"]
+            if not any(pin in wanted for pin in ends):
+                loose.append(port)
+    report.rule("scan chains", not loose, f"{chains} chains, {len(loose)} loose ends " + ", ".join(loose[:4]))
 
 
 def check_shard(report, box, components, pins, settings, sizes, classes):
@@ -312,9 +333,10 @@ def main():
     report = Report()
     try:
         sizes, classes = read_lef_sizes(args.lef)
-        box, components, pins, tracks = read_def(args.def_path)
+        box, components, pins, tracks, nets = read_def(args.def_path)
         settings = read_settings(args.settings)
         common(report, args.level, box, components, pins, settings, sizes, classes)
+        check_scan(report, args.level, components, nets)
         if args.level == "nrt_shard":
             check_shard(report, box, components, pins, settings, sizes, classes)
         else:

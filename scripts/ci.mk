@@ -38,10 +38,11 @@ early-top: $(CI_TOP_SYNTH)/nrt_top.v $(foreach corner,slow typical fast,$(CI_SHA
 	signoff run signoff/nrt_top.toml --early $(CI_TOP_SYNTH)/nrt_top.v --out $(CI_OUT)/early_top \
 	  -D shard_views=$(CI_SHARD_VIEWS) -D shard_lef=$(CI_SHARD_VIEWS)/nrt_shard.lef
 
-# floorplan and scan targets of the placed shard and of the placed top
+# Floorplan targets of the placed shard and of the placed top. The shard is taken after detailed
+# placement, since global placement still lets cells overlap the memories.
 FLOORPLAN_CHECK = python3 checks/floorplan.py
-check-floorplan-shard: $(SHARD)/gplace.figures
-	$(FLOORPLAN_CHECK) --level nrt_shard --def $(SHARD)/gplace.def --settings flow/nrt_shard/config.mk \
+check-floorplan-shard: $(SHARD)/place.figures
+	$(FLOORPLAN_CHECK) --level nrt_shard --def $(SHARD)/place.def --settings flow/nrt_shard/config.mk \
 	  --lef $(KIT_CELL_LEFS) $(SHARD_MACRO_LEFS)
 
 TOP_PLACED_DEF ?= $(BUILD)/top/nrt_top_place.def
@@ -49,16 +50,17 @@ check-floorplan-top:
 	$(FLOORPLAN_CHECK) --level nrt_top --def $(TOP_PLACED_DEF) --settings flow/nrt_top/config.mk \
 	  --lef $(KIT_CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef $(SHARD_ABSTRACT_LEF)
 
-# The check must fail on a shard whose memory is turned and whose pin is moved to the wrong side.
-check-floorplan-selftest: $(SHARD)/gplace.figures
+# The check must fail on a shard whose memory is turned, whose pin is on the wrong side and whose chain is cut.
+check-floorplan-selftest: $(SHARD)/place.figures
 	@mkdir -p $(CI_OUT)
-	python3 scripts/bad_floorplan.py $(SHARD)/gplace.def $(CI_OUT)/bad_shard.def
+	python3 scripts/bad_floorplan.py $(SHARD)/place.def $(CI_OUT)/bad_shard.def
 	if $(FLOORPLAN_CHECK) --level nrt_shard --def $(CI_OUT)/bad_shard.def --settings flow/nrt_shard/config.mk \
 	  --lef $(KIT_CELL_LEFS) $(SHARD_MACRO_LEFS) > $(CI_OUT)/bad_shard.txt; then \
 	  cat $(CI_OUT)/bad_shard.txt; echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	grep -q "FAIL  memory pairs" $(CI_OUT)/bad_shard.txt
 	grep -q "FAIL  pin sides" $(CI_OUT)/bad_shard.txt
-	@echo "the floorplan check fails on a turned memory and a pin on the wrong side, as it must"
+	grep -q "FAIL  scan chains" $(CI_OUT)/bad_shard.txt
+	@echo "the floorplan check fails on a turned memory, a pin on the wrong side and a cut chain, as it must"
 
 CI_TARGETS += signoff-function-top signoff-function-shard early-top check-floorplan-shard check-floorplan-selftest
 
