@@ -242,3 +242,4 @@ CI_TARGETS := ci-shard early-shard
 
 -include checks/rules.mk
 include scripts/ci.mk
+include scripts/release.mk
