@@ -1,4 +1,5 @@
-# Top level in the stock flow. NRT_ROOT, TOP_NETLIST and SHARD_VIEWS come from rules.mk.
+# Top level in the stock flow. NRT_ROOT, TOP_NETLIST, TOP_FLOW_SDC, SHARD_VIEWS, TOP_SHARD_LEF and SHARD_GDS
+# come from rules.mk.
 
 export DESIGN_NAME = nrt_top
 export DESIGN_NICKNAME = nrt_top
@@ -14,7 +15,7 @@ export SDC_FILE = $(NRT_ROOT)/constraints/nrt_top.func.sdc
 # repairs see hold at the fast one.
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SHARD_VIEWS)/nrt_shard.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_SHARD_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SHARD_VIEWS)/nrt_shard_slow.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
@@ -25,6 +26,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 # floorplan: the outline follows the shard abstract (floorplan.tcl), pins by pins.tcl
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/pins.tcl
+export PRE_MACRO_PLACE_TCL = $(TOP_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/place_instances.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/port_regions.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -40,4 +42,23 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# clock tree
+# The stock repair after the tree would time the ports against the ideal clock. The post-tree hook
+# reads the constraints again once the tree stands, so the port delays count from the registers' mean
+# arrival, and repairs there at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
+export TOP_CONSTRAINTS = $(TOP_FLOW_SDC)
+export TOP_SHARD_SLOW_LIB = $(SHARD_VIEWS)/nrt_shard_slow.lib
+
+# timing repair, from the tree on (ps)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# routing and the final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+export ADDITIONAL_GDS = $(SHARD_GDS)

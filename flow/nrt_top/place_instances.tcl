@@ -59,6 +59,16 @@ set shard_places [dict create \
   1 [list $::plan::strip 0.0 MX] \
   2 [list $east_x 0.0 R180] \
   3 [list $east_x $spine_top MY]]
+# The shard's pins sit on its own M4 and M5 tracks (offset 0.012, pitch 0.048 um). Mirrored, a pin
+# lands half a track off the top's grid, so a copy flipped about an axis moves 0.024 um along it.
+set half_track 0.024
+foreach number {1 2} {
+  dict set shard_places $number [lreplace [dict get $shard_places $number] 1 1 $half_track]
+}
+foreach number {2 3} {
+  lassign [dict get $shard_places $number] x y orientation
+  dict set shard_places $number [list [expr { $x + $half_track }] $y $orientation]
+}
 set shards [instances_of nrt_shard]
 if { [llength $shards] != 4 } {
   utl::error FLW 920 "expected four nrt_shard instances, found [llength $shards]"

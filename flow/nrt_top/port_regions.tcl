@@ -16,7 +16,7 @@ foreach blockage [$block getBlockages] {
 }
 
 proc is_register {inst} {
-  regexp {^(S?DFF|ASYNC_DFF)} [[$inst getMaster] getName]
+  regexp {^(S?DFF|SDFH|ASYNC_DFF)} [[$inst getMaster] getName]
 }
 
 proc is_repeater {inst} {
