@@ -66,7 +66,7 @@ check-flat-timing:
 # are left out: they fire on the unknown start state before any reset.
 CHECK_SIM = $(SIM_RUN)
 XCHECK_RUN = $(CHECK_SIM) $(SIM_NO_ASSERT) $(1) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
-             checks/icg_model.sv checks/xcheck_tb.sv $(SIM_TOP) xcheck_tb
+             checks/icg_model.sv checks/ao22_model.sv checks/xcheck_tb.sv $(SIM_TOP) xcheck_tb
 xcheck:
 	@mkdir -p $(CHECKS_OUT)
 	$(call XCHECK_RUN,$(TOP_RTL)) > $(CHECKS_OUT)/xcheck.log 2>&1 || { tail -30 $(CHECKS_OUT)/xcheck.log; exit 1; }
