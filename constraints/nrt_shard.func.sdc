@@ -72,7 +72,10 @@ set_input_delay {*}$outside -max 283 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
 # scan chain ends
-set_input_delay {*}$outside -max 472 [get_ports scan_in*]
+# A scan input comes from the top's north pins, whose functional budget is already half the
+# period, and crosses up to 300 um of the top to the shard's inner corner. The shard keeps a
+# quarter of the period from its pin to the first flop of the chain.
+set_input_delay {*}$outside -max 707 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 472 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

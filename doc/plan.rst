@@ -669,7 +669,12 @@ the 915 ps that remain after the setup uncertainty.
      - 632
      - the top's reset synchronizer and test controls near the die center, with most of
        the cycle left for the fan-out to every register of the shard
-   * - ``scan_in`` in, ``scan_out`` out
+   * - ``scan_in`` in
+     - 707
+     - 208
+     - the top's north scan pins, whose own budget in ``func`` is already half the period,
+       and up to about 300 um of the top to the inner corner
+   * - ``scan_out`` out
      - 472
      - 443
      - the neighboring part of the chain at the top

@@ -50,8 +50,11 @@ name = ["rst_core_n", "scan_en"]
 input_pct = [0.0, 30.0]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_pct = [0.0, 50.0]
+name = ["scan_in*"]
+input_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = ["scan_out*"]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
