@@ -1,0 +1,208 @@
+Runs
+====
+
+One row for each run that decided something, in the order they were made. Slack is the
+worst setup slack at the slow corner and the worst hold slack over both corners, from
+the flow's own report up to placement and from sign-off's extraction after routing.
+Overflow is global-route overflow in tracks. DRC counts the router's checker and, for
+sign-off runs, the kit's deck beyond the stock blocks' rules. The record of each run is
+in the file named in the last column.
+
+Shard partition
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, utilization
+     - Record
+   * - trial synthesis
+     - synthesis
+     - +3 (estimate)
+     -
+     -
+     -
+     -
+     - 2,923
+     - ``01_trial_synthesis.rst``
+   * - outline 190.08 x 138.24
+     - placement
+     - +59
+     - 0
+     -
+     -
+     -
+     - 4,071, 45.4%
+     - ``02_shard_placement.rst``
+   * - outline 190.08 x 120.96
+     - placement
+     - +56
+     - 0
+     -
+     - 222
+     -
+     - 4,178, 51.8%
+     - ``02_shard_placement.rst``
+   * - channels kept free
+     - placement
+     - +97
+     - 0
+     -
+     - 10
+     -
+     - 4,064, 51.8%
+     - ``02_shard_placement.rst``
+   * - first route, sign-off run 1
+     - GDS
+     - +64.6
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 5,585, 52.4%
+     - ``shard/03_signoff.rst``
+   * - grid and hold margin, run 2
+     - GDS
+     - +51.9
+     - 0
+     - +22.8
+     - 0
+     - 0
+     -
+     - ``shard/03_signoff.rst``
+   * - scan output buffer, run 3
+     - GDS
+     - +67.7
+     - 0
+     - +21.1
+     - 0
+     - 0
+     -
+     - ``shard/03_signoff.rst``
+   * - balanced tree, runs 4 to 6
+     - GDS
+     - +51.6
+     - 0
+     - +23.0
+     - 0
+     - 0
+     - 6,812, 52.8%
+     - ``shard/03_signoff.rst``
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, utilization
+     - Record
+   * - trial synthesis
+     - synthesis
+     - +1 (estimate)
+     -
+     -
+     -
+     -
+     - 5,210
+     - ``01_trial_synthesis.rst``
+   * - macro placer fences
+     - failed in global placement (GPL-0303)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``03_top_placement.rst``
+   * - drop flag in the strip
+     - placement
+     - -84.7
+     - -2,114
+     -
+     -
+     -
+     - 7,192
+     - ``03_top_placement.rst``
+   * - drop flag at the counter
+     - placement
+     - +54.8
+     - 0
+     -
+     -
+     -
+     - 7,155
+     - ``03_top_placement.rst``
+   * - memories on leaf nets
+     - GDS
+     - -61.2
+     -
+     -
+     - 1,894
+     - 0
+     - 14,022
+     - ``top/01_layout.rst``
+   * - memory clock buffers
+     - GDS
+     - met
+     -
+     - -68
+     -
+     - 0
+     -
+     - ``top/01_layout.rst``
+   * - reset hold in the flow, run 1
+     - GDS
+     - -35.3
+     -
+     - +12.4
+     - 1,013
+     - 0
+     - 14,589
+     - ``top/02_signoff.rst``
+   * - shards balanced, run 2
+     - GDS
+     - -36.7
+     -
+     -
+     -
+     -
+     -
+     - ``top/02_signoff.rst``
+   * - leaf nets evened, run 3
+     - GDS
+     - -41.2
+     -
+     -
+     -
+     -
+     -
+     - ``top/02_signoff.rst``
+   * - fresh shard views, run 4
+     - GDS
+     - -8.2
+     - -9.3
+     - +14.2
+     - 1,046
+     - 0
+     - 14,406
+     - ``top/02_signoff.rst``
+
+The top's global route ended with overflow (1,046 tracks in run 4), which the detailed
+router cleared with no violation. Where the overflow lies has not been analysed yet.
+Cells at the top count its own placed cells without taps and fill, and the shards add
+6,812 each.
