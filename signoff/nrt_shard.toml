@@ -51,7 +51,13 @@ input_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = ["scan_in*"]
+modes = ["func"]
 input_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = ["scan_out*"]
