@@ -90,3 +90,17 @@ joined their supplies already at placement, which the landing's placement
 check asks for). The final DEF came out byte for byte the same, and the GDS
 differed only because it was streamed again, so the whole run was repeated on
 it, with the same figures and verdict.
+
+Run 7
+-----
+
+The top's run 4 missed setup by 8.2 ps from ``scan_in[3]`` into
+``u_shard1/scan_in[1]``. The top's own budget for a scan input in the functional
+mode is half the period, and the shard kept the other half for its pin to the
+first flop, so the 150 um of the top's wire had only the clock offset. The shard
+now keeps a quarter of the period there (707 ps outside), and the rebuilt shard
+passes the whole sign-off again: setup +52.3 ps at SS, hold +21.8 ps at FF, IR
+drop 0.15% on VDD and 0.16% on VSS, 6,802 placed cells, 52.8% utilization. A first
+run on that layout failed ``sdc`` in ``shift``, where the new three-quarter entry
+had been applied too. The shift mode keeps its half period. The summary is in
+``04_signoff_run7.txt``.
