@@ -58,6 +58,10 @@ export TOP_SHARD_SLOW_LIB = $(SHARD_VIEWS)/nrt_shard_slow.lib
 # timing repair, from the tree on (ps)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+# Sign-off's extraction read the scan_mode inverter's net at 0.40 ns of slew where the limit is
+# 0.32 ns and the flow's repair had seen it inside, so repair keeps a fifth of every limit in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing and the final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

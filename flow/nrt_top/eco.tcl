@@ -11,9 +11,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 remove_fillers
 
+# scan_mode is held by case analysis in both modes, so its inverter's net has no transition for the
+# timer and repair never sees its slew, which sign-off measures all the same (0.38 ns against 0.32).
+# Repair the limits once with the test controls released, then hold them again.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
+
 # Each round extracts, repairs setup, hold and limits, and routes the changed nets again.
 repair_routed_timing -rounds 3 -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
