@@ -182,12 +182,32 @@ def check_scan(report, level, components, nets):
     report.rule("scan flops", flops and not plain, f"{len(flops)} flops, {len(plain)} without scan " + ", ".join(plain[:3]))
     chains = CHAINS[level]
     net_of_port = {pin: name for name, ends in nets.items() for inst, pin in ends if inst == "PIN"}
+    master = {item["name"]: item["master"] for item in components}
+    output_net = {}
+    for name, ends in nets.items():
+        for inst, pin in ends:
+            if pin == "Y" and master.get(inst.replace("\\", ""), "").startswith("BUF"):
+                output_net[inst.replace("\\", "")] = name
+
+    # the scan input's net, followed through the port buffers
+    def input_ends(net):
+        ends = []
+        for inst, pin in nets.get(net, []):
+            inst = inst.replace("\\", "")
+            if inst != "PIN" and pin == "A" and inst in output_net:
+                ends += input_ends(output_net[inst])
+            elif inst != "PIN":
+                ends.append(pin)
+        return ends
+
     loose = []
     for index in range(chains):
-        for port, wanted in ((f"scan_in[{index}]", ("SI", "scan_in[0]", "scan_in[1]")), (f"scan_out[{index}]", ("QN", "Q", "Y"))):
-            ends = [pin for inst, pin in nets.get(net_of_port.get(port, ""), []) if inst != "PIN"]
-            if not any(pin in wanted for pin in ends):
-                loose.append(port)
+        in_ends = input_ends(net_of_port.get(f"scan_in[{index}]", ""))
+        if not any(pin in ("SI", "scan_in[0]", "scan_in[1]") for pin in in_ends):
+            loose.append(f"scan_in[{index}]")
+        out_ends = [pin for inst, pin in nets.get(net_of_port.get(f"scan_out[{index}]", ""), []) if inst != "PIN"]
+        if not any(pin in ("QN", "Q", "Y") for pin in out_ends):
+            loose.append(f"scan_out[{index}]")
     report.rule("scan chains", not loose, f"{chains} chains, {len(loose)} loose ends " + ", ".join(loose[:4]))
 
 

@@ -95,6 +95,15 @@ Shard partition
      - 0
      - 6,812, 52.8%
      - ``shard/03_signoff.rst``
+   * - scan input budget, run 7
+     - GDS
+     - +52.3
+     - 0
+     - +21.8
+     - 0
+     - 0
+     - 6,802, 52.8%
+     - ``shard/03_signoff.rst``
 
 Top level
 ---------
@@ -201,8 +210,28 @@ Top level
      - 0
      - 14,406
      - ``top/02_signoff.rst``
+   * - bypass cell and scan budget, run 5
+     - GDS
+     - met
+     -
+     - met
+     -
+     - 0
+     -
+     - ``top/02_signoff.rst``
+   * - scan_mode net repaired, run 6
+     - GDS
+     - +4.9
+     - 0
+     - +14.7
+     -
+     - 0
+     - 13,822
+     - ``top/02_signoff.rst``
 
 The top's global route ended with overflow (1,046 tracks in run 4), which the detailed
 router cleared with no violation. Where the overflow lies has not been analysed yet.
+Setup and hold in run 5 met at the checks it reached; the run was stopped on its slew
+failure before its later checks.
 Cells at the top count its own placed cells without taps and fill, and the shards add
 6,812 each.

@@ -45,7 +45,7 @@ check-floorplan-shard: $(SHARD)/place.figures
 	$(FLOORPLAN_CHECK) --level nrt_shard --def $(SHARD)/place.def --settings flow/nrt_shard/config.mk \
 	  --lef $(KIT_CELL_LEFS) $(SHARD_MACRO_LEFS)
 
-TOP_PLACED_DEF ?= $(BUILD)/top/nrt_top_place.def
+TOP_PLACED_DEF ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.def) $(BUILD)/top/nrt_top_place.def)
 check-floorplan-top:
 	$(FLOORPLAN_CHECK) --level nrt_top --def $(TOP_PLACED_DEF) --settings flow/nrt_top/config.mk \
 	  --lef $(KIT_CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef $(SHARD_ABSTRACT_LEF)

@@ -69,3 +69,26 @@ lookup rate, latency            1.0604 G/s, 11 cycles
 Power and drop count each shard at its own run's power. ``lvs``, ``routing``,
 ``ir``, ``clocks``, ``equiv``, ``rtl``, ``gatesim``, ``mutants``, ``drc`` and
 ``levels`` pass.
+
+Runs 5 and 6
+------------
+
+Two changes came in before run 5. The reset bypass of the synchronizers is now the kit's
+AND-OR cell written out in the RTL, so synthesis adds no consensus term through which the
+raw pin reached the registers, and the shard keeps a quarter of the period from its scan
+input to its first flop (707 ps outside), which gives the top's wire from the north pins
+the room it lacked. Run 5 passed ``slack`` and ``crossings``, and failed ``electrical``::
+
+    fail slew/func/SS: 15 pins over; worst _07550_/A1 0.4007 ns (at most 0.32)
+
+The net is the output of the inverter of ``scan_mode``. Case analysis holds ``scan_mode``
+in both modes, so the timer in the flow saw no transition on it and repair never buffered
+it, while sign-off measures its slew all the same. A repair margin of 20% alone did not
+help (0.383 ns). The ECO stage now repairs the limits once with ``scan_mode`` released,
+which put one buffer on the net, and holds it again.
+
+Run 6 passed 29 checks, among them ``slack`` (setup +4.9 ps at SS, hold +14.7 ps),
+``electrical``, ``crossings``, ``drc``, ``lvs``, ``ir`` (1.31% on VDD, 1.16% on VSS),
+``gatesim``, ``mutants`` and ``levels``. Its one failure was ``record``, on the pending
+row that had waited for this first recorded run. The row is removed, and a run that shows
+the verdict without it has not been made yet. The summary is in ``03_signoff_run6.txt``.

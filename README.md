@@ -18,35 +18,44 @@ port registers.
 
 ## Targets and results
 
-Both levels reached GDS and ran the whole sign-off. The shard partition is signed off
-(SIGNOFF PASS, whole run 6 of `runs/shard/03_signoff.rst`, on the layout of commit
-79c0e8a). The top is **not signed off**: its last whole run (run 4 of
-`runs/top/02_signoff.rst`, commit 6c49000) passed 27 checks and left three, which stand
-in `signoff/pending` with their figures. Flat timing across both levels has not yet run
-on the final layouts. Figures that rest on the memories' typical-only timing view or on
-their stated power are estimates.
+Both levels reached GDS and ran the whole sign-off. The shard partition is signed off:
+SIGNOFF PASS in its whole run 7 (`runs/shard/03_signoff.rst`, layout of commit b04562e).
+The top's whole run 6 (`runs/top/02_signoff.rst`, layout of commit 69bad04) passed all 29
+of its checks but `record`, which failed only on the pending row that waited for that first
+recorded run; the row is gone, and a run that shows the verdict without it has not been
+made. The block is **not signed off**: flat timing across both levels, the project's own
+script, fails (setup -81.3 ps and hold -26.8 ps at SS in `func`, with 138 drivers left
+without parasitics in that session) and stands in `signoff/pending`. Figures that rest on
+the memories' typical-only timing view or on their stated power are estimates.
 
 | target (requirements) | measured | run |
 | --- | --- | --- |
 | one lookup per cycle, 1.06 G lookups/s | 1.0604 lookups per ns over 4,400 cycles | bench run `test=workload` |
 | fixed latency, at most 14 cycles, every pipe and shard | 11 cycles for all 16 pipe-shard pairs | bench run `test=latency` |
-| setup at SS with OCV, clock 943 ps | shard +51.6 ps; top -8.2 ps (3 endpoints, scan input in `func`) | whole sign-off of each level |
-| hold at SS and FF | shard +23.0 ps; top +14.2 ps | whole sign-off of each level |
-| pipe budgets 615 ps, management 2.0 ns, scan 50%, uncertainty 28/8 ps | constraints pass sign-off's `sdc` and `constrained`; port registers within 39 ps of the mean clock (47 allowed) | whole sign-off of the top |
+| setup at SS with OCV, clock 943 ps | shard +52.3 ps; top +4.9 ps (each level on its own); flat -81.3 ps | whole sign-off of each level; `make check-flat-timing` |
+| hold at SS and FF | shard +21.8 ps; top +14.7 ps; flat -26.8 ps | whole sign-off of each level; `make check-flat-timing` |
+| pipe budgets 615 ps, management 2.0 ns, scan 50%, uncertainty 28/8 ps | constraints pass sign-off's `sdc` and `constrained`; port registers within 31 ps of the mean clock (47 allowed) | whole sign-off of the top |
 | partition utilization 52% | 51.8% placed (the outline is sized there), 52.8% after the tree and hold repair | `make check-floorplan-shard`, shard sign-off |
 | plain channels 12 um at most | 8.66 um | `make check-floorplan-top` |
 | die aspect 1.2 to 1.6, wider than tall | 406.08 x 293.76 um, 1.38 | top sign-off goal `die_aspect` |
-| SLVT at most 32% of cells | shard 2.9%, top 7.3% (placed), whole block 4.0% | `make check-slvt` |
+| SLVT at most 32% of cells | shard 4.7%, top 13.3%, whole block 7.6% | `make check-slvt` on the final layouts |
 | layers: shard M1 to M6, top M1 to M7, M8 and M9 power | held | sign-off `routing` at both levels |
-| static IR drop 2.5% per rail (0.5% shard, 2.0% top) | shard 0.18% (VSS), top 1.31% | sign-off `ir` at both levels |
-| cells (estimate 82,000, 18,000 a shard, 10,000 top) | 6,812 placed a shard and 14,406 at the top, 41,654 in all; 2,915 and 5,127 synthesized | sign-off `placement` and `size` |
+| static IR drop 2.5% per rail (0.5% shard, 2.0% top) | shard 0.15% and 0.16%, top 1.31% and 1.16%, summed 1.46% (VDD) and 1.32% (VSS) | sign-off `ir` at both levels, `make check-ir` |
+| cells (estimate 82,000, 18,000 a shard, 10,000 top) | 6,802 placed a shard and 13,822 at the top, 41,030 in all; 2,915 and 5,084 synthesized | sign-off `placement` and `size` |
 | coverage 90% of lines and branches | 100% of lines and branches at both levels | sign-off `coverage` |
 | DRC and LVS | no marker beyond the stock blocks' rules, LVS clean, at both levels | sign-off `drc`, `lvs` |
 
-Still open: the top's setup miss on `scan_in` into the shards in the functional mode, the
-reset bypass that synthesis built with a path from the raw reset pin to the registers
-(`crossings`), the top's row in `runs/signoff.csv`, and flat timing on the final layouts.
-The RTL is not yet frozen.
+Also measured: scan shift through all nine chains of the routed top and both of the
+shard (`make scan-shift`, 6,714 and 1,116 bits), the four-state reset run with no unknown
+control output (`make xcheck`), and mutants caught 29 of 30 and 19 of 20 at the top. The
+clock-path slew check does not apply, since no constraint limits clock-path slew.
+
+Still open: flat timing across both levels (above), a whole run of the top that shows its
+verdict with the stale row gone, and the top's global-route overflow, which the detailed
+router clears but which has not been analysed.
+
+The RTL is frozen at commit 6db6783 (the reset bypass cell). A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Documents
 
