@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
+
+# Outline at RTL freeze: the shard at 52% utilization, memories included
+[[goal]]
+figure = "die_area_um2"
+max = 22993

@@ -74,3 +74,8 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.2
 max = 1.6
+
+# Outline at RTL freeze: four shards at 52% utilization, the spine, the strips and the channels
+[[goal]]
+figure = "die_area_um2"
+max = 119291
