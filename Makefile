@@ -225,7 +225,7 @@ $(SHARD_ABSTRACT)/nrt_shard_%.lib: $(SHARD)/gds.done $(SHARD_ABSTRACT)/view.sdc 
 	NRT_DB=$(SHARD_ABSTRACT_DB) NRT_SDC=$(SHARD_ABSTRACT)/view.sdc NRT_KIT=$(KIT_DIR) NRT_CORNER=$* \
 	NRT_MACRO_LIBS='$(SHARD_MACRO_LIBS)' NRT_MACRO_LEFS='$(SHARD_MACRO_LEFS)' NRT_OUT=$(SHARD_ABSTRACT) \
 	$(PNR_RUN) -log $(SHARD_ABSTRACT)/$*.log flow/nrt_shard/abstract.tcl
-$(SHARD_ABSTRACT_LEF): $(SHARD_ABSTRACT)/nrt_shard_slow.lib
+$(SHARD_ABSTRACT_LEF) $(SHARD_ABSTRACT)/nrt_shard_slow.insertion: $(SHARD_ABSTRACT)/nrt_shard_slow.lib
 
 .PHONY: clean-shard
 clean-shard:

@@ -47,6 +47,25 @@ if {[info exists ::env(NRT_PLACED)]} {
 
 write_timing_model -library_name nrt_shard_$corner $out/nrt_shard_$corner.lib
 
+# Mean clock arrival at the registers, midway between early and late, for the top's tree. The view's
+# max_clock_tree_path is the latest memory clock pin, some 160 ps later than the registers.
+set arrivals {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    with_output_to_variable text { report_arrival -digits 6 [get_pins "[$inst getName]/CLK"] }
+    if {[regexp {\(clk_core \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+}
+if {[llength $arrivals] == 0} {
+    error "no register clocked by clk_core"
+}
+set stream [open $out/nrt_shard_$corner.insertion w]
+puts $stream [format "%.2f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $stream
+
 # The LEF has no corner: the slow session writes it.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/nrt_shard.lef

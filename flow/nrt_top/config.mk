@@ -53,7 +53,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export TOP_CONSTRAINTS = $(TOP_FLOW_SDC)
-export TOP_SHARD_SLOW_LIB = $(SHARD_VIEWS)/nrt_shard_slow.lib
+export TOP_SHARD_INSERTION = $(SHARD_VIEWS)/nrt_shard_slow.insertion
 
 # timing repair, from the tree on (ps)
 export SETUP_SLACK_MARGIN = 10
@@ -64,5 +64,6 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # routing and the final report
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_settings.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
 export ADDITIONAL_GDS = $(SHARD_GDS)

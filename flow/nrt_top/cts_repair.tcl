@@ -125,12 +125,14 @@ proc slow_arrival {pin} {
   expr { ($early + $late) / 2.0 }
 }
 
-# Shard insertion delay at the slow corner, from the first value of max_clock_tree_path in its view
-set view [open $::env(TOP_SHARD_SLOW_LIB)]
-set text [read $view]
-close $view
-if { ![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> insertion] } {
-  utl::error FLW 964 "the shard's slow view gives no insertion delay"
+# Shard insertion delay at the slow corner: the mean arrival at its registers, which its abstract
+# writes beside the views. The view's max_clock_tree_path is its latest memory clock pin, and
+# balancing to that put the shard's registers 147 ps ahead of the top's in flat timing.
+set stream [open $::env(TOP_SHARD_INSERTION)]
+set insertion [string trim [read $stream]]
+close $stream
+if { ![string is double -strict $insertion] || $insertion <= 0 } {
+  utl::error FLW 964 "the shard's slow insertion delay is not a positive number: $insertion"
 }
 
 # The tree builder balances the shards by its own estimate, which put their registers 100 to 140 ps
@@ -154,12 +156,14 @@ foreach shard [$block getInsts] {
   set name [$shard getName]
   set pin [$shard findITerm clk_core]
   set location [list [[$pin getBBox] xMin] [[$pin getBBox] yMin]]
-  set target [expr { $mean - $insertion - 5.0 }]
+  set target [expr { $mean - $insertion }]
   if { [slow_arrival $name/clk_core] eq "" } {
     utl::error FLW 963 "no clk_core arrival at $name/clk_core"
   }
   set count 0
-  while { [slow_arrival $name/clk_core] < $target && $count < 16 } {
+  set before [slow_arrival $name/clk_core]
+  while { [slow_arrival $name/clk_core] < $target && $count < 24 } {
+    set before [slow_arrival $name/clk_core]
     set input [$pin getNet]
     set buffer [odb::dbInst_create $block $delay_master clkdelay_${name}_$count]
     set output [odb::dbNet_create $block clkdelay_${name}_${count}_net]
@@ -171,6 +175,19 @@ foreach shard [$block getInsts] {
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     incr count
+    estimate_parasitics -placement
+  }
+
+  # The last buffer goes again if it passed the target by more than the one before fell short.
+  if { $count > 0 && [slow_arrival $name/clk_core] - $target > $target - $before } {
+    incr count -1
+    set buffer [$block findInst clkdelay_${name}_$count]
+    set input [[$buffer findITerm A] getNet]
+    set output [$pin getNet]
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $pin connect $input
     estimate_parasitics -placement
   }
   utl::info FLW 965 [format "%s: %d delay buffers, clock pin at %.1f ps, registers at %.1f ps against a mean of %.1f ps" \

@@ -80,7 +80,7 @@ place-top: $(TOP)/place.done picture-top report-top
 # clock tree: the memories hung on the register tree, and repair at both corners against it
 TOP_CTS_SCRIPTS := $(addprefix flow/nrt_top/,cts_prepare.tcl cts_repair.tcl)
 $(eval $(call content_stamp,$(TOP)/stamps/cts,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP)/flow.sdc \
-  flow/nrt_top/config.mk $(TOP_CTS_SCRIPTS),'$(FLOW_DONT_USE)' '$(TOP_CTS_ARGS)'))
+  flow/nrt_top/config.mk $(TOP_CTS_SCRIPTS) $(SHARD_VIEWS)/nrt_shard_slow.insertion,'$(FLOW_DONT_USE)' '$(TOP_CTS_ARGS)'))
 $(TOP)/stamps/cts: $(TOP)/place.done
 $(TOP)/cts.done: $(TOP)/stamps/cts
 	$(ORFS_TOP) do-cts
@@ -94,7 +94,7 @@ $(TOP)/cts.clock: $(TOP)/cts.done flow/nrt_top/clock_report.tcl
 	$(call TOP_CLOCK_REPORT,$(TOP_RESULTS)/4_cts.odb,$@)
 
 # global and detailed routing, M2 to M7, and fillers
-$(eval $(call content_stamp,$(TOP)/stamps/route,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/nrt_top/config.mk,\
+$(eval $(call content_stamp,$(TOP)/stamps/route,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/nrt_top/config.mk flow/nrt_top/route_settings.tcl,\
   '$(FLOW_DONT_USE)'))
 $(TOP)/stamps/route: $(TOP)/cts.done
 $(TOP)/route.done: $(TOP)/stamps/route
