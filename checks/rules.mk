@@ -57,6 +57,7 @@ check-clock-slew:
 FLAT_TIMING = python3 checks/flat_timing.py
 check-flat-timing:
 	$(FLAT_TIMING) --top-netlist $(TOP_SIGNOFF_RUN)/layout/final.v --shard-netlist $(SHARD_SIGNOFF_RUN)/layout/final.v \
+	  --top-def $(TOP_SIGNOFF_RUN)/layout/final.def \
 	  --top-parasitics $(TOP_SIGNOFF_RUN)/parasitics --shard-parasitics $(SHARD_SIGNOFF_RUN)/parasitics \
 	  --sdc-prefix constraints/nrt_top --lefs '$(CELL_LEFS) $(RAM_LEFS)' \
 	  --slow-libs '$(call cell_libs,SS) $(RAM_LIBS)' --fast-libs '$(call cell_libs,FF) $(RAM_LIBS)' \
@@ -123,6 +124,8 @@ check-selftest: $(SCAN_CELL_MODELS)
 	  ^FAIL +nrt_shard tight slow: [1-9][0-9]* of)
 
 	$(call EXPECT_FAIL,flat_timing,$(FLAT_TIMING) --judge tests/cases/flat_timing_negative.log,^FAIL +func slow: setup -)
+	$(call EXPECT_FAIL,flat_timing_unannotated,$(FLAT_TIMING) --judge tests/cases/flat_timing_unannotated.log,\
+	  ^FAIL +func slow: setup 12.4 ps.* 1 loaded drivers without parasitics)
 
 	cp $(TOP_RTL) $(SELFTEST)/rtl/
 	sed -i 's/^\( *\)rsp_miss <= 1.b0;/\1rsp_miss <= rsp_miss;/' $(SELFTEST)/rtl/nrt_pipe_port.sv
