@@ -64,7 +64,8 @@
       "+test=mgmt_reset",
       "+test=cross_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=wait_saturation"
     ]
   },
   "spec": null,

@@ -45,10 +45,14 @@ First review
        exist. The command waits forever, or the index aliases to 0x0100 and overwrites a
        live entry.
      - serious
-     - None needed at the chosen 2,048 entries, where every index is in range. The range
-       check and a sticky index error exist under the size parameter for a 1,024 build.
-     - bench runs test=random,seed=1 and test=random,seed=2 (indices over the whole
-       range)
+     - None needed at the chosen 2,048 entries, where every index is in range. For a
+       build of fewer entries the top generates a range check. A command beyond the table
+       is refused with the sticky ``index_error`` in the status register and sent to no
+       shard, and a lookup beyond it is answered as a miss. At 2,048 neither exists. The
+       top's synthesis with the shard as a black box (the landing's recipe) gave the same
+       netlist of 5,475 cells before and after the check was added.
+     - bench runs test=beyond_table and test=random,seed=3 of the 1,024-entry build
+       (``make bench-1024``, in CI)
    * - 4
      - Commit writes a whole row without reading it. Write-shadow 0x010, write-shadow
        0x020, commit 0x010 puts 0x020's copies into row 0x010, served with good parity.

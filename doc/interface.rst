@@ -293,13 +293,13 @@ id        [31:0]   RO      0x4E52_5401   identifies the block and its version
 PARAMS (0x0001)
 ---------------
 
-=========  ========  ======  =======  =====================================
+=========  ========  ======  =======  =====================================================
 Field      Bits      Access  Reset    Meaning
-=========  ========  ======  =======  =====================================
-entries    [15:0]    RO      0x0800   entries per shard (2,048)
+=========  ========  ======  =======  =====================================================
+entries    [15:0]    RO      0x0800   entries per shard (2,048, or 0x0400 in a 1,024 build)
 latency    [23:16]   RO      0x0B     latency L in cycles (11)
 shards     [31:24]   RO      0x04     number of shards
-=========  ========  ======  =======  =====================================
+=========  ========  ======  =======  =====================================================
 
 CONTROL (0x0002)
 ----------------
@@ -359,6 +359,14 @@ STATUS (0x0003)
      - 1
      - a core reset has happened since software last cleared this bit. The core reset
        sets it, and a management reset leaves it.
+   * - index_error
+     - [3]
+     - W1C
+     - 0
+     - a neighbor command with an index beyond the table was refused, see Indices beyond
+       the table.
+       Only a build with 1,024 entries per shard has this bit. At 2,048 it reads 0 and
+       writes to it are ignored.
    * - overrun
      - [4]
      - W1C
@@ -371,9 +379,6 @@ STATUS (0x0003)
      - ``clk_core`` cycles that the current or last command has been busy. It restarts
        at 0 at each issue, counts while ``busy`` is 1, holds its value once the command
        is done, and saturates at 0xFFFF.
-
-Bit 3 reads 0. It is kept for the index error of a build with 1,024 entries per shard,
-where it would be a W1C flag.
 
 Counters (0x0004 to 0x0008)
 ---------------------------
@@ -522,6 +527,25 @@ For example, with the neighbor at 0x0010 active in copy 0, software writes the n
 to ``NB_STAGE_LO`` and ``NB_STAGE_HI``, writes 0x0000_0010 to ``NB_COMMAND`` (write-shadow),
 polls ``STATUS`` until ``busy`` is 0, then writes 0x0011_0010 (commit, copy 1). ``NB_ROW``
 then holds the row with the new entry in copy 1 and the active bits still 000.
+
+Indices beyond the table
+------------------------
+
+A build with 1,024 entries per shard holds indices 0 to 1,023 of each shard, with the
+memory in index bits ``[1:0]`` and the row in ``[9:2]``. An index whose bit 10 is set
+(0x0400, 0x0500 or 0x1FFF, for example) is beyond the table. At 2,048 entries no index is,
+and none of the following applies.
+
+* A write of ``NB_COMMAND`` with such an index issues nothing, whatever its operation. It
+  sets ``index_error``, and while ``busy`` is 1 it sets ``overrun`` as well. ``busy``,
+  ``wait``, the read-back of ``NB_COMMAND``, ``NB_ROW`` and every row stay as they were,
+  and no shard sees the command.
+* ``index_error`` stays set until software writes 1 to bit 3 of ``STATUS`` or a core reset
+  clears it. Commands with indices in the table run as usual meanwhile.
+* A lookup beyond the table is answered at the usual latency with the miss flag and an
+  all-zero header, as a cleared row is. It counts in ``LOOKUPS`` and ``MISSES`` and in
+  neither error counter. It still travels the ring and reads the memory that its low index
+  bits select, so it holds a command off like any other lookup of that memory.
 
 
 Shard partition ports
@@ -708,6 +732,9 @@ its outcome. Where the order is free, a testbench must accept either outcome.
    * - A command register written while ``busy`` is 1
      - The write is refused and sets ``overrun``. The command in progress, the read-back
        of the command registers and the staging registers are unchanged.
+   * - A neighbor command beyond the table written while ``busy`` is 1 (1,024-entry build)
+     - Refused, and both ``overrun`` and ``index_error`` are set. The command in progress
+       is unchanged.
    * - A command register written in the cycle in which the previous command is done
      - The order is free. The new command is either issued or refused with ``overrun``.
    * - Staging writes while a command waits

@@ -472,11 +472,25 @@ eight 256x128 memories per shard, 32 in the block, and 8,192 neighbors in all.
 
 At 2,048 every 13-bit index is in range (four shards of 2,048 make 2^13), and every
 10-bit egress index is in range (four memories of 256 rows make 2^10). No index error can
-therefore occur, and the range check exists only under the parameter. Should a build
-ever use 1,024, the memory field becomes ``[1:0]`` and the row ``[9:2]``, a lookup with
-index bit 10 set returns a miss, and a command with it is refused with a sticky index
-error and sent to no shard. Bit 3 of the status register is kept free for that error and
-reads 0 in this build. Capacity follows the parameter, and throughput does not.
+therefore occur. Capacity follows the parameter, and throughput does not.
+
+At 1,024 the memory field becomes ``[1:0]`` and the row ``[9:2]``, and an index with bit 10
+set is beyond the table. The shard ignores that bit, so the top deals with it in two
+places, both generated only when the parameter is below 2,048:
+
+* The register block compares the index of every ``NB_COMMAND`` write with the table
+  size. A command beyond the table is not issued, so it reaches no shard, and it sets the
+  sticky ``index_error`` bit of the status register.
+* A lookup beyond the table still goes through the ring and reads the memory of its low
+  index bits. The top carries a one-bit flag beside it in a shift register of seven flops,
+  from stage 1 to stage 7, and at the merge it replaces the shard's answer with a zero
+  row. The lookup then misses like a cleared row, at the same
+  latency and without an error count.
+
+That adds eight flops to the top. At 2,048 the elaborated design has neither part, and
+bit 3 of the status register reads 0. The package takes the size from the define
+``NRT_ENTRIES_PER_SHARD`` when one is given, which only the simulation of the 1,024 build
+does.
 
 
 Floorplan

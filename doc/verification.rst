@@ -32,6 +32,9 @@ leaves an order free, the model keeps every allowed outcome rather than guessing
   nothing in flight pins the counter.
 * ``busy`` and ``clear_done`` are known low, known high or either. ``wait`` is checked by
   the runs that need it, not by the model.
+* The model takes the table size from the same package as the RTL. In a build of 1,024
+  entries per shard it answers every lookup beyond the table with a miss and no error, and
+  refuses every neighbor command beyond it with ``index_error``.
 
 
 Testbench
@@ -58,7 +61,7 @@ performs every access, which keeps the bench's build to about a minute.
 Runs
 ----
 
-design.json lists ten runs. Each prints ``FIGURE latency_cycles`` and ends with
+design.json lists eleven runs. Each prints ``FIGURE latency_cycles`` and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. The rules are named by the sections of the
 specification (S) and of the interface specification (I). The review rows are those of
 the Ucluelet-NRT design review, first (R1) and second (R2).
@@ -129,11 +132,62 @@ the Ucluelet-NRT design review, first (R1) and second (R2).
        commands of every kind, register reads and writes, counter clears and hot
        entries, under changing traffic with drops
      - all of the above
-     - R1-3
+     -
+   * - ``test=wait_saturation``
+     - a commit held off for more than 65,535 cycles by lookups alternating between two
+       other rows of its memory, ``wait`` read a little below the limit and then three
+       times at 0xFFFF over some 4,000 cycles, the commit done once the lookups move to
+       one row, ``wait`` still 0xFFFF after it and restarted by the next command, lookups
+       of the committed copy
+     - S Command wait, I Registers, I Where requests meet
+     - R1-1, R2-1
 
 The first review's rows 12 to 15 and the second review's row 2 concern the floorplan,
 timing and power grid and are covered by sign-off and the floorplan check, not by the
 bench. Row 11 of the first review cannot occur at L = 11.
+
+The 1,024-entry build
+---------------------
+
+The package takes the table size from the define ``NRT_ENTRIES_PER_SHARD`` when one is
+given. ``make bench-1024`` builds the same bench and model with it set to 1,024 in the
+simulator and runs the two runs below, each of which must exit cleanly and end with
+``BENCH PASS``. It is a landing target of ``make ci``. Sign-off's mutants take the RTL at
+the size that design.json builds, so a bench of another size cannot stand in its
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 24 16
+
+   * - Run
+     - Covers
+     - Rules
+     - Review rows
+   * - ``test=beyond_table``
+     - ``PARAMS`` at 0x0400. Four indices beyond the table in every shard (0x0400,
+       0x0500, one at random and 0x07FF above the shard's base), each with a valid entry
+       at the in-range index of the same low bits, one of them with bad parity. Lookups of
+       both and random ones from every pipe, each one beyond the table a miss at 11 cycles
+       with no error counted, on all 16 pipe-shard pairs. Each operation beyond the table
+       under traffic, refused with ``index_error`` and without ``busy``, with
+       ``NB_COMMAND``, ``NB_ROW`` and the rows of the same low bits unchanged. The error
+       kept through the other W1C bits, a write of 0 and in-range commands, and cleared by
+       a write of 1 or a core reset. A command beyond the table while another waits, and
+       a lookup of every index.
+     - S Sizing, I Indices beyond the table, I Registers
+     - R1-3
+   * - ``test=random,seed=3``
+     - the random run above, in which about half of the random lookups and commands fall
+       beyond the table
+     - all of the above
+     - R1-3
+
+At 2,048 entries ``test=beyond_table`` fails at once, since there is nothing beyond the
+table to test. ``make bench-1024-selftest`` runs it on two copies of the RTL without the
+range check, one that passes the shards' answers on and one that issues commands beyond
+the table, and requires each to fail, on a hit beyond the table and on the read-back of
+``NB_COMMAND``.
 
 To run the bench alone, build it with Verilator from the RTL files of design.json, the
 memory models in ``tb/models``, the clock gate model ``checks/icg_model.sv``, the model and
@@ -144,13 +198,16 @@ the bench, and give the run and the clock period::
    obj_dir/Vnrt_tb +test=hotspot +period_ns=0.943
 
 ``+seed=N`` seeds the random choices and ``+verbose`` prints every management access.
+For the 1,024-entry build add ``+define+NRT_ENTRIES_PER_SHARD=1024`` to the build and run
+``+test=beyond_table``.
 
 
 Sign-off runs
 =============
 
-Sign-off builds the bench itself and runs all ten runs in four ways. The figures are
-those of the runs named in the last section.
+Sign-off builds the bench itself and runs the runs of design.json in four ways. The shard
+configuration lists the first ten, without ``test=wait_saturation``, whose counter is in
+the top. The figures are those of the runs named in the last section.
 
 Bench
   The runs on the RTL of the top (``signoff/nrt_top.toml``) and again with the shard
@@ -194,17 +251,20 @@ What is not covered
 ===================
 
 Counter saturation
-  A counter saturates after 2\ :sup:`32` - 1 events, over four seconds of lookups at
-  line rate, and ``wait`` after 65,535 cycles of a held-off command. Neither is reached
-  in a run, so only counting below saturation is checked.
+  The five 32-bit counters saturate after 2\ :sup:`32` - 1 events, over four seconds of
+  lookups at line rate, or about 4.3 billion cycles. The bench simulates about 200,000
+  cycles a second (``test=wait_saturation`` ran 76,157 cycles in 0.34 s in sign-off's
+  bench), so such a run would take some six hours, and no register loads a counter to
+  start it near its maximum. Only counting below saturation is checked for them. The
+  saturation of ``wait`` at 0xFFFF is covered by ``test=wait_saturation``.
 
 Clock gates that only save power
   Several gate enables can be stuck open with no change at any output. A proof replaces
   most such mutants, and the rest are listed below.
 
 The 1,024-entry build
-  The range check and its status bit exist only under the size parameter, which the
-  bench does not change.
+  Only the two runs of ``make bench-1024`` cover it. Mutants, coverage and gate
+  simulation take the 2,048 build, and no netlist of the 1,024 build is made or checked.
 
 The following mutants survive, and no stimulus at the block's pins can show them.
 
@@ -220,7 +280,7 @@ The following mutants survive, and no stimulus at the block's pins can show them
        path at a target
      - The answer then leaves by the other port and reaches the home shard through
        another shard's register, with the same copy in the same cycle.
-   * - top 102
+   * - top 103
      - ``y_ans_a_out_last`` of ``u_shard1`` stuck at 1
      - The two-hop answers that it marks as last are taken by the receiving station as
        home answers, which deliver the same copy in the same cycle through that
@@ -264,24 +324,29 @@ partition's ports but not their values between valids.
 Results
 =======
 
-Sign-off's function checks, ``signoff run --only design,bench,mutants,coverage``, ran at
-commit 8fce0ba on a tree with uncommitted changes, among them the testbench with the free
-cycle test of ``test=hotspot`` and the sweep of ``test=core_reset`` described above:
+Sign-off's function checks, ``signoff run --only bench,mutants,coverage`` for each level
+and ``--only lock,design,bench`` for the top, ran on a tree at commit abffec1 with the
+range check, ``test=wait_saturation`` and the 1,024-entry runs added but not yet
+committed:
 
 ==============================  ============  =====================
 Figure                          Top           Shard partition
 ==============================  ============  =====================
-bench runs passed               10 of 10      10 of 10
+bench runs passed               11 of 11      10 of 10
 lookup rate (test=workload)     1.0604 G/s    1.0604 G/s
 latency, every run              11 cycles     11 cycles
-lines covered                   526 of 526    192 of 192
-branches covered                210 of 210    74 of 74
+lines covered                   525 of 525    192 of 192
+branches covered                208 of 208    74 of 74
 mutants caught, all modules     29 of 30      26 of 30
 mutants caught, control logic   19 of 20      18 of 20
-survivors                       20, 102       5, 13, 19, 25, 96, 98
+survivors                       20, 103       5, 13, 19, 25, 96, 98
 ==============================  ============  =====================
 
-The ten runs took 2.9 s of simulation together in the top's run. ``test=core_reset`` is
-the longest, with 133,246 cycles and 68,253 lookups in a run of the same bench at that
-commit, 8,192 of them in the sweep after the reset. Gate simulation needs the synthesized
-and final netlists and was not part of these runs.
+The eleven runs took 1.9 s of simulation together in the top's run with mutants and
+coverage. In the top's bench run ``test=core_reset`` is the longest, with 133,262 cycles
+and 68,263 lookups, 8,192 of them in the sweep after the reset, and
+``test=wait_saturation`` the next, with 76,157 cycles. On the same tree ``make
+bench-1024`` passed both of its runs (38,405 and 39,296 cycles) and ``make
+bench-1024-selftest`` saw both faulty copies fail. Gate simulation needs the synthesized
+and final netlists and was not part of these runs, so ``test=wait_saturation`` has not yet
+run on a netlist.

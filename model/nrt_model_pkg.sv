@@ -36,6 +36,7 @@ package nrt_model_pkg;
   localparam int STATUS_BUSY = 0;
   localparam int STATUS_CLEAR_DONE = 1;
   localparam int STATUS_CORE_RESET_SEEN = 2;
+  localparam int STATUS_INDEX_ERROR = 3;
   localparam int STATUS_OVERRUN = 4;
 
   // counter numbers
@@ -69,6 +70,11 @@ package nrt_model_pkg;
     int if_version;
     int if_egress;
   } outcome_t;
+
+  // A build with fewer entries per shard than the index space leaves the high rows of every shard out.
+  function automatic bit in_table(int index);
+    return (index % (1 << SHARD_INDEX_BITS)) < ENTRIES_PER_SHARD;
+  endfunction
 
   // entry and row helpers
   function automatic bit [60:0] make_entry(bit [47:0] dmac, bit [9:0] egress, bit dei, bit untagged, bit valid);
@@ -155,6 +161,7 @@ package nrt_model_pkg;
     bit [127:0] nb_row_read;
     bit [63:0] if_row_read;
     bit core_reset_seen;
+    bit index_error;
     bit overrun;
 
     // counters as the range that the observed history allows
@@ -191,6 +198,7 @@ package nrt_model_pkg;
       nb_row_read = '0;
       if_row_read = '0;
       core_reset_seen = 1'b1;
+      index_error = 1'b0;
       overrun = 1'b0;
       for (int i = 0; i < COUNTERS; i++) begin
         count_low[i] = 0;
@@ -249,6 +257,9 @@ package nrt_model_pkg;
           if (data[STATUS_CORE_RESET_SEEN]) begin
             core_reset_seen = 1'b0;
           end
+          if (data[STATUS_INDEX_ERROR]) begin
+            index_error = 1'b0;
+          end
           if (data[STATUS_OVERRUN]) begin
             overrun = 1'b0;
           end
@@ -258,9 +269,13 @@ package nrt_model_pkg;
         ADDR_IF_STAGE_LO: if_stage_lo = data;
         ADDR_IF_STAGE_HI: if_stage_hi = data & IF_STAGE_HI_MASK;
         ADDR_NB_COMMAND: begin
+          // an index beyond the table is refused, busy or not
+          if (!in_table(int'(data[12:0]))) begin
+            index_error = 1'b1;
+          end
           if (busy == KNOWN_HIGH) begin
             overrun = 1'b1;
-          end else begin
+          end else if (in_table(int'(data[12:0]))) begin
             issue_neighbor(data, cycle);
           end
         end
@@ -351,6 +366,7 @@ package nrt_model_pkg;
           value[STATUS_CLEAR_DONE] = (clear_done == KNOWN_HIGH);
           known[STATUS_CLEAR_DONE] = (clear_done != EITHER);
           value[STATUS_CORE_RESET_SEEN] = core_reset_seen;
+          value[STATUS_INDEX_ERROR] = index_error;
           value[STATUS_OVERRUN] = overrun;
           known[31:16] = '0;
         end
@@ -391,6 +407,11 @@ package nrt_model_pkg;
     function void lookup_outcomes(int index, longint cycle, ref outcome_t outcomes[$]);
       outcome_t outcome;
       outcomes.delete();
+      if (!in_table(index)) begin
+        outcomes.push_back('{header: '0, miss: 1'b1, nb_error: 1'b0, if_error: 1'b0, nb_version: 0, if_version: 0,
+                             if_egress: -1});
+        return;
+      end
       for (int n = 0; n < neighbor_rows[index].size(); n++) begin
         if (!visible(neighbor_rows[index], n, cycle)) begin
           continue;

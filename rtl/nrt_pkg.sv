@@ -1,8 +1,12 @@
 // Ucluelet-NRT shared sizes and field positions
 package nrt_pkg;
 
-  // table size
+  // Table size. A simulation of the 1,024-entry build defines NRT_ENTRIES_PER_SHARD.
+`ifdef NRT_ENTRIES_PER_SHARD
+  localparam int ENTRIES_PER_SHARD = `NRT_ENTRIES_PER_SHARD;
+`else
   localparam int ENTRIES_PER_SHARD = 2048;
+`endif
   localparam int SHARDS = 4;
   localparam int PIPES = 4;
   localparam int MEMORIES_PER_SHARD = ENTRIES_PER_SHARD / 256;

@@ -1,7 +1,8 @@
 // Register block in clk_core, served by the management bridge one access at a time.
 // It holds control, status, the error counters and the staging registers, decides whether a command
-// register write issues a command or is refused as an overrun, and returns the addressed register's
-// value for the bridge's read data hold register. A write that was pending across a core reset takes
+// register write issues a command or is refused as an overrun (or, in a build of fewer than 2,048
+// entries per shard, for an index beyond the table), and returns the addressed register's value for
+// the bridge's read data hold register. A write that was pending across a core reset takes
 // effect as usual, except that it cannot clear core_reset_seen.
 module nrt_registers
   import nrt_pkg::*;
@@ -79,6 +80,9 @@ module nrt_registers
   logic        clear_counters;
   logic        core_reset_seen;
   logic        overrun;
+  logic        nb_command_write;
+  logic        nb_index_beyond;
+  logic        index_error;
 
   logic [31:0] nb_dmac_low;
   logic [15:0] nb_dmac_high;
@@ -135,8 +139,29 @@ module nrt_registers
     end
   end
 
+  // Range check. At 2,048 entries every index is in the table, so neither the check nor its sticky error
+  // is built and STATUS bit 3 reads 0.
+  assign nb_command_write = write & (access_addr == ADDR_NB_COMMAND);
+
+  if (ENTRIES_PER_SHARD < (1 << SHARD_INDEX_BITS)) begin : g_range_check
+    assign nb_index_beyond = access_wdata[SHARD_INDEX_BITS-1:0] >= SHARD_INDEX_BITS'(ENTRIES_PER_SHARD);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        index_error <= 1'b0;
+      end else if (nb_command_write && nb_index_beyond) begin
+        index_error <= 1'b1;
+      end else if (write && access_addr == ADDR_STATUS && access_wdata[3]) begin
+        index_error <= 1'b0;
+      end
+    end
+  end else begin : g_full_table
+    assign nb_index_beyond = 1'b0;
+    assign index_error = 1'b0;
+  end
+
   // command issue
-  assign nb_issue = write & ~busy & (access_addr == ADDR_NB_COMMAND);
+  assign nb_issue = nb_command_write & ~busy & ~nb_index_beyond;
   assign if_issue = write & ~busy & (access_addr == ADDR_IF_COMMAND);
   assign nb_stage_index = access_wdata[12:0];
   assign nb_stage_op = access_wdata[17:16];
@@ -265,7 +290,7 @@ module nrt_registers
       ADDR_ID:          read_value = IDENTIFICATION;
       ADDR_PARAMS:      read_value = PARAMETERS;
       ADDR_CONTROL:     read_value = {30'd0, inject_vote, inject_parity};
-      ADDR_STATUS:      read_value = {wait_cycles, 11'd0, overrun, 1'b0, core_reset_seen, clear_done, busy};
+      ADDR_STATUS:      read_value = {wait_cycles, 11'd0, overrun, index_error, core_reset_seen, clear_done, busy};
       ADDR_LOOKUPS:     read_value = lookups;
       ADDR_MISSES:      read_value = misses;
       ADDR_NB_ERRORS:   read_value = nb_errors;

@@ -118,6 +118,8 @@ module nrt_top
   logic [SHARDS-1:0][1:0]                  shard_scan_out;
 
   // header assembly
+  logic [SHARDS-1:0][COPY_BITS-1:0]        answer_copy;
+  logic [SHARDS-1:0]                       answer_vote_error;
   logic                                    response_valid;
   logic [127:0]                            response_header;
   logic                                    response_miss;
@@ -506,6 +508,32 @@ module nrt_top
   assign scan_out = '0;
   assign unused_scan = ^{scan_in[8], shard_scan_out};
 
+  // A lookup beyond a table of fewer than 2,048 entries still travels the ring and reads the memory that its low
+  // index bits select. Its flag follows it to the merge, where its answer becomes a zero row, which misses without
+  // an error at the usual latency. At 2,048 entries no index is beyond the table and the answers pass straight on.
+  if (ENTRIES_PER_SHARD < (1 << SHARD_INDEX_BITS)) begin : g_range_check
+    logic [SHARDS-1:0] request_beyond;
+    logic [7:1]        beyond_stage;
+
+    for (genvar s = 0; s < SHARDS; s++) begin : g_request
+      assign request_beyond[s] = home_req_valid[s] && home_req_index[s] >= SHARD_INDEX_BITS'(ENTRIES_PER_SHARD);
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        beyond_stage <= '0;
+      end else begin
+        beyond_stage <= {beyond_stage[6:1], |request_beyond};
+      end
+    end
+
+    assign answer_copy = beyond_stage[7] ? '0 : home_ans_copy;
+    assign answer_vote_error = beyond_stage[7] ? '0 : home_ans_vote_error;
+  end else begin : g_full_table
+    assign answer_copy = home_ans_copy;
+    assign answer_vote_error = home_ans_vote_error;
+  end
+
   // interface table and header assembly
   nrt_header u_header (
     .clk               (clk_core),
@@ -514,8 +542,8 @@ module nrt_top
     .scan_mode         (scan_mode),
     .clear_done        (interface_clear_done),
     .answer_valid      (home_ans_valid),
-    .answer_copy       (home_ans_copy),
-    .answer_vote_error (home_ans_vote_error),
+    .answer_copy       (answer_copy),
+    .answer_vote_error (answer_vote_error),
     .command_valid     (if_command_valid),
     .command_write     (if_command_write),
     .command_egress    (if_egress),

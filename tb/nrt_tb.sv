@@ -101,6 +101,7 @@ module nrt_tb;
   longint hits_seen = 0;
   longint misses_seen = 0;
   bit pair_seen [4][4];
+  bit beyond_pair_seen [4][4];
 
   // traffic settings, read by the core process
   bit traffic_on = 1'b0;
@@ -442,6 +443,9 @@ module nrt_tb;
     end
     responses_checked++;
     pair_seen[pipe][record.index >> SHARD_INDEX_BITS] = 1'b1;
+    if (!in_table(record.index)) begin
+      beyond_pair_seen[pipe][record.index >> SHARD_INDEX_BITS] = 1'b1;
+    end
     if (rsp_miss[pipe]) begin
       misses_seen++;
     end else begin
@@ -493,6 +497,17 @@ module nrt_tb;
       for (int s = 0; s < SHARDS; s++) begin
         if (!pair_seen[p][s]) begin
           fail($sformatf("no response checked for pipe %0d from shard %0d", p, s));
+        end
+      end
+    end
+  endfunction
+
+  // every pipe's lookups beyond the table reached every shard
+  function automatic void check_beyond_pairs();
+    for (int p = 0; p < PIPES; p++) begin
+      for (int s = 0; s < SHARDS; s++) begin
+        if (!beyond_pair_seen[p][s]) begin
+          fail($sformatf("no lookup beyond the table checked for pipe %0d in shard %0d", p, s));
         end
       end
     end
@@ -900,7 +915,8 @@ module nrt_tb;
   int populated_egress[$];
 
   function automatic int pool_index(int i);
-    return ((i % SHARDS) << SHARD_INDEX_BITS) | (random_below(256) << 3) | ((i / SHARDS) % MEMORIES_PER_SHARD);
+    return ((i % SHARDS) << SHARD_INDEX_BITS) | (random_below(256) << MEMORY_SELECT_BITS) |
+           ((i / SHARDS) % MEMORIES_PER_SHARD);
   endfunction
 
   task automatic populate(int neighbors, int interfaces);
@@ -923,7 +939,7 @@ module nrt_tb;
     end
     for (int i = 0; i < neighbors; i++) begin
       if (i >= SHARDS * MEMORIES_PER_SHARD) begin
-        index = chosen_index[i - SHARDS * MEMORIES_PER_SHARD] ^ (128 << 3);
+        index = chosen_index[i - SHARDS * MEMORIES_PER_SHARD] ^ (128 << MEMORY_SELECT_BITS);
       end else begin
         index = pool_index(i);
       end
@@ -950,8 +966,8 @@ module nrt_tb;
     for (int memory = 0; memory < SHARDS * MEMORIES_PER_SHARD; memory++) begin
       row = random_below(256);
       for (int half = 0; half < 2; half++) begin
-        write_neighbor(((memory / MEMORIES_PER_SHARD) << SHARD_INDEX_BITS) | ((row ^ (half * 255)) << 3) |
-                       (memory % MEMORIES_PER_SHARD), entry);
+        write_neighbor(((memory / MEMORIES_PER_SHARD) << SHARD_INDEX_BITS) |
+                       ((row ^ (half * 255)) << MEMORY_SELECT_BITS) | (memory % MEMORIES_PER_SHARD), entry);
       end
     end
     egresses.delete();
@@ -1957,6 +1973,204 @@ module nrt_tb;
     check_counters();
   endtask
 
+  // Rules: the wait field counts a command held off for longer than 65,535 cycles up to 0xFFFF and holds there,
+  // and the command completes once the lookups move
+  task automatic test_wait_saturation();
+    bit [31:0] status;
+    bit [31:0] rdata;
+    bit acked;
+    longint raise_cycle;
+    longint ack_cycle;
+    longint issue_raise;
+    longint issue_ack;
+    int held_a;
+    int held_b;
+    int target;
+    start_up();
+    populate(8, 4);
+    held_a = (2 << SHARD_INDEX_BITS) | (60 << MEMORY_SELECT_BITS) | 1;
+    held_b = (2 << SHARD_INDEX_BITS) | (61 << MEMORY_SELECT_BITS) | 1;
+    target = (2 << SHARD_INDEX_BITS) | (160 << MEMORY_SELECT_BITS) | 1;
+    write_neighbor(held_a, random_entry(populated_egress[0]));
+    write_neighbor(held_b, random_entry(populated_egress[1]));
+    write_neighbor(target, random_entry(populated_egress[2]));
+    stage_neighbor(random_entry(populated_egress[3]));
+    neighbor_command(target, OP_WRITE_SHADOW, 1'b0);
+
+    // a commit held off by lookups of two other rows of its memory in every cycle
+    start_alternating(held_a, held_b);
+    core_cycles(20);
+    access(1'b1, ADDR_NB_COMMAND, neighbor_command_word(target, OP_COMMIT, shadow_copy(target)), 1'b1, 1'b1, rdata,
+           acked, issue_raise, issue_ack);
+    model.busy = KNOWN_HIGH;
+
+    // still counting a little below the limit
+    core_cycles(64000 - int'(core_cycle - issue_ack));
+    access(1'b0, ADDR_STATUS, 32'd0, 1'b0, 1'b1, status, acked, raise_cycle, ack_cycle);
+    if (status[31:16] + 2 < raise_cycle - issue_ack || status[31:16] > ack_cycle - issue_raise + 2) begin
+      fail($sformatf("wait field %0d, expected %0d to %0d cycles since the issue", status[31:16],
+                     raise_cycle - issue_ack, ack_cycle - issue_raise));
+    end
+
+    // saturated past 65,535 cycles, and held there
+    core_cycles(65535 + 100 - int'(core_cycle - issue_raise));
+    for (int i = 0; i < 3; i++) begin
+      access(1'b0, ADDR_STATUS, 32'd0, 1'b0, 1'b1, status, acked, raise_cycle, ack_cycle);
+      if (status[31:16] != 16'hFFFF) begin
+        fail($sformatf("wait field %0d %0d cycles after the issue, expected 65535", status[31:16],
+                       raise_cycle - issue_raise));
+      end
+      core_cycles(1000 + random_below(1000));
+    end
+
+    // The lookups move to one row, which the held row answers, so the memory is free from the next cycle on.
+    model.busy = EITHER;
+    traffic_mode = TRAFFIC_FIXED;
+    fixed_index = held_a;
+    core_cycles(16);
+    wait_idle(1);
+    access(1'b0, ADDR_STATUS, 32'd0, 1'b0, 1'b1, status, acked, raise_cycle, ack_cycle);
+    if (status[31:16] != 16'hFFFF) begin
+      fail($sformatf("wait field %0d once the held-off command was done, expected 65535", status[31:16]));
+    end
+    for (int word = 0; word < 4; word++) begin
+      reg_check(ADDR_NB_ROW0 + 16'(word));
+    end
+
+    // lookups see the committed copy, and the next command restarts the field
+    index_pool = '{target, held_a, held_b};
+    start_traffic(100, 0);
+    core_cycles(200);
+    quiesce();
+    neighbor_command(target, OP_READ, 1'b0);
+    access(1'b0, ADDR_STATUS, 32'd0, 1'b0, 1'b1, status, acked, raise_cycle, ack_cycle);
+    if (status[31:16] > 200) begin
+      fail($sformatf("wait field %0d after an idle read command, expected a restart from 0", status[31:16]));
+    end
+    check_counters();
+  endtask
+
+  // Rules of a build with fewer entries per shard than the index space: lookups beyond the table miss at the fixed
+  // latency and count no error, and commands beyond it are refused with a sticky index error and reach no shard
+  task automatic test_beyond_table();
+    int beyond[$];
+    int below[$];
+    int held_a;
+    int held_b;
+    int target;
+    bit copy;
+    if (ENTRIES_PER_SHARD >= (1 << SHARD_INDEX_BITS)) begin
+      fail($sformatf("test=beyond_table needs fewer than %0d entries per shard, this build has %0d",
+                     1 << SHARD_INDEX_BITS, ENTRIES_PER_SHARD));
+      return;
+    end
+    start_up();
+    reg_check(ADDR_PARAMS);
+    populate(2 * SHARDS * MEMORIES_PER_SHARD, 8);
+
+    // Four indices beyond the table in every shard, each with an entry at the in-range index of the same memory
+    // and row bits, which a missing range check would serve or overwrite.
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      beyond.push_back((shard << SHARD_INDEX_BITS) + ENTRIES_PER_SHARD);
+      beyond.push_back((shard << SHARD_INDEX_BITS) + ENTRIES_PER_SHARD + 256);
+      beyond.push_back((shard << SHARD_INDEX_BITS) + ENTRIES_PER_SHARD + random_below(ENTRIES_PER_SHARD));
+      beyond.push_back((shard << SHARD_INDEX_BITS) + (1 << SHARD_INDEX_BITS) - 1);
+    end
+    foreach (beyond[i]) begin
+      below.push_back(beyond[i] - ENTRIES_PER_SHARD);
+      write_neighbor(below[i], random_entry(populated_egress[i % populated_egress.size()]));
+    end
+
+    // one of them with bad parity in its active copy, a miss that counts an error
+    reg_write(ADDR_CONTROL, 32'h1);
+    stage_neighbor(random_entry(populated_egress[0]));
+    copy = shadow_copy(below[5]);
+    neighbor_command(below[5], OP_WRITE_SHADOW, 1'b0);
+    reg_write(ADDR_CONTROL, 32'h0);
+    neighbor_command(below[5], OP_COMMIT, copy);
+
+    // lookups of both kinds from every pipe, and random ones over the whole index range
+    index_pool.delete();
+    foreach (beyond[i]) begin
+      index_pool.push_back(beyond[i]);
+      index_pool.push_back(below[i]);
+    end
+    start_traffic(100, 10);
+    core_cycles(2000);
+    quiesce();
+    check_counters();
+    check_pairs();
+    check_beyond_pairs();
+
+    // every operation beyond the table, under traffic: refused, the error set, command registers and rows kept
+    start_traffic(100, 10);
+    foreach (beyond[i]) begin
+      stage_neighbor(random_entry(populated_egress[i % populated_egress.size()]));
+      reg_write(ADDR_NB_COMMAND, neighbor_command_word(beyond[i], 2'(i % 4), 1'(i / 4)));
+      reg_check(ADDR_STATUS);
+      reg_check(ADDR_NB_COMMAND);
+    end
+    for (int word = 0; word < 4; word++) begin
+      reg_check(ADDR_NB_ROW0 + 16'(word));
+    end
+    foreach (below[i]) begin
+      read_neighbor_row(below[i]);
+    end
+
+    // the error stays through the other W1C bits, a write of 0 and in-range commands, and a write of 1 clears it
+    reg_write(ADDR_STATUS, 32'hFFFF_FFF7);
+    reg_check(ADDR_STATUS);
+    write_neighbor(below[0], random_entry(populated_egress[1]));
+    read_neighbor_row(below[0]);
+    write_interface(populated_egress[0], {16'($urandom), $urandom}, 12'($urandom), 2'd2);
+    read_interface_row(populated_egress[0]);
+    reg_check(ADDR_STATUS);
+    reg_write(ADDR_STATUS, 32'h0000_0008);
+    reg_check(ADDR_STATUS);
+    core_cycles(100);
+    reg_check(ADDR_STATUS);
+
+    // beyond the table while a command waits behind lookups of two rows of its memory: overrun and index error
+    held_a = (1 << SHARD_INDEX_BITS) | (40 << MEMORY_SELECT_BITS) | 2;
+    held_b = (1 << SHARD_INDEX_BITS) | (41 << MEMORY_SELECT_BITS) | 2;
+    target = (1 << SHARD_INDEX_BITS) | (140 << MEMORY_SELECT_BITS) | 2;
+    write_neighbor(held_a, random_entry(populated_egress[2]));
+    write_neighbor(held_b, random_entry(populated_egress[3]));
+    quiesce();
+    start_alternating(held_a, held_b);
+    core_cycles(20);
+    stage_neighbor(random_entry(populated_egress[4]));
+    reg_write(ADDR_NB_COMMAND, neighbor_command_word(target, OP_WRITE_SHADOW, 1'b0));
+    model.busy = KNOWN_HIGH;
+    reg_write(ADDR_NB_COMMAND, neighbor_command_word(target + ENTRIES_PER_SHARD, OP_COMMIT, 1'b1));
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_NB_COMMAND);
+    model.busy = EITHER;
+    start_traffic(100, 5);
+    wait_idle(4);
+    read_neighbor_row(target);
+    reg_write(ADDR_STATUS, 32'h0000_0018);
+    reg_check(ADDR_STATUS);
+
+    // every index once: in-range rows as the model holds them, misses beyond the table
+    quiesce();
+    sweep_next = 0;
+    sweep_count = 0;
+    traffic_mode = TRAFFIC_SWEEP;
+    traffic_rate = 100;
+    traffic_on = 1'b1;
+    wait (sweep_count >= (1 << INDEX_BITS));
+    quiesce();
+    check_counters();
+
+    // a core reset clears the error
+    reg_write(ADDR_NB_COMMAND, neighbor_command_word(beyond[3], OP_READ, 1'b0));
+    reg_check(ADDR_STATUS);
+    core_reset(32);
+    wait_clear_done();
+    reg_check(ADDR_STATUS);
+  endtask
+
   // ---------------------------------------------------------------------------------------------------------
   initial begin
     model = new();
@@ -1968,6 +2182,7 @@ module nrt_tb;
     for (int p = 0; p < PIPES; p++) begin
       for (int s = 0; s < SHARDS; s++) begin
         pair_seen[p][s] = 1'b0;
+        beyond_pair_seen[p][s] = 1'b0;
       end
     end
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1989,6 +2204,8 @@ module nrt_tb;
       "mgmt_reset": test_mgmt_reset();
       "cross_reset": test_cross_reset();
       "random": test_random();
+      "wait_saturation": test_wait_saturation();
+      "beyond_table": test_beyond_table();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
