@@ -67,3 +67,12 @@ output_pct = [0.0, 50.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# The partition abstract as handed off with the block, committed in handoff/ by make handoff-views
+[[rebuilt]]
+committed = "handoff/nrt_shard.lef"
+built = "build/handoff/nrt_shard.lef"
+
+[[rebuilt]]
+committed = "handoff/nrt_shard_*.lib"
+built = "build/handoff/nrt_shard_*.lib"
