@@ -6,7 +6,8 @@ CHECK_THREADS ?= 3
 
 .PHONY: own-checks check-slvt check-ir check-clock-slew check-flat-timing xcheck scan-shift scan-shift-shard \
         scan-shift-top check-selftest
-own-checks: check-slvt check-ir check-clock-slew check-flat-timing xcheck scan-shift
+# The block's timing model against flat timing and the pipe pin orders (scripts/release.mk) count too.
+own-checks: check-slvt check-ir check-clock-slew check-flat-timing xcheck scan-shift handoff-arcs check-pin-order
 
 check-clock-slew check-flat-timing xcheck scan-shift scan-shift-shard scan-shift-top check-selftest: \
   THREADS = $(CHECK_THREADS)

@@ -13,8 +13,7 @@ HANDOFF_LAYOUTS ?= $(TOP)/gds.done $(SHARD)/gds.done
 HANDOFF_TOP_DB ?= $(TOP_RESULTS)/6_final
 HANDOFF_SHARD_DB ?= $(SHARD_FINAL)
 HANDOFF_SHARD_VIEWS ?= $(SHARD_ABSTRACT)
-HANDOFF_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-HANDOFF_SHARD_SPEF ?= $(SHARD_FINAL).spef
+HANDOFF_EXTRACTED ?= $(HANDOFF)/extracted
 HANDOFF_TOP_RUN ?= $(TOP_SIGNOFF_RUN)
 HANDOFF_SHARD_RUN ?= $(SHARD_SIGNOFF_RUN)
 HANDOFF_CORNERS := slow typical fast
@@ -80,10 +79,19 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 $(HANDOFF)/view.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-# The kit has one set of extraction rules, so the flow's one extraction serves every corner.
-$(HANDOFF)/nrt_top_%.lib: $(HANDOFF_LAYOUTS) $(HANDOFF)/view.sdc flow/handoff/views.tcl flow/handoff/flat.tcl
+# Each level's netlist and parasitics as sign-off extracts them, from a run of that one check, so that
+# the model's arcs are those of the sign-off's flat timing. The kit has one set of extraction rules.
+$(HANDOFF_EXTRACTED)/nrt_shard/parasitics/SS.spef: $(HANDOFF_LAYOUTS)
+	signoff run signoff/nrt_shard.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(HANDOFF_EXTRACTED)/nrt_shard
+$(HANDOFF_EXTRACTED)/nrt_top/parasitics/SS.spef: $(HANDOFF_LAYOUTS) $(SHARD_ABSTRACT_LEF) $(SHARD_ABSTRACT_LIBS)
+	signoff run signoff/nrt_top.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(HANDOFF_EXTRACTED)/nrt_top
+
+$(HANDOFF)/nrt_top_%.lib: $(HANDOFF_EXTRACTED)/nrt_top/parasitics/SS.spef $(HANDOFF_EXTRACTED)/nrt_shard/parasitics/SS.spef \
+  $(HANDOFF)/view.sdc flow/handoff/views.tcl flow/handoff/flat.tcl
 	NRT_LEFS='$(CELL_LEFS) $(RAM_LEFS)' NRT_LIBS='$(call cell_libs,$(call handoff_rc,$*)) $(RAM_LIBS)' \
-	NRT_NETLISTS='$(HANDOFF_TOP_DB).v $(HANDOFF_SHARD_DB).v' NRT_TOP_SPEF=$(HANDOFF_TOP_SPEF) NRT_SHARD_SPEF=$(HANDOFF_SHARD_SPEF) \
+	NRT_NETLISTS='$(HANDOFF_EXTRACTED)/nrt_top/layout/final.v $(HANDOFF_EXTRACTED)/nrt_shard/layout/final.v' \
+	NRT_TOP_SPEF=$(HANDOFF_EXTRACTED)/nrt_top/parasitics/$(call handoff_rc,$*).spef \
+	NRT_SHARD_SPEF=$(HANDOFF_EXTRACTED)/nrt_shard/parasitics/$(call handoff_rc,$*).spef \
 	NRT_SDC=$(HANDOFF)/view.sdc NRT_CORNER=$* NRT_LIB=$@.new $(PNR_RUN) -log $(HANDOFF)/$*.log flow/handoff/views.tcl
 	{ echo '/* nrt_top, $* corner: written by make handoff (flow/handoff/views.tcl) from the routed top and shard timed flat */'; \
 	  sed '1{/generated-by:/d}' $@.new; } > $@
