@@ -753,20 +753,28 @@ Cells are LVT by default. SLVT is used only where timing needs it, on at most 32
 cells. We hold each level to that share, so the whole block meets it too.
 
 
-Size estimates
-==============
+Size
+====
 
-These are the requirements' estimates. Synthesis settles them, and the run records keep
-the results.
+The requirements estimated the cells. Synthesis and layout measured them, and the table gives
+both. Synthesized cells are sign-off's ``size`` figure of each level's final whole run (shard run
+8, top run 7, 2026-12-25). Placed cells are those of the routed layouts without taps and fill, as
+``make check-slvt`` counts them on the same layouts.
 
-===============  ==================  =================  ===============================
-Level            Cells (estimate)    Memories           Utilization
-===============  ==================  =================  ===============================
-shard            18,000              8 x 256x128        52% of its outline, macros in
-top, own logic   10,000              4 x 256x64
-whole block      82,000              36
-===============  ==================  =================  ===============================
+===============  ===========  ===========  ===========  =================  ======================
+Level            Estimate     Synthesized  Placed       Memories           Utilization
+===============  ===========  ===========  ===========  =================  ======================
+shard            18,000       2,915        6,802        8 x 256x128        51.8% placed, 52.8%
+                                                                           routed, macros in
+top, own logic   10,000       5,084        10,600       4 x 256x64
+whole block      82,000       16,744       37,808       36
+===============  ===========  ===========  ===========  =================  ======================
 
-The shard's function alone synthesizes to a few thousand cells. Hold buffers into the
-memories and repeaters make up most of the rest, so the first synthesis and placement
-settle the count. The unique logic is 28,000 cells, one shard and the top.
+The function is complete at 2,048 entries per shard, the largest size that the requirements
+allow, and still comes to less than half the estimate. The table lives in the memories, so the
+size does not add logic: a shard's logic is its ring station, the lookup with its vote over three
+copies, the command engine and the held row, about 600 registers, and the top's is the pipe
+ports, the header assembly, the interface table's logic, the register block and the bridge,
+about 1,600 registers. Layout more than doubles the synthesized count with hold buffers (into the
+memories, which need about 50 ps at every corner, and on the scan paths), repeaters and the clock
+trees. Nothing was added to reach the estimate.

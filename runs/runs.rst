@@ -104,6 +104,15 @@ Shard partition
      - 0
      - 6,802, 52.8%
      - ``shard/03_signoff.rst``
+   * - rebuilt unchanged, run 8 (with the bench's new runs)
+     - GDS
+     - +52.3
+     - 0
+     - +21.8
+     - 0
+     - 0
+     - 6,802, 52.8%
+     - ``shard/05_signoff_run8.txt``
 
 Top level
 ---------
@@ -228,10 +237,47 @@ Top level
      - 0
      - 13,822
      - ``top/02_signoff.rst``
+   * - flat timing of runs 6 and 7
+     - flat, both levels
+     - -81.3
+     - -9,267
+     - -26.8
+     -
+     -
+     - 41,030 in all
+     - ``top/04_flat_timing.rst``
+   * - shards balanced to their register insertion, 25% reserve
+     - GDS
+     - +16.2 (flow)
+     - 0
+     -
+     - 2,266
+     - 0
+     -
+     - ``top/04_flat_timing.rst``
+   * - 10% reserve on M2 to M6, none on M7; run 7
+     - GDS
+     - +28.5
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 10,600
+     - ``top/06_signoff_run7.txt``
+   * - flat timing of runs 7 and 8
+     - flat, both levels
+     - +15.9
+     - 0
+     - +10.4
+     -
+     -
+     - 37,808 in all
+     - ``top/04_flat_timing.rst``
 
-The top's global route ended with overflow (1,046 tracks in run 4), which the detailed
-router cleared with no violation. Where the overflow lies has not been analysed yet.
+The top's global route ended with overflow up to run 6 (1,046 tracks in run 4), which the
+detailed router cleared with no violation; ``top/05_global_route.rst`` finds where it lay and
+removes it.
 Setup and hold in run 5 met at the checks it reached; the run was stopped on its slew
 failure before its later checks.
 Cells at the top count its own placed cells without taps and fill, and the shards add
-6,812 each.
+6,802 each (6,812 before run 7 of the shard).

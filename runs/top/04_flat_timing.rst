@@ -1,0 +1,219 @@
+Flat timing across both levels
+==============================
+
+``make check-flat-timing`` times the routed top with the four shards' routed netlists and
+parasitics (``read_spef -path`` for each instance), in ``func`` and ``shift`` at SS and FF, with
+the sign-off constraints of the top (5% OCV, 28 ps and 8 ps uncertainty). Before this work it
+failed on the layouts of top sign-off run 6 and shard run 7, while each level passed alone.
+
+Failing paths
+-------------
+
+Four classes failed, all of them at the top's ports::
+
+    Endpoint: pipe0_rsp_header[125] (output port clocked by clk_core)
+                   539.3  539.3   clock network delay (propagated)
+                         743.5   data arrival time
+                   346.9 1289.9   clock network delay (propagated)
+                         1277.2 ^ u_shard0/g_memory[7].u_memory.u_macro/clk (fakeram_256x128)
+                  -615.0  662.2   output external delay
+                          -81.3   slack (VIOLATED)
+
+    Endpoint: g_pipe[1].u_port.index[6]$_SDFF_PP0_  (from pipe1_req_index[6])
+                   346.9  346.9   clock network delay (propagated)
+                  485.1  485.1   clock network delay (propagated)
+                          -26.8   slack (VIOLATED)
+
+The top's sign-off run 6 timed the same output path at +62.2 ps (``output_setup/func/SS``),
+against the register ``g_pipe[2].u_port.header_macs[7]`` as the reference of the port budgets.
+The shard's sign-off does not see these paths.
+
+Diagnosis
+---------
+
+The port budgets count from the mean clock arrival at the registers. At the top that mean is
+over the top's own registers (473 ps at SS); in the flat session it is over every register of the
+block, and the shards' 2,416 registers were clocked at 326 ps, 147 ps ahead of the top's. The
+flat reference therefore moved about 130 ps early, which cost every output path that much setup
+and every input path that much hold.
+
+The shards were early because the top balanced each shard's clock pin to the insertion delay in
+the shard's slow view, the first value of ``max_clock_tree_path``: 275 ps. That arc is the latest
+sink of the shard's tree, its memory 0 clock pin, while the shard's registers sit at 113.6 ps
+(mean, SS). The view was right; the top read the wrong figure from it. The paths between the
+levels (ring links, home request and answer, command bus, reset, scan) all passed before, so no
+budget was at fault; the home answer into the interface memories had only +25.9 ps, with the
+147 ps of skew in its favour.
+
+The 138 drivers without parasitics were full adders' carry outputs that drive nothing, so there
+is no wire to extract. The check now counts those apart and fails on any driver with a load that
+has no parasitics; there is none.
+
+Fix
+---
+
+``flow/nrt_shard/abstract.tcl`` writes the shard's mean register insertion beside its views
+(``nrt_shard_slow.insertion``, 113.56 ps), and ``flow/nrt_top/cts_repair.tcl`` aims each shard's
+delay chain at the top's mean less that figure, keeping the last buffer only where it lands
+closer. The shards' registers now sit 7 ps early to 8 ps late against the top's mean of 496.5 ps
+(``FLW-0965`` in the top's clock tree log). The budgets and the shard's constraints were left as
+they were: flat timing shows every shard pin within its budget in all four positions
+(``doc/shard_pins.rst``), and the shard keeps its own margins (inside each shard, hold is 22.8 ps
+at FF in flat timing against 21.8 ps alone).
+
+Before and after
+----------------
+
+Worst slack in ps, before (layouts of top run 6 and shard run 7) / after (top run 7 and shard run
+8), with the total negative slack of the class in brackets where it fails. Each endpoint is
+counted once, in the class of its worst path, so a class appears only where it carries some
+endpoint's worst path (``..`` otherwise). Setup at FF and in ``shift`` passed by over 90 ps in
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (worst over instances and lanes)
+     - func SS setup
+     - func SS hold
+     - func FF hold
+     - shift SS hold
+     - shift FF hold
+   * - clear_done from shard
+     - .. / 424.4
+     - 199.2 / ..
+     - 91.8 / ..
+     - 199.2 / ..
+     - 91.8 / ..
+   * - command bus into shard
+     - 252.0 / ..
+     - 321.7 / 122.2
+     - 166.7 / 58.5
+     - 321.7 / 122.2
+     - 166.7 / 58.5
+   * - command result from shard
+     - .. / 337.3
+     - 65.7 / 98.3
+     - 31.0 / 48.1
+     - 65.7 / 98.3
+     - 31.0 / 48.1
+   * - home answer from shard
+     - 25.9 / 66.2
+     - 162.6 / 136.2
+     - 75.2 / 66.4
+     - 162.6 / 136.2
+     - 75.6 / 66.4
+   * - home request into shard
+     - 225.3 / 338.1
+     - 351.9 / 176.1
+     - 192.8 / 93.7
+     - 357.8 / 176.1
+     - 198.3 / 93.7
+   * - inside shard
+     - 83.9 / 83.9
+     - 52.1 / 52.1
+     - 22.8 / 22.8
+     - 52.1 / 52.1
+     - 22.8 / 22.8
+   * - reset into shard
+     - 92.0 / 162.2
+     - 331.0 / 197.9
+     - 184.7 / 115.8
+     - 229.1 / 199.0
+     - 137.1 / 123.1
+   * - ring link, answer lane A
+     - .. / ..
+     - 186.6 / 140.8
+     - 94.6 / 64.0
+     - 186.6 / 140.8
+     - 94.6 / 64.0
+   * - ring link, answer lane B
+     - .. / ..
+     - .. / 128.1
+     - .. / 59.2
+     - .. / 132.7
+     - .. / 61.5
+   * - ring link, request lane A
+     - 502.8 / 466.2
+     - 175.7 / 137.0
+     - 87.4 / 65.1
+     - 175.7 / 137.0
+     - 87.4 / 65.1
+   * - ring link, request lane B
+     - 485.0 / 454.1
+     - .. / ..
+     - .. / ..
+     - .. / ..
+     - .. / ..
+   * - scan chain from shard into top
+     - 527.5 / 612.2
+     - 171.9 / 109.7
+     - 88.0 / 52.7
+     - 171.9 / 109.7
+     - 88.0 / 52.7
+   * - scan in into shard
+     - 105.0 / 116.9
+     - 132.9 / 78.3
+     - 78.4 / 42.3
+     - 132.9 / 78.3
+     - 78.4 / 42.3
+   * - top internal
+     - 28.7 / 144.9
+     - 37.1 / 35.1
+     - 14.7 / 14.5
+     - 37.1 / 35.1
+     - 14.7 / 14.5
+   * - top, from management port
+     - 2643.1 / 2637.2
+     - 46.7 / 42.4
+     - 19.4 / 17.1
+     - 46.7 / 42.4
+     - 19.4 / 17.1
+   * - top, from pipe inputs
+     - 129.7 / 15.9
+     - -26.8 (-829) / 79.5
+     - -23.7 (-973) / 33.8
+     - -26.8 (-829) / 79.5
+     - -23.7 (-973) / 33.8
+   * - top, from reset pins
+     - 766.1 / 777.4
+     - .. / ..
+     - .. / ..
+     - -34.7 (-35) / 36.2
+     - -24.1 (-24) / 16.6
+   * - top, from scan ports
+     - 2319.6 / 2341.5
+     - 68.9 / 50.3
+     - 30.7 / 20.6
+     - 68.9 / 50.3
+     - 30.7 / 20.6
+   * - top, to management port
+     - 2726.6 / 2726.6
+     - 118.2 / 119.1
+     - 59.4 / 60.0
+     - 118.2 / 119.1
+     - 59.4 / 60.0
+   * - top, to pipe outputs
+     - -81.3 (-9206) / 40.9
+     - 149.1 / 36.2
+     - 77.7 / 10.4
+     - 149.1 / 36.2
+     - 77.7 / 10.4
+   * - top, to scan ports
+     - -37.1 (-61) / 103.1
+     - 124.3 / 76.4
+     - 64.9 / 24.9
+     - 124.3 / 76.4
+     - 64.9 / 24.9
+
+After the fix, every session passes::
+
+    pass  func slow: setup 15.9 ps, hold 35.1 ps, 13413 endpoints, 4 shards, 0 loaded drivers without parasitics, 0 partly annotated (138 outputs that drive nothing have no wire)
+    pass  func fast: setup 143.1 ps, hold 10.4 ps, 13413 endpoints, 4 shards, ...
+    pass  shift slow: setup 182.7 ps, hold 35.1 ps, 13465 endpoints, 4 shards, ...
+    pass  shift fast: setup 537.1 ps, hold 10.4 ps, 13465 endpoints, 4 shards, ...
+
+The top's own sign-off (run 7) reads +28.5 ps setup at SS and +14.5 ps hold at FF. Flat timing
+reads 12.6 ps less setup at the pipe inputs and 4 ps less hold at the pipe outputs: its mean also
+counts the shards' registers, which now lie within 8 ps of the top's, and the memories' clock
+pins. The full table by instance and lane is ``04_flat_timing_classes.rst``.

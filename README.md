@@ -10,63 +10,74 @@ the pipe ports, the 1,024-entry egress interface table, header assembly and a re
 port in its own 200 MHz clock through which software updates both tables in two phases
 without delaying a lookup.
 
-![nrt_top, routed](doc/images/nrt_top.png)
+<img src="doc/images/nrt_top.png" alt="nrt_top, routed" width="480">
 
 The routed top: the four shards (R0, MX, R180 and MY, stations facing the centre), the
 spine with the interface memories and header assembly, and the edge strips with the pipe
-port registers.
+port registers. The routed shard is in [doc/images/nrt_shard.png](doc/images/nrt_shard.png).
 
-## Targets and results
+## Release 1.0
 
-Both levels reached GDS and ran the whole sign-off. The shard partition is signed off:
-SIGNOFF PASS in its whole run 7 (`runs/shard/03_signoff.rst`, layout of commit b04562e).
-The top's whole run 6 (`runs/top/02_signoff.rst`, layout of commit 69bad04) passed all 29
-of its checks but `record`, which failed only on the pending row that waited for that first
-recorded run; the row is gone, and a run that shows the verdict without it has not been
-made. The block is **not signed off**: flat timing across both levels, the project's own
-script, fails (setup -81.3 ps and hold -26.8 ps at SS in `func`, with 138 drivers left
-without parasitics in that session) and stands in `signoff/pending`. Figures that rest on
-the memories' typical-only timing view or on their stated power are estimates.
+Both levels are signed off, and flat timing across both levels closes at SS and FF. The
+figures below come from the whole sign-off runs of the layouts at commit d9fe86c (top
+run 7) and b04562e (shard run 8, rebuilt unchanged), made with `make signoff-shard` and
+`make signoff-top` and recorded in `runs/signoff.csv`, and from the project's own checks on
+the same layouts (`make own-checks`). Figures that rest on the memories'
+typical-only timing view or on their stated power are estimates.
 
 | target (requirements) | measured | run |
 | --- | --- | --- |
-| one lookup per cycle, 1.06 G lookups/s | 1.0604 lookups per ns over 4,400 cycles | bench run `test=workload` |
+| one lookup per cycle, 1.06 G lookups/s | 1.0604 lookups per ns | bench run `test=workload` |
 | fixed latency, at most 14 cycles, every pipe and shard | 11 cycles for all 16 pipe-shard pairs | bench run `test=latency` |
-| setup at SS with OCV, clock 943 ps | shard +52.3 ps; top +4.9 ps (each level on its own); flat -81.3 ps | whole sign-off of each level; `make check-flat-timing` |
-| hold at SS and FF | shard +21.8 ps; top +14.7 ps; flat -26.8 ps | whole sign-off of each level; `make check-flat-timing` |
-| pipe budgets 615 ps, management 2.0 ns, scan 50%, uncertainty 28/8 ps | constraints pass sign-off's `sdc` and `constrained`; port registers within 31 ps of the mean clock (47 allowed) | whole sign-off of the top |
-| partition utilization 52% | 51.8% placed (the outline is sized there), 52.8% after the tree and hold repair | `make check-floorplan-shard`, shard sign-off |
-| plain channels 12 um at most | 8.66 um | `make check-floorplan-top` |
+| setup at SS with OCV, clock 943 ps | shard +52.3 ps, top +28.5 ps, flat +15.9 ps | whole sign-off of each level; `make check-flat-timing` |
+| hold at SS and FF | shard +21.8 ps, top +14.5 ps, flat +10.4 ps (FF) | as above |
+| scan shift at 100 MHz | flat setup +182.7 ps, hold +10.4 ps; both levels pass `shift` | as above |
+| pipe budgets 615 ps, management 2.0 ns, scan 50%, uncertainty 28/8 ps | constraints pass sign-off's `sdc`, `constrained` and `clocks`; block model arcs within 1.2 ps of flat timing | whole sign-off of the top; `make handoff-arcs` |
+| shard budgets hold in all four positions | every shard pin positive in flat timing in R0, MX, R180 and MY | [doc/shard_pins.rst](doc/shard_pins.rst) |
+| partition utilization 52% | 51.8% placed (the outline is sized there), 52.8% routed | `make check-floorplan-shard`, shard sign-off |
+| plain channels 12 um at most | 8.66 um between the shards of each pair | `make check-floorplan-top` |
 | die aspect 1.2 to 1.6, wider than tall | 406.08 x 293.76 um, 1.38 | top sign-off goal `die_aspect` |
-| SLVT at most 32% of cells | shard 4.7%, top 13.3%, whole block 7.6% | `make check-slvt` on the final layouts |
+| outline frozen with the RTL | shard 22,992 um2 (goal 22,993), top 119,290 um2 (goal 119,291) | sign-off `goals` at both levels |
+| SLVT at most 32% of cells | shard 4.7%, top 16.3%, whole block 8.0% | `make check-slvt` |
 | layers: shard M1 to M6, top M1 to M7, M8 and M9 power | held | sign-off `routing` at both levels |
 | static IR drop 2.5% per rail (0.5% shard, 2.0% top) | shard 0.15% and 0.16%, top 1.31% and 1.16%, summed 1.46% (VDD) and 1.32% (VSS) | sign-off `ir` at both levels, `make check-ir` |
-| cells (estimate 82,000, 18,000 a shard, 10,000 top) | 6,802 placed a shard and 13,822 at the top, 41,030 in all; 2,915 and 5,084 synthesized | sign-off `placement` and `size` |
+| cells (estimate 82,000; 18,000 a shard, 10,000 top) | 2,915 a shard and 5,084 at the top synthesized; 6,802 and 10,600 placed, 37,808 in all | sign-off `size`, `make check-slvt`; see the specification, section Size |
 | coverage 90% of lines and branches | 100% of lines and branches at both levels | sign-off `coverage` |
 | DRC and LVS | no marker beyond the stock blocks' rules, LVS clean, at both levels | sign-off `drc`, `lvs` |
+| global route without overflow | 0 tracks (2,297 with the platform's reserve) | [runs/top/05_global_route.rst](runs/top/05_global_route.rst) |
 
 Also measured: scan shift through all nine chains of the routed top and both of the
 shard (`make scan-shift`, 6,714 and 1,116 bits), the four-state reset run with no unknown
-control output (`make xcheck`), and mutants caught 29 of 30 and 19 of 20 at the top. The
-clock-path slew check does not apply, since no constraint limits clock-path slew.
+control output (`make xcheck`), the 1,024-entry build's range check (`make bench-1024`),
+and mutants caught 29 of 30 and 19 of 20 at the top, 26 of 30 and 18 of 20 in the shard.
+The clock-path slew check does not apply, since no constraint limits clock-path slew.
 
-Still open: flat timing across both levels (above), a whole run of the top that shows its
-verdict with the stale row gone, and the top's global-route overflow, which the detailed
-router clears but which has not been analysed.
+Closed in this release: flat timing across both levels (the shards' clock pins were
+balanced to the wrong insertion figure, [runs/top/04_flat_timing.rst](runs/top/04_flat_timing.rst)),
+the top's global-route overflow, the range check of a 1,024-entry build and the saturation
+of `STATUS.wait` (bench runs), the hand-off views, and the size table of the specification.
 
-The RTL is frozen at commit 6db6783 (the reset bypass cell). A later RTL change needs a
-reason from a report, a review or a failing test.
+Still open, and not a sign-off item: the mutant survivors that no port can show (top 20
+and 103, shard 5, 13, 19, 25, 96 and 98, reasons in `doc/verification.rst`), the 32-bit
+counters' saturation, which no run reaches, and the memories, which are the kit's
+abstracts with typical-only timing and no layout.
+
+The RTL was frozen at commit 6db6783. The one later change, the range check of the
+1,024-entry build, exists only below 2,048 entries and leaves the synthesized netlists of
+both levels byte for byte the same.
 
 ## Documents
 
 | document | contents |
 | --- | --- |
-| [doc/plan.rst](doc/plan.rst) | the specification: pipeline, formats, ring, resets, floorplan, clocking, power and scan |
+| [doc/plan.rst](doc/plan.rst) | the specification: pipeline, formats, ring, resets, floorplan, clocking, power, scan and size |
 | [doc/interface.rst](doc/interface.rst) | every port and register, and the outcome wherever requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
 | [doc/verification.rst](doc/verification.rst) | the bench runs, mutants and what is not covered |
 | [doc/integration.rst](doc/integration.rst) | what chip integration needs: views, clocks, resets, power, test |
+| [doc/shard_pins.rst](doc/shard_pins.rst) | every shard pin's budget beside its flat slack in the four positions |
 | [doc/pin_order.rst](doc/pin_order.rst) | the pipe pin orders, written from the floorplan |
+| [handoff/](handoff/) | the committed views: block LEF and Liberty, shard abstract, pipe pin orders |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -78,10 +89,12 @@ one runs each step.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: functional sign-off (bench, mutants, coverage) of both levels, the shard through placement with its equivalence check, the early sign-off of both levels, and the floorplan check with its self-test |
-| `make signoff` | rebuilds both levels to GDS, ECOs included, runs the whole sign-off of the shard and then the top, and the project's own checks |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, flat netlist, LEF, Liberty per corner, SPEF, SDC |
-| `make own-checks` | SLVT share, summed IR drop, flat timing, four-state reset run, scan shift |
+| `make ci` | the test command: functional sign-off (bench, mutants, coverage) of both levels, the 1,024-entry bench runs with their self-test, the shard through placement with its equivalence check, the early sign-off of both levels, and the floorplan check with its self-test |
+| `make signoff` | rebuilds both levels to GDS, ECOs included, runs the whole sign-off of the shard and then the top, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make own-checks` | SLVT share, summed IR drop, clock-path slew, flat timing, four-state reset run, scan shift, the block model against flat timing, and the pipe pin orders |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, flat netlist, LEF, Liberty per corner, SPEF, SDC, pin orders |
+| `make handoff-views` | copies the LEF, Liberty and pin order views into `handoff/` |
+| `make check-selftest`, `make handoff-selftest` | each own check seen to fail on a bad input |
 
 Each stage of the flow starts from the saved database of the stage before and runs again
 only when the content of its inputs changes. `build/` holds every generated file and is
