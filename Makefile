@@ -29,11 +29,12 @@ all: place-shard
 # file a corner) and add its own landing targets to CI_TARGETS.
 
 # $(call content_stamp,STAMP,FILES,SETTINGS): STAMP changes only when the
-# checksum of one of FILES or the SETTINGS text changes.
+# checksum of one of FILES, the SETTINGS text or the thread count changes.
+# Placement and repair give another result at another thread count.
 define content_stamp
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); printf '%s\n' $(3); } > $$@.new
+	@{ sha256sum $(2); printf '%s\n' $(3) 'threads $(THREADS)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs changed: $$(notdir $$@)"; fi
 endef
 
