@@ -1,31 +1,31 @@
 name,figure,value
 nrt_shard,bench_latency_cycles,11
 nrt_shard,bench_lookup_rate_gps,1.0604
-nrt_shard,cell_area_um2,815.08
+nrt_shard,cell_area_um2,799.48
 nrt_shard,core_area_um2,22992.1
 nrt_shard,die_area_um2,22992.1
 nrt_shard,excepted_endpoints,0
 nrt_shard,exceptions,3
-nrt_shard,hold_slack_ns,0.021836
+nrt_shard,hold_slack_ns,0.02053
 nrt_shard,period_ns,0.943
-nrt_shard,power_mw,48.7286
-nrt_shard,setup_slack_ns,0.052308
+nrt_shard,power_mw,48.6804
+nrt_shard,setup_slack_ns,0.062368
 nrt_shard,synth_cells,2915
 nrt_shard,timed_endpoints,6094
-nrt_shard,wire_length_um,158448
+nrt_shard,wire_length_um,155671
 nrt_top,bench_latency_cycles,11
 nrt_top,bench_lookup_rate_gps,1.0604
-nrt_top,cell_area_um2,1427.59
+nrt_top,cell_area_um2,1521.8
 nrt_top,core_area_um2,119290
 nrt_top,die_area_um2,119290
 nrt_top,die_aspect,1.38235
 nrt_top,excepted_endpoints,1628
 nrt_top,exceptions,24
-nrt_top,hold_slack_ns,0.014539
+nrt_top,hold_slack_ns,0.009007
 nrt_top,max_delays_ns,5.943
 nrt_top,period_ns,0.943
-nrt_top,power_mw,217.126
-nrt_top,setup_slack_ns,0.028533
-nrt_top,synth_cells,5084
+nrt_top,power_mw,216.954
+nrt_top,setup_slack_ns,0.012712
+nrt_top,synth_cells,5129
 nrt_top,timed_endpoints,10616
-nrt_top,wire_length_um,283046
+nrt_top,wire_length_um,279644
