@@ -10,9 +10,9 @@ how the views were made, and what the chip must provide around the block. The po
 specified in the Ucluelet-NRT interface specification, and the readable pin positions are in the
 pipe pin orders.
 
-The figures on this page come from the final layouts and their whole sign-off runs, the top's run 7
-(layout of commit d9fe86c) and the shard's run 8 (the layout of commit b04562e, rebuilt unchanged),
-and from ``make handoff-arcs`` and the project's own checks on those layouts, all run on 2026-12-25.
+The figures on this page come from the final layouts (commit 82d1d5c) and their whole sign-off
+runs, the top's run 9 and the shard's run 10, and from ``make handoff-arcs`` and the project's own
+checks on those layouts, all run on 2026-12-26.
 
 
 Views
@@ -117,36 +117,36 @@ in the same way from the mean over the top's ``clk_mgmt`` registers.
      - SS (ps)
      - FF (ps)
    * - the top's ``clk_core`` registers, mean (where the budgets count from)
-     - 462.7
-     - 264.2
+     - 457.1
+     - 262.4
    * - every ``clk_core`` register, the shards' included, mean
-     - 471.7
-     - 269.9
-   * - pipe port registers, mean of each pipe
-     - 438.6 to 470.8
-     - 253.7 to 269.0
+     - 468.8
+     - 267.5
+   * - pipe port registers, mean of each group of a pipe
+     - 447.4 to 491.8
+     - 257.1 to 274.0
    * - earliest and latest clock pin (the model's clock tree paths)
-     - 428.9 to 657.5
-     - 247.1 to 373.4
+     - 432.8 to 639.0
+     - 248.4 to 365.7
    * - the top's ``clk_mgmt`` registers, mean
-     - 108.1
-     - 65.2
+     - 87.9
+     - 52.5
 
 Sign-off drives the clock pin through the constraints' driving cell, which adds about 10 ps at SS:
-with it the mean of the top's registers is 472.5 ps. The table gives the arrival from the pin, which
+with it the mean of the top's registers is 468.0 ps. The table gives the arrival from the pin, which
 is what the chip adds its own tree to.
 
-As an example, take pipe 0's inputs at SS. Their worst setup arc is -236.4 ps, so a request may
-reach the pin up to 943 + 236.4 - 28 = 1,151.4 ps after the clock edge at the pin, with the 28 ps
-setup uncertainty. The budget places it at 462.7 + 615 = 1,077.7 ps, which leaves 73.7 ps. At the
-outputs the worst late clock to output is 710.3 ps, against 943 + 462.7 - 28 - 615 = 762.7 ps, which
-leaves 52.4 ps.
+As an example, take pipe 0's inputs at SS. Their worst setup arc is -220.5 ps, so a request may
+reach the pin up to 943 + 220.5 - 28 = 1,135.5 ps after the clock edge at the pin, with the 28 ps
+setup uncertainty. The budget places it at 457.1 + 615 = 1,072.1 ps, which leaves 63.4 ps. At the
+outputs the worst late clock to output is 694.7 ps, against 943 + 457.1 - 28 - 615 = 757.1 ps, which
+leaves 62.4 ps.
 
 The model's clock to output arcs are written without on-chip variation, while its setup and hold
 arcs already include it. The chip must therefore derate the block's instance like its own cells, by
 5% early and late as sign-off did. So timed, every port arc of the model lies within 1.2 ps of flat
 timing of the block at SS and 0.6 ps at FF. Without the derate, the clock to output arcs lie up to
-33.8 ps (SS) and 19.3 ps (FF) from flat timing, on the optimistic side for both setup and hold.
+34.3 ps (SS) and 19.2 ps (FF) from flat timing, on the optimistic side for both setup and hold.
 
 
 Resets
@@ -204,15 +204,15 @@ requirements allow a static drop of 2.5% on each rail, shared between the levels
 add: 0.5% in the shard and 2.0% at the top.
 
 =======  ================  ==============  ============
-Rail     Shard (run 8)     Top (run 7)     Sum
+Rail     Shard (run 10)    Top (run 9)     Sum
 =======  ================  ==============  ============
-VDD      0.15%             1.31%           1.46%
-VSS      0.16%             1.16%           1.32%
+VDD      0.14%             1.31%           1.45%
+VSS      0.13%             1.16%           1.29%
 =======  ================  ==============  ============
 
 The analysis takes the memories' powers from the requirements, 3.0 mW for each 256x128 and 2.0 mW for
 each 256x64 memory, all active in every cycle. These are estimates, and so is the block's power of
-217 mW at TT on the bench's workload run (top's sign-off run 7).
+217 mW at TT on the bench's workload run (top's sign-off run 9).
 
 
 Test
@@ -229,8 +229,8 @@ Chain   Clock         Flops   Inverts    Path
 0       ``clk_core``  490     no         ``u_shard0`` chain 0 (302 flops), then top flops
 1       ``clk_core``  489     yes        ``u_shard0`` chain 1 (302 flops), then top flops
 2       ``clk_core``  489     yes        ``u_shard1`` chain 0, then top flops
-3       ``clk_core``  490     no         ``u_shard1`` chain 1, then top flops
-4       ``clk_core``  489     yes        ``u_shard2`` chain 0, then top flops
+3       ``clk_core``  489     yes        ``u_shard1`` chain 1, then top flops
+4       ``clk_core``  490     no         ``u_shard2`` chain 0, then top flops
 5       ``clk_core``  489     yes        ``u_shard2`` chain 1, then top flops
 6       ``clk_core``  489     yes        ``u_shard3`` chain 0, then top flops
 7       ``clk_core``  489     yes        ``u_shard3`` chain 1, then top flops
@@ -255,8 +255,8 @@ Threshold voltages and layers
 =============================
 
 Cells are LVT by default, and SLVT is used where timing needs it. ``make check-slvt`` on the
-signed-off layouts counted 319 of 6,802 cells SLVT in a shard (4.7%), 1,733 of 10,600 at the top
-(16.3%) and 3,009 of 37,808 in the whole block (8.0%), against at most 32%.
+signed-off layouts counted 177 of 6,522 cells SLVT in a shard (2.7%), 2,400 of 11,577 at the top
+(20.7%) and 3,108 of 37,665 in the whole block (8.3%), against at most 32%.
 
 ========  =================================  ==========================  ======================
 Level     Signals                            Power                       Pins
@@ -289,8 +289,8 @@ Open items
 ==========
 
 None. Both levels gave SIGNOFF PASS in their final whole runs, and the project's own checks pass on
-the same layouts: flat timing of the whole block at +15.9 ps setup (SS) and +10.4 ps hold (FF) in
-``func``, and +182.7 ps and +10.4 ps in ``shift`` (``make check-flat-timing``); the block's Liberty
+the same layouts: flat timing of the whole block at +3.6 ps setup (SS) and +14.7 ps hold (FF) in
+``func``, and +237.9 ps and +14.7 ps in ``shift`` (``make check-flat-timing``); the block's Liberty
 arcs within 1.2 ps of flat timing (``make handoff-arcs``, with the instance derated); the summed
 drop, SLVT share, scan shift and four-state reset run as above. The shard's pin budgets against
 flat timing in all four positions are in the shard pin budgets document.

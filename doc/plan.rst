@@ -758,20 +758,22 @@ Size
 
 The requirements estimated the cells. Synthesis and layout measured them, and the table gives
 both. Synthesized cells are sign-off's ``size`` figure of each level's final whole run (shard run
-8, top run 7, 2026-12-25). Placed cells are those of the routed layouts without taps and fill, as
+10, top run 9, 2026-12-26). Placed cells are those of the routed layouts without taps and fill, as
 ``make check-slvt`` counts them on the same layouts.
 
 ===============  ===========  ===========  ===========  =================  ======================
 Level            Estimate     Synthesized  Placed       Memories           Utilization
 ===============  ===========  ===========  ===========  =================  ======================
-shard            18,000       2,915        6,802        8 x 256x128        51.8% placed, 52.8%
+shard            18,000       2,915        6,522        8 x 256x128        51.8% placed, 52.8%
                                                                            routed, macros in
-top, own logic   10,000       5,084        10,600       4 x 256x64
-whole block      82,000       16,744       37,808       36
+top, own logic   10,000       5,129        11,577       4 x 256x64
+whole block      82,000       16,789       37,665       36
 ===============  ===========  ===========  ===========  =================  ======================
 
 The function is complete at 2,048 entries per shard, the largest size that the requirements
-allow, and still comes to less than half the estimate. The table lives in the memories, so the
+allow, and still comes to less than half the estimate. The top's synthesis times the paths into the
+shards by the shard's view, so its count moves a little with the shard's layout (5,084 cells
+against an earlier shard layout). The table lives in the memories, so the
 size does not add logic: a shard's logic is its ring station, the lookup with its vote over three
 copies, the command engine and the held row, about 600 registers, and the top's is the pipe
 ports, the header assembly, the interface table's logic, the register block and the bridge,

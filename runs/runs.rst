@@ -113,6 +113,24 @@ Shard partition
      - 0
      - 6,802, 52.8%
      - ``shard/05_signoff_run8.txt``
+   * - clean build at eight threads, run 9
+     - GDS
+     - +62.4
+     - 0
+     - +20.5
+     - 0
+     - 0
+     - 6,522, 52.8%
+     - ``top/04_flat_timing.rst``
+   * - final, run 10 (same layout as run 9)
+     - GDS
+     - +62.4
+     - 0
+     - +20.5
+     - 0
+     - 0
+     - 6,522, 52.8%
+     - ``shard/06_signoff_run10.txt``
 
 Top level
 ---------
@@ -273,6 +291,42 @@ Top level
      -
      - 37,808 in all
      - ``top/04_flat_timing.rst``
+   * - clean build, run 8
+     - GDS
+     - +14.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 11,541
+     - ``top/04_flat_timing.rst``
+   * - flat timing of runs 8 and 9 (shard)
+     - flat, both levels
+     - -5.9
+     - -31
+     - +5.9
+     -
+     -
+     - 37,629 in all
+     - ``top/04_flat_timing.rst``
+   * - clock chains set again in the ECO, run 9
+     - GDS
+     - +12.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 11,577
+     - ``top/08_signoff_run9.txt``
+   * - flat timing of runs 9 and 10 (final)
+     - flat, both levels
+     - +3.6
+     - 0
+     - +14.7
+     -
+     -
+     - 37,665 in all
+     - ``top/04_flat_timing.rst``
 
 The top's global route ended with overflow up to run 6 (1,046 tracks in run 4), which the
 detailed router cleared with no violation; ``top/05_global_route.rst`` finds where it lay and
@@ -280,4 +334,4 @@ removes it.
 Setup and hold in run 5 met at the checks it reached; the run was stopped on its slew
 failure before its later checks.
 Cells at the top count its own placed cells without taps and fill, and the shards add
-6,802 each (6,812 before run 7 of the shard).
+6,802 each up to shard run 8 (6,812 before run 7) and 6,522 from run 9 on.

@@ -213,7 +213,188 @@ After the fix, every session passes::
     pass  shift slow: setup 182.7 ps, hold 35.1 ps, 13465 endpoints, 4 shards, ...
     pass  shift fast: setup 537.1 ps, hold 10.4 ps, 13465 endpoints, 4 shards, ...
 
-The top's own sign-off (run 7) reads +28.5 ps setup at SS and +14.5 ps hold at FF. Flat timing
+The top's own sign-off (run 7) read +28.5 ps setup at SS and +14.5 ps hold at FF. Flat timing
 reads 12.6 ps less setup at the pipe inputs and 4 ps less hold at the pipe outputs: its mean also
 counts the shards' registers, which now lie within 8 ps of the top's, and the memories' clock
-pins. The full table by instance and lane is ``04_flat_timing_classes.rst``.
+pins. The full table by instance and lane for the final layouts is ``04_flat_timing_classes.rst``.
+
+A clean build, and the clock ECO
+--------------------------------
+
+Runs 7 and 8 were made on a working build whose shard placement stage had last run at another
+thread count. A build from a clean checkout at the default eight threads placed the shard a little
+differently (same outline and netlist), and on it both levels passed their whole sign-off (shard
+run 9, top run 8) while flat timing missed setup at the pipe 2 inputs::
+
+    FAIL  func slow: setup -5.9 ps, hold 19.2 ps, 13388 endpoints, 4 shards, ...
+
+    Endpoint: g_pipe[2].u_port.index[1]$_SDFF_PP0_  (from pipe2_req_index[1])
+                   523.6  523.6   clock network delay (propagated)
+                   615.0 1138.6 v input external delay
+                   452.4 1395.4   clock network delay (propagated)
+                           -5.9   slack (VIOLATED)
+
+The class table showed nothing else below +20 ps. The block model's report of the same layouts
+gave the cause: the mean over the top's registers was 457.1 ps from the pin at SS and the mean over
+every register 476.4 ps, so the shards' registers lay about 32 ps behind the top's. The tree step
+balances each shard's pin on placement estimates of the wires, and routing sped up the top's tree
+by some 38 ps while the delay chains, mostly cell delay, kept their time. In the working build the
+same effect was 15 ps and left positive slack.
+
+The stamps now record the thread count, so that a stage runs again when it changes, and the top's
+ECO (``flow/nrt_top/eco.tcl``) sets the chains again on the routed, extracted design: it measures
+the top's register mean and each shard's pin, takes out or puts in chain buffers of 25 ps next to
+the pin, and routes the touched nets again. It took one buffer out of three chains::
+
+    [INFO FLW-0971] u_shard0: registers at 500.4 ps against a mean of 473.1 ps, -1 delay buffers of 25.8 ps
+    [INFO FLW-0972] u_shard0: registers at 483.6 ps against a mean of 473.1 ps on the routed tree
+
+On these final layouts (shard run 10, top run 9, layouts of commit 82d1d5c) every session passes::
+
+    pass  func slow: setup 3.6 ps, hold 34.5 ps, 13388 endpoints, 4 shards, 0 loaded drivers without parasitics, 0 partly annotated (113 outputs that drive nothing have no wire)
+    pass  func fast: setup 140.3 ps, hold 14.7 ps, 13388 endpoints, 4 shards, ...
+    pass  shift slow: setup 237.9 ps, hold 32.3 ps, 13442 endpoints, 4 shards, ...
+    pass  shift fast: setup 551.8 ps, hold 14.7 ps, 13442 endpoints, 4 shards, ...
+
+The ECO took margin from the top's own sign-off: +12.7 ps setup at SS and +9.0 ps hold at FF in
+run 9, against +28.5 ps and +14.5 ps in run 7, both still positive. The shards now sit 9 to 12 ps
+behind the top's mean, half a chain buffer, which is the step of this fix; flat timing's setup at
+the pipe inputs (+3.6 ps) is the thinnest figure of the release.
+
+Final layouts by class, worst slack in ps (the per-instance table is ``04_flat_timing_classes.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (worst over instances and lanes)
+     - func SS setup
+     - func SS hold
+     - func FF hold
+     - shift SS hold
+     - shift FF hold
+   * - clear_done from shard
+     - 387.5
+     - ..
+     - ..
+     - ..
+     - ..
+   * - command bus into shard
+     - ..
+     - 118.5
+     - 57.9
+     - 118.5
+     - 57.9
+   * - command result from shard
+     - 304.9
+     - 97.7
+     - 46.6
+     - 97.7
+     - 46.6
+   * - home answer from shard
+     - 18.2
+     - 125.6
+     - 55.3
+     - 125.6
+     - 55.3
+   * - home request into shard
+     - 376.6
+     - 195.8
+     - 103.6
+     - 195.8
+     - 103.6
+   * - inside shard
+     - 86.6
+     - 54.3
+     - 20.5
+     - 54.3
+     - 20.5
+   * - reset into shard
+     - 168.5
+     - 236.4
+     - 134.2
+     - 219.0
+     - 129.6
+   * - ring link, answer lane A
+     - ..
+     - 148.9
+     - 73.7
+     - 148.9
+     - 73.7
+   * - ring link, answer lane B
+     - ..
+     - 131.3
+     - 68.6
+     - 147.3
+     - 70.8
+   * - ring link, request lane A
+     - 498.6
+     - 129.3
+     - 64.2
+     - 129.3
+     - 64.2
+   * - ring link, request lane B
+     - 484.2
+     - ..
+     - ..
+     - ..
+     - ..
+   * - scan chain from shard into top
+     - 589.2
+     - 112.0
+     - 51.8
+     - 112.0
+     - 51.8
+   * - scan in into shard
+     - 121.3
+     - 76.0
+     - 40.0
+     - 76.0
+     - 40.0
+   * - top internal
+     - 83.0
+     - 39.2
+     - 14.7
+     - 39.2
+     - 14.7
+   * - top, from management port
+     - 2656.7
+     - 44.4
+     - 18.1
+     - 44.4
+     - 18.1
+   * - top, from pipe inputs
+     - 3.6
+     - 79.3
+     - 36.0
+     - 79.3
+     - 36.0
+   * - top, from reset pins
+     - 752.5
+     - ..
+     - ..
+     - 32.3
+     - 15.1
+   * - top, from scan ports
+     - 2346.0
+     - 50.2
+     - 21.4
+     - 50.2
+     - 21.4
+   * - top, to management port
+     - 2738.6
+     - 127.5
+     - 68.3
+     - 127.5
+     - 68.3
+   * - top, to pipe outputs
+     - 21.7
+     - 34.5
+     - 20.1
+     - 34.5
+     - 20.1
+   * - top, to scan ports
+     - 60.8
+     - 72.0
+     - 36.8
+     - 72.0
+     - 36.8

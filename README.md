@@ -19,29 +19,29 @@ port registers. The routed shard is in [doc/images/nrt_shard.png](doc/images/nrt
 ## Release 1.0
 
 Both levels are signed off, and flat timing across both levels closes at SS and FF. The
-figures below come from the whole sign-off runs of the layouts at commit d9fe86c (top
-run 7) and b04562e (shard run 8, rebuilt unchanged), made with `make signoff-shard` and
-`make signoff-top` and recorded in `runs/signoff.csv`, and from the project's own checks on
-the same layouts (`make own-checks`). Figures that rest on the memories'
+figures below come from the whole sign-off runs of the layouts of commit 82d1d5c (shard run
+10, top run 9), made with `make signoff-shard` and `make signoff-top` and recorded in
+`runs/signoff.csv` at commit b3b311b, and from the project's own checks on the same layouts
+(`make own-checks`). Figures that rest on the memories'
 typical-only timing view or on their stated power are estimates.
 
 | target (requirements) | measured | run |
 | --- | --- | --- |
 | one lookup per cycle, 1.06 G lookups/s | 1.0604 lookups per ns | bench run `test=workload` |
 | fixed latency, at most 14 cycles, every pipe and shard | 11 cycles for all 16 pipe-shard pairs | bench run `test=latency` |
-| setup at SS with OCV, clock 943 ps | shard +52.3 ps, top +28.5 ps, flat +15.9 ps | whole sign-off of each level; `make check-flat-timing` |
-| hold at SS and FF | shard +21.8 ps, top +14.5 ps, flat +10.4 ps (FF) | as above |
-| scan shift at 100 MHz | flat setup +182.7 ps, hold +10.4 ps; both levels pass `shift` | as above |
+| setup at SS with OCV, clock 943 ps | shard +62.4 ps, top +12.7 ps, flat +3.6 ps | whole sign-off of each level; `make check-flat-timing` |
+| hold at SS and FF | shard +20.5 ps, top +9.0 ps, flat +14.7 ps (FF) | as above |
+| scan shift at 100 MHz | flat setup +237.9 ps, hold +14.7 ps; both levels pass `shift` | as above |
 | pipe budgets 615 ps, management 2.0 ns, scan 50%, uncertainty 28/8 ps | constraints pass sign-off's `sdc`, `constrained` and `clocks`; block model arcs within 1.2 ps of flat timing | whole sign-off of the top; `make handoff-arcs` |
 | shard budgets hold in all four positions | every shard pin positive in flat timing in R0, MX, R180 and MY | [doc/shard_pins.rst](doc/shard_pins.rst) |
 | partition utilization 52% | 51.8% placed (the outline is sized there), 52.8% routed | `make check-floorplan-shard`, shard sign-off |
 | plain channels 12 um at most | 8.66 um between the shards of each pair | `make check-floorplan-top` |
 | die aspect 1.2 to 1.6, wider than tall | 406.08 x 293.76 um, 1.38 | top sign-off goal `die_aspect` |
 | outline frozen with the RTL | shard 22,992 um2 (goal 22,993), top 119,290 um2 (goal 119,291) | sign-off `goals` at both levels |
-| SLVT at most 32% of cells | shard 4.7%, top 16.3%, whole block 8.0% | `make check-slvt` |
+| SLVT at most 32% of cells | shard 2.7%, top 20.7%, whole block 8.3% | `make check-slvt` |
 | layers: shard M1 to M6, top M1 to M7, M8 and M9 power | held | sign-off `routing` at both levels |
-| static IR drop 2.5% per rail (0.5% shard, 2.0% top) | shard 0.15% and 0.16%, top 1.31% and 1.16%, summed 1.46% (VDD) and 1.32% (VSS) | sign-off `ir` at both levels, `make check-ir` |
-| cells (estimate 82,000; 18,000 a shard, 10,000 top) | 2,915 a shard and 5,084 at the top synthesized; 6,802 and 10,600 placed, 37,808 in all | sign-off `size`, `make check-slvt`; see the specification, section Size |
+| static IR drop 2.5% per rail (0.5% shard, 2.0% top) | shard 0.14% and 0.13%, top 1.31% and 1.16%, summed 1.45% (VDD) and 1.29% (VSS) | sign-off `ir` at both levels, `make check-ir` |
+| cells (estimate 82,000; 18,000 a shard, 10,000 top) | 2,915 a shard and 5,129 at the top synthesized; 6,522 and 11,577 placed, 37,665 in all | sign-off `size`, `make check-slvt`; see the specification, section Size |
 | coverage 90% of lines and branches | 100% of lines and branches at both levels | sign-off `coverage` |
 | DRC and LVS | no marker beyond the stock blocks' rules, LVS clean, at both levels | sign-off `drc`, `lvs` |
 | global route without overflow | 0 tracks (2,297 with the platform's reserve) | [runs/top/05_global_route.rst](runs/top/05_global_route.rst) |
@@ -53,7 +53,8 @@ and mutants caught 29 of 30 and 19 of 20 at the top, 26 of 30 and 18 of 20 in th
 The clock-path slew check does not apply, since no constraint limits clock-path slew.
 
 Closed in this release: flat timing across both levels (the shards' clock pins were
-balanced to the wrong insertion figure, [runs/top/04_flat_timing.rst](runs/top/04_flat_timing.rst)),
+balanced to the wrong insertion figure, and after routing are set again by the ECO,
+[runs/top/04_flat_timing.rst](runs/top/04_flat_timing.rst)),
 the top's global-route overflow, the range check of a 1,024-entry build and the saturation
 of `STATUS.wait` (bench runs), the hand-off views, and the size table of the specification.
 
