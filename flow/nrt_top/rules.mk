@@ -59,10 +59,15 @@ $(TOP)/flow.sdc: $(TOP_SDC) flow/nrt_top/flow_hold.sdc
 	  -e '^set_max_delay .* -from \[get_ports rst_' $< \
 	  | cat - flow/nrt_top/flow_hold.sdc > $@
 
+# The layout stages time the shards by their slow and fast views, and the tree and the ECO balance them
+# by the insertion beside the views, so these are inputs of every stage from the floorplan on.
+TOP_SHARD_TIMING := $(SHARD_VIEWS)/nrt_shard_slow.lib $(SHARD_VIEWS)/nrt_shard_fast.lib \
+                    $(SHARD_VIEWS)/nrt_shard_slow.insertion
+
 # floorplan: outline from the shard abstract, pins, shards and memories, port regions, taps, grid
 $(eval $(call content_stamp,$(TOP)/stamps/floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
-  flow/nrt_top/config.mk $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SHARD_LEF),'$(FLOW_DONT_USE)'))
-$(TOP)/stamps/floorplan: $(TOP)/synth.done $(TOP_SHARD_LEF)
+  flow/nrt_top/config.mk $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SHARD_LEF) $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)'))
+$(TOP)/stamps/floorplan: $(TOP)/synth.done $(TOP_SHARD_LEF) $(TOP_SHARD_TIMING)
 $(TOP)/floorplan.done: $(TOP)/stamps/floorplan
 	$(ORFS_TOP) do-floorplan
 	touch $@
@@ -70,7 +75,7 @@ floorplan-top: $(TOP)/floorplan.done
 
 # placement: global, port buffers and repair, detailed
 $(eval $(call content_stamp,$(TOP)/stamps/place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-  flow/nrt_top/config.mk flow/nrt_top/scan_stitch.tcl flow/nrt_top/place_repair.tcl,'$(FLOW_DONT_USE)'))
+  flow/nrt_top/config.mk flow/nrt_top/scan_stitch.tcl flow/nrt_top/place_repair.tcl $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)'))
 $(TOP)/stamps/place: $(TOP)/floorplan.done
 $(TOP)/place.done: $(TOP)/stamps/place
 	$(ORFS_TOP) do-place
@@ -80,7 +85,7 @@ place-top: $(TOP)/place.done picture-top report-top
 # clock tree: the memories hung on the register tree, and repair at both corners against it
 TOP_CTS_SCRIPTS := $(addprefix flow/nrt_top/,cts_prepare.tcl cts_repair.tcl)
 $(eval $(call content_stamp,$(TOP)/stamps/cts,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP)/flow.sdc \
-  flow/nrt_top/config.mk $(TOP_CTS_SCRIPTS) $(SHARD_VIEWS)/nrt_shard_slow.insertion,'$(FLOW_DONT_USE)' '$(TOP_CTS_ARGS)'))
+  flow/nrt_top/config.mk $(TOP_CTS_SCRIPTS) $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)' '$(TOP_CTS_ARGS)'))
 $(TOP)/stamps/cts: $(TOP)/place.done
 $(TOP)/cts.done: $(TOP)/stamps/cts
 	$(ORFS_TOP) do-cts
@@ -94,7 +99,7 @@ $(TOP)/cts.clock: $(TOP)/cts.done flow/nrt_top/clock_report.tcl
 	$(call TOP_CLOCK_REPORT,$(TOP_RESULTS)/4_cts.odb,$@)
 
 # global and detailed routing, M2 to M7, and fillers
-$(eval $(call content_stamp,$(TOP)/stamps/route,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/nrt_top/config.mk flow/nrt_top/route_settings.tcl,\
+$(eval $(call content_stamp,$(TOP)/stamps/route,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/nrt_top/config.mk flow/nrt_top/route_settings.tcl $(TOP_SHARD_TIMING),\
   '$(FLOW_DONT_USE)'))
 $(TOP)/stamps/route: $(TOP)/cts.done
 $(TOP)/route.done: $(TOP)/stamps/route
@@ -104,7 +109,7 @@ route-top: $(TOP)/route.done
 
 # ECO on the routed database: repair on extracted parasitics, routed again, into the final stage's input
 $(eval $(call content_stamp,$(TOP)/stamps/eco,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP)/flow.sdc \
-  flow/nrt_top/config.mk flow/nrt_top/eco.tcl,'$(FLOW_DONT_USE)'))
+  flow/nrt_top/config.mk flow/nrt_top/eco.tcl $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)'))
 $(TOP)/stamps/eco: $(TOP)/route.done
 $(TOP)/eco.done: $(TOP)/stamps/eco
 	$(ORFS_TOP) run RUN_SCRIPT=$(NRT_ROOT)/flow/nrt_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
