@@ -15,17 +15,17 @@ nrt_shard,timed_endpoints,6094
 nrt_shard,wire_length_um,155671
 nrt_top,bench_latency_cycles,11
 nrt_top,bench_lookup_rate_gps,1.0604
-nrt_top,cell_area_um2,1521.8
+nrt_top,cell_area_um2,1513.78
 nrt_top,core_area_um2,119290
 nrt_top,die_area_um2,119290
 nrt_top,die_aspect,1.38235
 nrt_top,excepted_endpoints,1628
 nrt_top,exceptions,24
-nrt_top,hold_slack_ns,0.009007
+nrt_top,hold_slack_ns,0.009665
 nrt_top,max_delays_ns,5.943
 nrt_top,period_ns,0.943
-nrt_top,power_mw,216.954
-nrt_top,setup_slack_ns,0.012712
+nrt_top,power_mw,216.947
+nrt_top,setup_slack_ns,0.013158
 nrt_top,synth_cells,5129
 nrt_top,timed_endpoints,10616
-nrt_top,wire_length_um,279644
+nrt_top,wire_length_um,279865
