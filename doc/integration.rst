@@ -10,9 +10,9 @@ how the views were made, and what the chip must provide around the block. The po
 specified in the Ucluelet-NRT interface specification, and the readable pin positions are in the
 pipe pin orders.
 
-The figures on this page come from the final layouts (commit 82d1d5c) and their whole sign-off
-runs, the top's run 9 and the shard's run 10, and from ``make handoff-arcs`` and the project's own
-checks on those layouts, all run on 2026-12-26.
+The figures on this page come from the final layouts, as a clean checkout of release 1.0 builds
+them, and their whole sign-off runs, the top's run 10 and the shard's run 10, and from
+``make handoff-arcs`` and the project's own checks on those layouts, all run on 2026-12-26.
 
 
 Views
@@ -118,35 +118,35 @@ in the same way from the mean over the top's ``clk_mgmt`` registers.
      - FF (ps)
    * - the top's ``clk_core`` registers, mean (where the budgets count from)
      - 457.1
-     - 262.4
+     - 262.5
    * - every ``clk_core`` register, the shards' included, mean
      - 468.8
-     - 267.5
+     - 267.6
    * - pipe port registers, mean of each group of a pipe
-     - 447.4 to 491.8
-     - 257.1 to 274.0
+     - 447.1 to 493.3
+     - 257.1 to 274.6
    * - earliest and latest clock pin (the model's clock tree paths)
-     - 432.8 to 639.0
-     - 248.4 to 365.7
+     - 432.3 to 638.4
+     - 248.7 to 365.9
    * - the top's ``clk_mgmt`` registers, mean
-     - 87.9
-     - 52.5
+     - 88.3
+     - 52.7
 
 Sign-off drives the clock pin through the constraints' driving cell, which adds about 10 ps at SS:
-with it the mean of the top's registers is 468.0 ps. The table gives the arrival from the pin, which
+with it the mean of the top's registers is 467.9 ps. The table gives the arrival from the pin, which
 is what the chip adds its own tree to.
 
-As an example, take pipe 0's inputs at SS. Their worst setup arc is -220.5 ps, so a request may
-reach the pin up to 943 + 220.5 - 28 = 1,135.5 ps after the clock edge at the pin, with the 28 ps
-setup uncertainty. The budget places it at 457.1 + 615 = 1,072.1 ps, which leaves 63.4 ps. At the
-outputs the worst late clock to output is 694.7 ps, against 943 + 457.1 - 28 - 615 = 757.1 ps, which
-leaves 62.4 ps.
+As an example, take pipe 0's inputs at SS. Their worst setup arc is -218.8 ps, so a request may
+reach the pin up to 943 + 218.8 - 28 = 1,133.8 ps after the clock edge at the pin, with the 28 ps
+setup uncertainty. The budget places it at 457.1 + 615 = 1,072.1 ps, which leaves 61.7 ps. At the
+outputs the worst late clock to output is 695.2 ps, against 943 + 457.1 - 28 - 615 = 757.1 ps, which
+leaves 61.9 ps.
 
 The model's clock to output arcs are written without on-chip variation, while its setup and hold
 arcs already include it. The chip must therefore derate the block's instance like its own cells, by
 5% early and late as sign-off did. So timed, every port arc of the model lies within 1.2 ps of flat
 timing of the block at SS and 0.6 ps at FF. Without the derate, the clock to output arcs lie up to
-34.3 ps (SS) and 19.2 ps (FF) from flat timing, on the optimistic side for both setup and hold.
+34.5 ps (SS) and 19.4 ps (FF) from flat timing, on the optimistic side for both setup and hold.
 
 
 Resets
@@ -204,7 +204,7 @@ requirements allow a static drop of 2.5% on each rail, shared between the levels
 add: 0.5% in the shard and 2.0% at the top.
 
 =======  ================  ==============  ============
-Rail     Shard (run 10)    Top (run 9)     Sum
+Rail     Shard (run 10)    Top (run 10)    Sum
 =======  ================  ==============  ============
 VDD      0.14%             1.31%           1.45%
 VSS      0.13%             1.16%           1.29%
@@ -212,7 +212,7 @@ VSS      0.13%             1.16%           1.29%
 
 The analysis takes the memories' powers from the requirements, 3.0 mW for each 256x128 and 2.0 mW for
 each 256x64 memory, all active in every cycle. These are estimates, and so is the block's power of
-217 mW at TT on the bench's workload run (top's sign-off run 9).
+217 mW at TT on the bench's workload run (top's sign-off run 10).
 
 
 Test
@@ -255,8 +255,8 @@ Threshold voltages and layers
 =============================
 
 Cells are LVT by default, and SLVT is used where timing needs it. ``make check-slvt`` on the
-signed-off layouts counted 177 of 6,522 cells SLVT in a shard (2.7%), 2,400 of 11,577 at the top
-(20.7%) and 3,108 of 37,665 in the whole block (8.3%), against at most 32%.
+signed-off layouts counted 177 of 6,522 cells SLVT in a shard (2.7%), 2,331 of 11,562 at the top
+(20.2%) and 3,039 of 37,650 in the whole block (8.1%), against at most 32%.
 
 ========  =================================  ==========================  ======================
 Level     Signals                            Power                       Pins
@@ -289,8 +289,8 @@ Open items
 ==========
 
 None. Both levels gave SIGNOFF PASS in their final whole runs, and the project's own checks pass on
-the same layouts: flat timing of the whole block at +3.6 ps setup (SS) and +14.7 ps hold (FF) in
-``func``, and +237.9 ps and +14.7 ps in ``shift`` (``make check-flat-timing``); the block's Liberty
+the same layouts: flat timing of the whole block at +4.4 ps setup (SS) and +11.6 ps hold (FF) in
+``func``, and +247.9 ps and +11.6 ps in ``shift`` (``make check-flat-timing``); the block's Liberty
 arcs within 1.2 ps of flat timing (``make handoff-arcs``, with the instance derated); the summed
 drop, SLVT share, scan shift and four-state reset run as above. The shard's pin budgets against
 flat timing in all four positions are in the shard pin budgets document.

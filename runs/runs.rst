@@ -122,7 +122,7 @@ Shard partition
      - 0
      - 6,522, 52.8%
      - ``top/04_flat_timing.rst``
-   * - final, run 10 (same layout as run 9)
+   * - final, run 10 (the layout of run 9)
      - GDS
      - +62.4
      - 0
@@ -318,7 +318,7 @@ Top level
      - 0
      - 11,577
      - ``top/08_signoff_run9.txt``
-   * - flat timing of runs 9 and 10 (final)
+   * - flat timing of top run 9 and shard run 10
      - flat, both levels
      - +3.6
      - 0
@@ -326,6 +326,24 @@ Top level
      -
      -
      - 37,665 in all
+     - ``top/04_flat_timing.rst``
+   * - both views in the stamps, clean build, run 10 (final)
+     - GDS
+     - +13.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 11,562
+     - ``top/09_signoff_run10.txt``
+   * - flat timing of top run 10 and shard run 10 (final)
+     - flat, both levels
+     - +4.4
+     - 0
+     - +11.6
+     -
+     -
+     - 37,650 in all
      - ``top/04_flat_timing.rst``
 
 The top's global route ended with overflow up to run 6 (1,046 tracks in run 4), which the

@@ -246,20 +246,25 @@ ECO (``flow/nrt_top/eco.tcl``) sets the chains again on the routed, extracted de
 the top's register mean and each shard's pin, takes out or puts in chain buffers of 25 ps next to
 the pin, and routes the touched nets again. It took one buffer out of three chains::
 
-    [INFO FLW-0971] u_shard0: registers at 500.4 ps against a mean of 473.1 ps, -1 delay buffers of 25.8 ps
-    [INFO FLW-0972] u_shard0: registers at 483.6 ps against a mean of 473.1 ps on the routed tree
+    [INFO FLW-0971] u_shard0: registers at 499.7 ps against a mean of 472.7 ps, -1 delay buffers of 25.8 ps
+    [INFO FLW-0972] u_shard0: registers at 483.2 ps against a mean of 472.7 ps on the routed tree
 
-On these final layouts (shard run 10, top run 9, layouts of commit 82d1d5c) every session passes::
+A first build with the ECO (top run 9) was made in the working build, whose top had been placed
+and repaired while the shard's fast view still came from the earlier shard layout: the top's
+stamps listed only the slow view. It passed (flat +3.6 ps setup), but it was not what a clean
+checkout builds, so the stamps now also list the fast view and the insertion, and the top was
+built again. It now equals a clean build's, DEF for DEF. On these final layouts (shard run 10,
+top run 10) every session passes::
 
-    pass  func slow: setup 3.6 ps, hold 34.5 ps, 13388 endpoints, 4 shards, 0 loaded drivers without parasitics, 0 partly annotated (113 outputs that drive nothing have no wire)
-    pass  func fast: setup 140.3 ps, hold 14.7 ps, 13388 endpoints, 4 shards, ...
-    pass  shift slow: setup 237.9 ps, hold 32.3 ps, 13442 endpoints, 4 shards, ...
-    pass  shift fast: setup 551.8 ps, hold 14.7 ps, 13442 endpoints, 4 shards, ...
+    pass  func slow: setup 4.4 ps, hold 39.7 ps, 13388 endpoints, 4 shards, 0 loaded drivers without parasitics, 0 partly annotated (113 outputs that drive nothing have no wire)
+    pass  func fast: setup 140.2 ps, hold 11.6 ps, 13388 endpoints, 4 shards, ...
+    pass  shift slow: setup 247.9 ps, hold 34.0 ps, 13442 endpoints, 4 shards, ...
+    pass  shift fast: setup 554.9 ps, hold 11.6 ps, 13442 endpoints, 4 shards, ...
 
-The ECO took margin from the top's own sign-off: +12.7 ps setup at SS and +9.0 ps hold at FF in
-run 9, against +28.5 ps and +14.5 ps in run 7, both still positive. The shards now sit 9 to 12 ps
+The ECO took margin from the top's own sign-off: +13.2 ps setup at SS and +9.7 ps hold at FF in
+run 10, against +28.5 ps and +14.5 ps in run 7, both still positive. The shards now sit 10 to 12 ps
 behind the top's mean, half a chain buffer, which is the step of this fix; flat timing's setup at
-the pipe inputs (+3.6 ps) is the thinnest figure of the release.
+the pipe inputs (+4.4 ps) is the thinnest figure of the release.
 
 Final layouts by class, worst slack in ps (the per-instance table is ``04_flat_timing_classes.rst``):
 
@@ -273,35 +278,35 @@ Final layouts by class, worst slack in ps (the per-instance table is ``04_flat_t
      - shift SS hold
      - shift FF hold
    * - clear_done from shard
-     - 387.5
+     - 389.1
      - ..
      - ..
      - ..
      - ..
    * - command bus into shard
      - ..
-     - 118.5
-     - 57.9
-     - 118.5
-     - 57.9
+     - 119.3
+     - 58.3
+     - 119.3
+     - 58.3
    * - command result from shard
-     - 304.9
-     - 97.7
-     - 46.6
-     - 97.7
-     - 46.6
+     - 301.8
+     - 104.2
+     - 49.7
+     - 104.2
+     - 49.7
    * - home answer from shard
-     - 18.2
-     - 125.6
-     - 55.3
-     - 125.6
-     - 55.3
+     - 19.0
+     - 124.7
+     - 55.9
+     - 124.7
+     - 55.9
    * - home request into shard
-     - 376.6
-     - 195.8
-     - 103.6
-     - 195.8
-     - 103.6
+     - 333.9
+     - 201.7
+     - 111.1
+     - 201.7
+     - 111.1
    * - inside shard
      - 86.6
      - 54.3
@@ -309,92 +314,92 @@ Final layouts by class, worst slack in ps (the per-instance table is ``04_flat_t
      - 54.3
      - 20.5
    * - reset into shard
-     - 168.5
-     - 236.4
-     - 134.2
-     - 219.0
-     - 129.6
+     - 163.3
+     - 237.2
+     - 135.3
+     - 222.2
+     - 131.0
    * - ring link, answer lane A
      - ..
-     - 148.9
-     - 73.7
-     - 148.9
-     - 73.7
+     - 148.1
+     - 73.2
+     - 148.1
+     - 73.2
    * - ring link, answer lane B
      - ..
-     - 131.3
-     - 68.6
-     - 147.3
-     - 70.8
+     - 132.2
+     - 69.1
+     - 148.2
+     - 71.3
    * - ring link, request lane A
-     - 498.6
-     - 129.3
-     - 64.2
-     - 129.3
-     - 64.2
+     - 497.2
+     - 130.1
+     - 64.6
+     - 130.1
+     - 64.6
    * - ring link, request lane B
-     - 484.2
+     - 489.2
      - ..
      - ..
      - ..
      - ..
    * - scan chain from shard into top
-     - 589.2
-     - 112.0
-     - 51.8
-     - 112.0
-     - 51.8
+     - 597.8
+     - 112.4
+     - 52.0
+     - 112.4
+     - 52.0
    * - scan in into shard
      - 121.3
-     - 76.0
-     - 40.0
-     - 76.0
-     - 40.0
+     - 81.1
+     - 44.2
+     - 81.1
+     - 44.2
    * - top internal
-     - 83.0
-     - 39.2
-     - 14.7
-     - 39.2
-     - 14.7
+     - 121.1
+     - 39.7
+     - 14.8
+     - 39.7
+     - 14.8
    * - top, from management port
-     - 2656.7
-     - 44.4
-     - 18.1
-     - 44.4
-     - 18.1
+     - 2659.4
+     - 44.2
+     - 18.3
+     - 44.2
+     - 18.3
    * - top, from pipe inputs
-     - 3.6
-     - 79.3
-     - 36.0
-     - 79.3
-     - 36.0
+     - 4.4
+     - 81.0
+     - 36.2
+     - 81.0
+     - 36.2
    * - top, from reset pins
-     - 752.5
+     - 746.5
      - ..
      - ..
-     - 32.3
+     - 34.0
      - 15.1
    * - top, from scan ports
-     - 2346.0
-     - 50.2
-     - 21.4
-     - 50.2
-     - 21.4
+     - 2345.6
+     - 50.5
+     - 21.6
+     - 50.5
+     - 21.6
    * - top, to management port
-     - 2738.6
-     - 127.5
-     - 68.3
-     - 127.5
-     - 68.3
+     - 2735.7
+     - 126.1
+     - 67.6
+     - 126.1
+     - 67.6
    * - top, to pipe outputs
-     - 21.7
-     - 34.5
-     - 20.1
-     - 34.5
-     - 20.1
+     - 26.3
+     - 63.4
+     - 11.6
+     - 63.4
+     - 11.6
    * - top, to scan ports
-     - 60.8
-     - 72.0
-     - 36.8
-     - 72.0
-     - 36.8
+     - 72.8
+     - 80.8
+     - 35.7
+     - 80.8
+     - 35.7

@@ -3,7 +3,7 @@ The block's timing model against flat timing
 
 ``make handoff-arcs`` times the block's Liberty model (``handoff/nrt_top_<corner>.lib``) as an
 instance in an otherwise empty design, and the flat block with the top's functional constraints,
-at SS and FF, on the final layouts (top sign-off run 9, shard run 10, layouts of commit 82d1d5c). It puts the worst arc of each
+at SS and FF, on the final layouts (top sign-off run 10, shard run 10). It puts the worst arc of each
 port group beside the flat figure, and fails where an arc lies more than 3 ps from flat timing.
 
 The model is written one router session a corner, from the flat block (both netlists, the shard's
@@ -22,13 +22,13 @@ Where they differed, and why
   that sign-off's own ``parasitics`` check writes for each level, the same that flat timing reads.
 * The model's clock to output arcs carry no on-chip variation, while its setup and hold arcs
   already hold the constraints' derates. Timed without a derate on the instance, clock to output
-  lies up to 33.8 ps (SS) and 19.3 ps (FF) from flat timing, on the optimistic side for both setup
+  lies up to 34.5 ps (SS) and 19.4 ps (FF) from flat timing, on the optimistic side for both setup
   and hold. The Liberty column below, like the chip, derates the block's instance by 5%
   as its own cells. The integration notes say so.
 * The budget slack columns differ by more than the arcs, because they place the budget at
   different references. The model's column counts from the mean over the top's own registers, as
   the top's sign-off does; flat timing counts from the mean over every register of the block, the
-  shards' included, which lies 9 ps later at SS and 6 ps later at FF.
+  shards' included, which lies 11.7 ps later at SS and 5.1 ps later at FF.
 
 Slow corner (SS)
 ----------------
@@ -36,26 +36,26 @@ Slow corner (SS)
 ==================  ======================  ============  =========  =======================  ==========================  =======================
 Ports               Check                   Liberty (ps)  Flat (ps)  Largest difference (ps)  Budget slack, Liberty (ps)  Budget slack, flat (ps)
 ==================  ======================  ============  =========  =======================  ==========================  =======================
-pipe 0 inputs       setup                   -220.5        -220.5     +0.0                     63.3                        6.4
-pipe 0 inputs       hold                    356.8         356.8      +0.0                     92.3                        79.3
-pipe 0 outputs      clock to output, late   694.7         694.2      +1.2                     62.5                        56.7
-pipe 0 outputs      clock to output, early  550.2         550.6      -0.7                     85.1                        54.0
-pipe 1 inputs       setup                   -229.0        -229.0     +0.0                     71.8                        15.8
-pipe 1 inputs       hold                    354.4         354.4      +0.0                     94.7                        82.3
-pipe 1 outputs      clock to output, late   729.9         729.3      +1.2                     27.2                        21.7
-pipe 1 outputs      clock to output, early  558.0         558.2      -0.7                     92.9                        61.6
-pipe 2 inputs       setup                   -217.0        -217.0     +0.0                     59.9                        3.6
-pipe 2 inputs       hold                    342.5         342.5      +0.0                     106.6                       94.0
-pipe 2 outputs      clock to output, late   708.6         708.1      +1.1                     48.6                        42.8
-pipe 2 outputs      clock to output, early  531.0         531.1      -0.6                     65.9                        34.5
-pipe 3 inputs       setup                   -219.7        -219.7     +0.0                     62.6                        7.7
-pipe 3 inputs       hold                    349.0         349.0      +0.0                     100.2                       87.4
-pipe 3 outputs      clock to output, late   699.3         698.9      +0.9                     57.9                        52.0
-pipe 3 outputs      clock to output, early  531.7         531.7      -0.7                     66.5                        35.1
-management inputs   setup                   214.3         214.3      +0.0                     2669.8                      2656.7
-management inputs   hold                    30.7          30.7       +0.0                     49.2                        44.4
-management outputs  clock to output, late   299.2         299.0      +0.3                     2760.7                      2738.6
-management outputs  clock to output, early  221.1         221.3      -0.3                     125.2                       127.5
+pipe 0 inputs       setup                   -218.8        -218.8     +0.0                     61.7                        5.4
+pipe 0 inputs       hold                    353.5         353.5      +0.0                     95.5                        81.3
+pipe 0 outputs      clock to output, late   695.2         694.8      +1.2                     61.8                        64.9
+pipe 0 outputs      clock to output, early  551.6         551.7      -0.6                     86.5                        64.0
+pipe 1 inputs       setup                   -232.2        -232.2     +0.0                     75.1                        20.7
+pipe 1 inputs       hold                    354.8         354.8      +0.0                     94.2                        81.0
+pipe 1 outputs      clock to output, late   734.0         733.5      +1.1                     23.1                        26.3
+pipe 1 outputs      clock to output, early  559.9         560.1      -0.6                     94.9                        72.4
+pipe 2 inputs       setup                   -217.0        -217.0     +0.0                     59.9                        4.4
+pipe 2 inputs       hold                    344.8         344.8      +0.0                     104.2                       94.3
+pipe 2 outputs      clock to output, late   710.6         710.1      +1.2                     46.4                        69.3
+pipe 2 outputs      clock to output, early  530.9         531.4      -0.7                     65.8                        63.4
+pipe 3 inputs       setup                   -220.8        -220.8     +0.0                     63.7                        9.1
+pipe 3 inputs       hold                    343.7         343.7      +0.0                     105.4                       93.0
+pipe 3 outputs      clock to output, late   697.8         697.6      +1.2                     59.2                        102.7
+pipe 3 outputs      clock to output, early  526.8         527.2      -0.7                     61.7                        72.5
+management inputs   setup                   211.5         211.5      +0.0                     2672.2                      2659.4
+management inputs   hold                    34.4          34.4       +0.0                     45.9                        44.2
+management outputs  clock to output, late   302.3         302.0      +0.4                     2758.0                      2735.7
+management outputs  clock to output, early  220.2         220.3      -0.4                     123.9                       126.1
 ==================  ======================  ============  =========  =======================  ==========================  =======================
 
 Mean clock arrival at groups of registers, from the clock pin and with the sign-off's driving cell on it:
@@ -63,27 +63,27 @@ Mean clock arrival at groups of registers, from the clock pin and with the sign-
 ========  ==========================================  =================  ==========================
 Clock     Registers                                   From the pin (ps)  With the driving cell (ps)
 ========  ==========================================  =================  ==========================
-clk_core  pipe 0 input registers                      484.4              495.3
-clk_core  pipe 0 output registers                     459.1              470.0
-clk_core  pipe 1 input registers                      491.8              502.7
-clk_core  pipe 1 output registers                     478.9              489.8
-clk_core  pipe 2 input registers                      470.2              481.1
-clk_core  pipe 2 output registers                     447.7              458.6
-clk_core  pipe 3 input registers                      464.9              475.7
-clk_core  pipe 3 output registers                     447.4              458.3
-clk_core  every register, the shards' included        468.8              479.7
-clk_core  the top's own registers (budget reference)  457.1              468.0
-clk_core  Liberty clock tree path, min and max        432.8 to 639.0
-clk_mgmt  management input registers                  78.5               96.5
-clk_mgmt  management output registers                 100.7              121.6
-clk_mgmt  every register, the shards' included        87.9               107.1
-clk_mgmt  the top's own registers (budget reference)  87.9               107.1
-clk_mgmt  Liberty clock tree path, min and max        74.5 to 105.7
+clk_core  pipe 0 input registers                      486.7              497.6
+clk_core  pipe 0 output registers                     460.1              471.0
+clk_core  pipe 1 input registers                      493.3              504.2
+clk_core  pipe 1 output registers                     480.5              491.4
+clk_core  pipe 2 input registers                      472.9              483.8
+clk_core  pipe 2 output registers                     447.6              458.5
+clk_core  pipe 3 input registers                      468.7              479.6
+clk_core  pipe 3 output registers                     447.1              458.0
+clk_core  every register, the shards' included        468.8              479.6
+clk_core  the top's own registers (budget reference)  457.1              467.9
+clk_core  Liberty clock tree path, min and max        432.3 to 638.4
+clk_mgmt  management input registers                  78.8               96.8
+clk_mgmt  management output registers                 101.3              122.2
+clk_mgmt  every register, the shards' included        88.3               107.5
+clk_mgmt  the top's own registers (budget reference)  88.3               107.5
+clk_mgmt  Liberty clock tree path, min and max        74.8 to 106.3
 ========  ==========================================  =================  ==========================
 
 0 port arcs differ from flat by more than 3 ps.
 
-The Liberty column times the model with the constraints' cell derates on the instance, as the chip must: the model's clock to output arcs carry no derate of their own, and without it they lie up to 34.3 ps from flat timing. Its setup and hold arcs already hold the derates.
+The Liberty column times the model with the constraints' cell derates on the instance, as the chip must: the model's clock to output arcs carry no derate of their own, and without it they lie up to 34.5 ps from flat timing. Its setup and hold arcs already hold the derates.
 
 Fast corner (FF)
 ----------------
@@ -91,26 +91,26 @@ Fast corner (FF)
 ==================  ======================  ============  =========  =======================  ==========================  =======================
 Ports               Check                   Liberty (ps)  Flat (ps)  Largest difference (ps)  Budget slack, Liberty (ps)  Budget slack, flat (ps)
 ==================  ======================  ============  =========  =======================  ==========================  =======================
-pipe 0 inputs       setup                   -132.8        -132.8     +0.0                     170.4                       141.9
-pipe 0 inputs       hold                    210.4         210.4      +0.0                     44.0                        36.0
-pipe 0 outputs      clock to output, late   388.2         388.0      +0.6                     174.2                       181.7
-pipe 0 outputs      clock to output, early  309.1         309.2      -0.3                     38.7                        34.7
-pipe 1 inputs       setup                   -129.8        -129.8     +0.0                     167.5                       140.3
-pipe 1 inputs       hold                    203.1         203.1      +0.0                     51.3                        43.0
-pipe 1 outputs      clock to output, late   411.3         410.9      +0.6                     151.1                       170.1
-pipe 1 outputs      clock to output, early  309.8         309.9      -0.3                     39.5                        45.8
-pipe 2 inputs       setup                   -133.8        -133.8     +0.0                     171.5                       143.7
-pipe 2 inputs       hold                    205.4         205.4      +0.0                     49.0                        41.3
-pipe 2 outputs      clock to output, late   404.3         403.9      +0.6                     158.1                       159.1
-pipe 2 outputs      clock to output, early  302.9         303.1      -0.3                     32.5                        21.9
-pipe 3 inputs       setup                   -136.7        -136.7     +0.0                     174.3                       146.9
-pipe 3 inputs       hold                    209.2         209.2      +0.0                     45.2                        37.3
-pipe 3 outputs      clock to output, late   395.0         394.9      +0.6                     167.4                       168.1
-pipe 3 outputs      clock to output, early  301.2         301.4      -0.3                     30.9                        20.1
-management inputs   setup                   108.8         108.8      +0.0                     2810.7                      2805.5
-management inputs   hold                    21.9          21.9       +0.0                     22.6                        18.1
-management outputs  clock to output, late   161.6         161.4      +0.1                     2862.9                      2851.4
-management outputs  clock to output, early  126.9         126.9      -0.2                     66.4                        68.3
+pipe 0 inputs       setup                   -131.5        -131.5     +0.0                     168.9                       140.2
+pipe 0 inputs       hold                    209.4         209.4      +0.0                     45.1                        36.2
+pipe 0 outputs      clock to output, late   389.8         389.8      +0.6                     172.8                       168.0
+pipe 0 outputs      clock to output, early  309.0         309.1      -0.3                     38.5                        22.4
+pipe 1 inputs       setup                   -134.3        -134.3     +0.0                     171.8                       143.6
+pipe 1 inputs       hold                    203.4         203.4      -0.0                     51.1                        41.9
+pipe 1 outputs      clock to output, late   414.8         414.4      +0.6                     147.8                       143.4
+pipe 1 outputs      clock to output, early  311.0         311.1      -0.3                     40.5                        24.5
+pipe 2 inputs       setup                   -134.3        -134.3     +0.0                     171.8                       142.9
+pipe 2 inputs       hold                    206.0         206.0      +0.0                     48.5                        39.9
+pipe 2 outputs      clock to output, late   405.7         405.3      +0.6                     156.8                       152.4
+pipe 2 outputs      clock to output, early  302.4         302.7      -0.3                     31.9                        16.0
+pipe 3 inputs       setup                   -135.6        -135.6     +0.0                     173.1                       144.2
+pipe 3 inputs       hold                    206.5         206.5      +0.0                     48.0                        39.0
+pipe 3 outputs      clock to output, late   395.0         394.9      +0.6                     167.5                       162.8
+pipe 3 outputs      clock to output, early  298.1         298.2      -0.3                     27.6                        11.6
+management inputs   setup                   107.3         107.3      +0.0                     2811.9                      2806.9
+management inputs   hold                    21.8          21.8       +0.0                     22.9                        18.3
+management outputs  clock to output, late   169.2         169.0      +0.2                     2855.5                      2843.9
+management outputs  clock to output, early  126.3         126.4      -0.2                     65.5                        67.6
 ==================  ======================  ============  =========  =======================  ==========================  =======================
 
 Mean clock arrival at groups of registers, from the clock pin and with the sign-off's driving cell on it:
@@ -118,24 +118,24 @@ Mean clock arrival at groups of registers, from the clock pin and with the sign-
 ========  ==========================================  =================  ==========================
 Clock     Registers                                   From the pin (ps)  With the driving cell (ps)
 ========  ==========================================  =================  ==========================
-clk_core  pipe 0 input registers                      271.9              276.8
-clk_core  pipe 0 output registers                     260.2              265.2
-clk_core  pipe 1 input registers                      274.0              278.9
-clk_core  pipe 1 output registers                     270.0              274.9
-clk_core  pipe 2 input registers                      270.0              274.9
-clk_core  pipe 2 output registers                     258.7              263.7
-clk_core  pipe 3 input registers                      267.0              272.0
+clk_core  pipe 0 input registers                      273.2              278.1
+clk_core  pipe 0 output registers                     261.0              266.0
+clk_core  pipe 1 input registers                      274.6              279.5
+clk_core  pipe 1 output registers                     271.1              276.0
+clk_core  pipe 2 input registers                      271.3              276.2
+clk_core  pipe 2 output registers                     258.9              263.8
+clk_core  pipe 3 input registers                      269.1              274.1
 clk_core  pipe 3 output registers                     257.1              262.1
-clk_core  every register, the shards' included        267.5              272.5
-clk_core  the top's own registers (budget reference)  262.4              267.3
-clk_core  Liberty clock tree path, min and max        248.4 to 365.7
-clk_mgmt  management input registers                  46.6               54.2
-clk_mgmt  management output registers                 60.4               69.2
-clk_mgmt  every register, the shards' included        52.5               60.6
-clk_mgmt  the top's own registers (budget reference)  52.5               60.6
-clk_mgmt  Liberty clock tree path, min and max        43.7 to 62.8
+clk_core  every register, the shards' included        267.6              272.6
+clk_core  the top's own registers (budget reference)  262.5              267.5
+clk_core  Liberty clock tree path, min and max        248.7 to 365.9
+clk_mgmt  management input registers                  46.8               54.4
+clk_mgmt  management output registers                 60.7               69.6
+clk_mgmt  every register, the shards' included        52.7               60.9
+clk_mgmt  the top's own registers (budget reference)  52.7               60.9
+clk_mgmt  Liberty clock tree path, min and max        43.8 to 63.2
 ========  ==========================================  =================  ==========================
 
 0 port arcs differ from flat by more than 3 ps.
 
-The Liberty column times the model with the constraints' cell derates on the instance, as the chip must: the model's clock to output arcs carry no derate of their own, and without it they lie up to 19.2 ps from flat timing. Its setup and hold arcs already hold the derates.
+The Liberty column times the model with the constraints' cell derates on the instance, as the chip must: the model's clock to output arcs carry no derate of their own, and without it they lie up to 19.4 ps from flat timing. Its setup and hold arcs already hold the derates.

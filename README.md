@@ -19,29 +19,28 @@ port registers. The routed shard is in [doc/images/nrt_shard.png](doc/images/nrt
 ## Release 1.0
 
 Both levels are signed off, and flat timing across both levels closes at SS and FF. The
-figures below come from the whole sign-off runs of the layouts of commit 82d1d5c (shard run
-10, top run 9), made with `make signoff-shard` and `make signoff-top` and recorded in
-`runs/signoff.csv` at commit b3b311b, and from the project's own checks on the same layouts
-(`make own-checks`). Figures that rest on the memories'
+figures below come from the whole sign-off runs of the final layouts (shard run 10, top run
+10), recorded in `runs/signoff.csv` at commit 4277ab2, and from the project's own checks on
+the same layouts (`make own-checks`). Figures that rest on the memories'
 typical-only timing view or on their stated power are estimates.
 
 | target (requirements) | measured | run |
 | --- | --- | --- |
 | one lookup per cycle, 1.06 G lookups/s | 1.0604 lookups per ns | bench run `test=workload` |
 | fixed latency, at most 14 cycles, every pipe and shard | 11 cycles for all 16 pipe-shard pairs | bench run `test=latency` |
-| setup at SS with OCV, clock 943 ps | shard +62.4 ps, top +12.7 ps, flat +3.6 ps | whole sign-off of each level; `make check-flat-timing` |
-| hold at SS and FF | shard +20.5 ps, top +9.0 ps, flat +14.7 ps (FF) | as above |
-| scan shift at 100 MHz | flat setup +237.9 ps, hold +14.7 ps; both levels pass `shift` | as above |
+| setup at SS with OCV, clock 943 ps | shard +62.4 ps, top +13.2 ps, flat +4.4 ps | whole sign-off of each level; `make check-flat-timing` |
+| hold at SS and FF | shard +20.5 ps, top +9.7 ps, flat +11.6 ps (FF) | as above |
+| scan shift at 100 MHz | flat setup +247.9 ps, hold +11.6 ps; both levels pass `shift` | as above |
 | pipe budgets 615 ps, management 2.0 ns, scan 50%, uncertainty 28/8 ps | constraints pass sign-off's `sdc`, `constrained` and `clocks`; block model arcs within 1.2 ps of flat timing | whole sign-off of the top; `make handoff-arcs` |
 | shard budgets hold in all four positions | every shard pin positive in flat timing in R0, MX, R180 and MY | [doc/shard_pins.rst](doc/shard_pins.rst) |
 | partition utilization 52% | 51.8% placed (the outline is sized there), 52.8% routed | `make check-floorplan-shard`, shard sign-off |
 | plain channels 12 um at most | 8.66 um between the shards of each pair | `make check-floorplan-top` |
 | die aspect 1.2 to 1.6, wider than tall | 406.08 x 293.76 um, 1.38 | top sign-off goal `die_aspect` |
 | outline frozen with the RTL | shard 22,992 um2 (goal 22,993), top 119,290 um2 (goal 119,291) | sign-off `goals` at both levels |
-| SLVT at most 32% of cells | shard 2.7%, top 20.7%, whole block 8.3% | `make check-slvt` |
+| SLVT at most 32% of cells | shard 2.7%, top 20.2%, whole block 8.1% | `make check-slvt` |
 | layers: shard M1 to M6, top M1 to M7, M8 and M9 power | held | sign-off `routing` at both levels |
 | static IR drop 2.5% per rail (0.5% shard, 2.0% top) | shard 0.14% and 0.13%, top 1.31% and 1.16%, summed 1.45% (VDD) and 1.29% (VSS) | sign-off `ir` at both levels, `make check-ir` |
-| cells (estimate 82,000; 18,000 a shard, 10,000 top) | 2,915 a shard and 5,129 at the top synthesized; 6,522 and 11,577 placed, 37,665 in all | sign-off `size`, `make check-slvt`; see the specification, section Size |
+| cells (estimate 82,000; 18,000 a shard, 10,000 top) | 2,915 a shard and 5,129 at the top synthesized; 6,522 and 11,562 placed, 37,650 in all | sign-off `size`, `make check-slvt`; see the specification, section Size |
 | coverage 90% of lines and branches | 100% of lines and branches at both levels | sign-off `coverage` |
 | DRC and LVS | no marker beyond the stock blocks' rules, LVS clean, at both levels | sign-off `drc`, `lvs` |
 | global route without overflow | 0 tracks (2,297 with the platform's reserve) | [runs/top/05_global_route.rst](runs/top/05_global_route.rst) |
