@@ -353,3 +353,6 @@ Setup and hold in run 5 met at the checks it reached; the run was stopped on its
 failure before its later checks.
 Cells at the top count its own placed cells without taps and fill, and the shards add
 6,802 each up to shard run 8 (6,812 before run 7) and 6,522 from run 9 on.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 4277ab2,
+rebuilt shard run 10 and top run 10 exactly and passed at both levels (``release_1.0.rst``).

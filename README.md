@@ -21,7 +21,10 @@ port registers. The routed shard is in [doc/images/nrt_shard.png](doc/images/nrt
 Both levels are signed off, and flat timing across both levels closes at SS and FF. The
 figures below come from the whole sign-off runs of the final layouts (shard run 10, top run
 10), recorded in `runs/signoff.csv` at commit 4277ab2, and from the project's own checks on
-the same layouts (`make own-checks`). Figures that rest on the memories'
+the same layouts (`make own-checks`). The release run, `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of commit 4277ab2, rebuilt both levels and gave SIGNOFF PASS at both with
+nothing open, and every own check passed, in 25 minutes
+([runs/release_1.0.rst](runs/release_1.0.rst)). Figures that rest on the memories'
 typical-only timing view or on their stated power are estimates.
 
 | target (requirements) | measured | run |
