@@ -237,6 +237,7 @@ clean-shard:
 
 CI_TARGETS := ci-shard early-shard
 -include flow/nrt_top/rules.mk
+-include flow/nrt_top_eco1/rules.mk
 
 # ---------------------------------------------------------------------------
 # Own sign-off scripts and the landing checks

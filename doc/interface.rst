@@ -271,6 +271,7 @@ Address                  Name             Access
 0x0006                   NB_ERRORS        read only
 0x0007                   IF_ERRORS        read only
 0x0008                   DROPS            read only
+0x0009                   IF_CAPTURE       read only, W1C
 0x0010                   NB_STAGE_LO      read and write
 0x0011                   NB_STAGE_HI      read and write
 0x0012                   NB_COMMAND       write, reads back
@@ -287,8 +288,10 @@ ID (0x0000)
 ========  =======  ======  ============  ======================================
 Field     Bits     Access  Reset         Meaning
 ========  =======  ======  ============  ======================================
-id        [31:0]   RO      0x4E52_5401   identifies the block and its version
+id        [31:0]   RO      0x4E52_5402   identifies the block and its version
 ========  =======  ======  ============  ======================================
+
+Release 1.0 read 0x4E52_5401. Release 1.1 adds ``IF_CAPTURE`` and reads 0x4E52_5402.
 
 PARAMS (0x0001)
 ---------------
@@ -328,7 +331,7 @@ CONTROL (0x0002)
      - [8]
      - W
      - 0
-     - writing 1 clears all five counters, reads 0
+     - writing 1 clears all five counters, reads 0. ``IF_CAPTURE`` is left as it is.
 
 STATUS (0x0003)
 ---------------
@@ -396,6 +399,35 @@ NB_ERRORS    [31:0]   lookups whose selected copy fails parity or whose active b
 IF_ERRORS    [31:0]   lookups whose interface row fails parity
 DROPS        [31:0]   requests not accepted, up to four in one cycle
 ===========  =======  =====================================================================
+
+IF_CAPTURE (0x0009)
+-------------------
+
+The first lookup whose interface row fails its parity, so that software can find the row
+and write it again. The register loads on the first such lookup after it was last cleared,
+the same lookups that ``IF_ERRORS`` counts, and keeps it until software writes 1 to
+``valid``. Later failures leave it as it is. For a request at the pins in cycle c, the
+register loads at the end of cycle c + 10, at the same edge as ``IF_ERRORS`` counts the
+lookup and as the pipe's response register takes the response with the miss flag. A
+failure and a write "in one cycle" below means that this edge is also the edge at which
+the register block performs the write. A software read of an interface row (``IF_COMMAND``
+with op 1) is not a lookup and loads nothing.
+
+=========  ========  ======  =====  ============================================================
+Field      Bits      Access  Reset  Meaning
+=========  ========  ======  =====  ============================================================
+interface  [9:0]     RO      0      egress interface of the failing lookup, the interface table
+                                    row that failed
+pipe       [17:16]   RO      0      pipe that made the failing lookup
+valid      [31]      W1C     0      a failing lookup has been captured since the last clear
+=========  ========  ======  =====  ============================================================
+
+Writing 1 to ``valid`` clears it. ``pipe`` and ``interface`` keep the last capture after
+that and are meaningful only while ``valid`` is 1. The core reset clears all three fields,
+and a management reset leaves them. ``CONTROL.clear_counters`` does not touch the
+register, so a capture survives the clearing of the counters. For example, after a failing
+lookup of pipe 2 on interface 0x155 the register reads 0x8002_0155, and after a write of
+0x8000_0000 it reads 0x0002_0155.
 
 NB_STAGE_LO and NB_STAGE_HI (0x0010, 0x0011)
 --------------------------------------------
@@ -767,6 +799,17 @@ its outcome. Where the order is free, a testbench must accept either outcome.
        responded.
    * - A W1C write and a set of the same bit in one cycle
      - The set wins, and the bit stays 1.
+   * - A failing lookup while ``IF_CAPTURE.valid`` is 1
+     - The register is unchanged. ``IF_ERRORS`` still counts the lookup.
+   * - A failing lookup in the cycle of a write of 1 to ``IF_CAPTURE.valid``
+     - The write clears the old capture and the failing lookup is captured in the same
+       cycle, so ``valid`` stays 1 and ``pipe`` and ``interface`` name the new failure.
+   * - A failing lookup in the cycle of a ``CONTROL.clear_counters`` write
+     - ``IF_ERRORS`` is cleared and does not count the lookup, since the clear wins.
+       ``IF_CAPTURE`` captures it all the same if ``valid`` was 0, so it can read valid
+       while ``IF_ERRORS`` reads 0.
+   * - A software read of an interface row whose parity fails
+     - Nothing is captured or counted. Only lookups load ``IF_CAPTURE``.
 
 A core reset does not touch the management side of the bridge. The core performs an
 access whenever it sees the synchronized request level high with its own acknowledge low.

@@ -325,6 +325,27 @@ shard only, and the shard returns a done pulse with the row as it read it. An in
 write is one whole-row write, and an interface read returns the row. Command formats and
 the register map are in the interface specification, section Registers.
 
+Interface error capture
+=======================
+
+``IF_ERRORS`` counts the lookups whose interface row fails its parity, but software also
+needs the row to write it again. Release 1.1 adds ``IF_CAPTURE``, which keeps the pipe and
+the egress interface of the first such lookup until software clears it. The interface
+specification gives the register and its outcomes (section IF_CAPTURE).
+
+The failure is known in stage 9, where the row's parity is checked, and counted at the end of
+stage 10, when the pipe's response register loads. We take the egress index from the merged
+answer in stage 8 and carry it through two registers, so that it sits beside the error flag
+in the cycle of the count. Those registers load in every cycle and need no enable, since only
+the cycle of a failure reads them. In that cycle the slot counter reads the pipe plus 2, as it
+does for the response register, so the pipe needs no register of its own. The capture adds 33
+registers (20 for the egress, 13 in the register block) and some 20 gates, and puts nothing on
+the interface memory's read path, which stays the longest stage. ``ID`` moves to 0x4E52_5402.
+
+Release 1.1 is built as an ECO on release 1.0's routed top, so the shard and every cell of the
+top outside the change keep their place (section Release 1.1 below).
+
+
 Memory access rule
 ------------------
 
@@ -744,6 +765,37 @@ location after the first global placement, so the RTL ties the scan outputs to z
 synchronizers, so the reset pins act directly, and holds every memory chip enable low, so
 shifting never writes a memory. The memories are outside the chains. Both clocks run at
 10 ns in ``shift``.
+
+
+Release 1.1
+===========
+
+Release 1.1 changes the top only, as an ECO on release 1.0's routed database. The RTL and
+testbench changes stand as patches beside the released sources, which stay as they are, so
+that the build still makes release 1.0's layouts first. The patched RTL is synthesized again,
+and the ECO copies into the routed top the cones of the registers that differ (the new ones
+and the read data register's bits 0 to 9, 16, 17 and 31), cut where the routed netlist
+already has the same signal. The new cells are placed in free sites beside the cells they
+connect to, every other cell is held in place, the new registers join the nearest leaf of
+the ``clk_core`` tree and one scan chain of the top beside them, and only the changed nets
+are routed again.
+
+Release 1.0 had no spare cells, so release 1.1 changes every layer. It also places spare
+cells, so that a later change of about the same kind can be made in metal only. A register
+field of up to four bits with its load, clear and read-back needs four flops and about eight
+gates, and a changed rule in header assembly needs a few gates on the tag or miss logic and
+perhaps a flop to align it. We size one group for one such change: four scan flops
+(``SDFHx1``) and twelve gates (two each of ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AO22x1`` and
+``OAI21x1``, one ``XOR2x1``, and a ``BUFx4`` for a longer wire), with a tie cell for their
+inputs. Two groups sit beside the register block and two beside header assembly on the spine,
+so each place can take two such changes or one twice as large, and one group sits in each of
+the four edge strips, for a fix at a pipe port. That makes 8 groups and 136 cells, 128 spare
+and 8 ties. A change of the size of release 1.1 itself (33 flops) would not fit, and would
+again be an all-layer ECO.
+
+Every spare input is tied low and the spares are marked ``dont_touch``, so repair leaves them
+alone. The spare flops' clock pins are tied too, so they are no sinks of the tree and do not
+change its balance, and no scan chain passes through them.
 
 
 Threshold voltages
