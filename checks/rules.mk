@@ -4,25 +4,29 @@ CHECKS_OUT := $(BUILD)/checks
 SIGNOFF_RUNS := $(BUILD)/signoff
 CHECK_THREADS ?= 3
 
-.PHONY: own-checks check-slvt check-ir check-clock-slew check-flat-timing xcheck scan-shift scan-shift-shard \
+.PHONY: own-checks check-slvt check-ir check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift scan-shift-shard \
         scan-shift-top check-selftest
 # The block's timing model against flat timing and the pipe pin orders (scripts/release.mk) count too.
-own-checks: check-slvt check-ir check-clock-slew check-flat-timing xcheck scan-shift handoff-arcs check-pin-order
+own-checks: check-slvt check-ir check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift handoff-arcs \
+  check-pin-order
 
-check-clock-slew check-flat-timing xcheck scan-shift scan-shift-shard scan-shift-top check-selftest: \
+check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift scan-shift-shard scan-shift-top check-selftest: \
   THREADS = $(CHECK_THREADS)
 
-# Final files of each level. Until a level is routed, the placed DEF stands in for the SLVT count.
+# Final files of each level in the current release, whose top is release 1.1's ECO. Until a level is
+# routed, the placed DEF stands in for the SLVT count.
 SHARD_FINAL_DEF ?= $(SHARD_ECO)/6_final.def
-TOP_FINAL_DEF ?= $(TOP_RESULTS)/6_final.def
+TOP_FINAL_DEF ?= $(ECO1_RESULTS)/6_final.def
 SLVT_SHARD_DEF = $(firstword $(wildcard $(SHARD_FINAL_DEF)) $(SHARD)/place.def)
 SLVT_TOP_DEF = $(firstword $(wildcard $(TOP_FINAL_DEF)) $(BUILD)/top/nrt_top_place.def)
 SCAN_SHARD_NETLIST ?= $(SHARD_ECO)/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(ECO1_RESULTS)/6_final.v
+# The ECO's spare flops stay off the chains.
+SCAN_SPARES ?= eco1_spare*
 
 # What sign-off read and extracted for each level
 SHARD_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/nrt_shard
-TOP_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/nrt_top
+TOP_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/nrt_top_eco1
 
 # kit views by corner, and the memories' single view
 CELL_LEFS := $(KIT_TECH_LEF) $(foreach flavor,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
@@ -64,16 +68,27 @@ check-flat-timing:
 	  --slow-libs '$(call cell_libs,SS) $(RAM_LIBS)' --fast-libs '$(call cell_libs,FF) $(RAM_LIBS)' \
 	  --run '$(PNR_RUN)' --out $(CHECKS_OUT)/flat_timing
 
-# Four-state simulation of the RTL through each reset. The RTL's own assertions
+# Four-state simulation of the current release's RTL through each reset. The RTL's own assertions
 # are left out: they fire on the unknown start state before any reset.
 CHECK_SIM = $(SIM_RUN)
+XCHECK_RTL ?= $(ECO1_RTL)
 XCHECK_RUN = $(CHECK_SIM) $(SIM_NO_ASSERT) $(1) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
              checks/icg_model.sv checks/ao22_model.sv checks/xcheck_tb.sv $(SIM_TOP) xcheck_tb
-xcheck:
+xcheck: $(ECO1)/src.done
 	@mkdir -p $(CHECKS_OUT)
-	$(call XCHECK_RUN,$(TOP_RTL)) > $(CHECKS_OUT)/xcheck.log 2>&1 || { tail -30 $(CHECKS_OUT)/xcheck.log; exit 1; }
+	$(call XCHECK_RUN,$(XCHECK_RTL)) > $(CHECKS_OUT)/xcheck.log 2>&1 || { tail -30 $(CHECKS_OUT)/xcheck.log; exit 1; }
 	grep -q '^XCHECK PASS' $(CHECKS_OUT)/xcheck.log
 	grep '^XCHECK' $(CHECKS_OUT)/xcheck.log
+
+# The same run on the routed netlists of the top and the shard, with the kit's cell models
+XCHECK_NETLIST_RUN = $(CHECK_SIM) $(SIM_NO_ASSERT) $(SIM_NO_SPECIFY) $(SCAN_CELL_MODELS) tb/models/fakeram_256x128.sv \
+                     tb/models/fakeram_256x64.sv $(1) checks/xcheck_tb.sv $(SIM_TOP) xcheck_tb
+xcheck-netlist: $(SCAN_CELL_MODELS)
+	@mkdir -p $(CHECKS_OUT)
+	$(call XCHECK_NETLIST_RUN,$(SCAN_TOP_NETLIST) $(SCAN_SHARD_NETLIST)) > $(CHECKS_OUT)/xcheck_netlist.log 2>&1 || \
+	  { tail -30 $(CHECKS_OUT)/xcheck_netlist.log; exit 1; }
+	grep -q '^XCHECK PASS' $(CHECKS_OUT)/xcheck_netlist.log
+	grep '^XCHECK' $(CHECKS_OUT)/xcheck_netlist.log
 
 # Scan shift through every chain. The kit's cell models are written for the
 # RVT flavor, and the L and SL cells of the netlists take them under their names.
@@ -96,7 +111,7 @@ scan-shift-shard: $(SCAN_CELL_MODELS)
 	$(call SCAN_SHIFT,nrt_shard,$(SCAN_SHARD_NETLIST),--netlist $(SCAN_SHARD_NETLIST) --module nrt_shard --chains 2)
 scan-shift-top: $(SCAN_CELL_MODELS)
 	$(call SCAN_SHIFT,nrt_top,$(SCAN_TOP_NETLIST) $(SCAN_SHARD_NETLIST),--netlist $(SCAN_TOP_NETLIST) --module nrt_top \
-	  --chains 9 --partition $(SCAN_SHARD_NETLIST) nrt_shard 2,$(SIM_DEFINE) SCAN_TOP)
+	  --chains 9 --partition $(SCAN_SHARD_NETLIST) nrt_shard 2 --spares '$(SCAN_SPARES)',$(SIM_DEFINE) SCAN_TOP)
 
 # Each check must fail once on a bad input, and for the right reason:
 # $(call EXPECT_FAIL,NAME,COMMAND,PATTERN)
@@ -133,6 +148,13 @@ check-selftest: $(SCAN_CELL_MODELS)
 	! cmp -s rtl/nrt_pipe_port.sv $(SELFTEST)/rtl/nrt_pipe_port.sv
 	$(call EXPECT_FAIL,xcheck,$(call XCHECK_RUN,$(SELFTEST_RTL)),^UNKNOWN .* rsp_miss x)
 
+	# pipe 0's miss flop of the routed top loads an unknown value
+	perl -0pe 's/(\\g_pipe\[0\]\.u_port\.rsp_miss\S*\s+\(.*?\.D\()[^)]*\)/$${1}1'"'"'bx)/s' $(SCAN_TOP_NETLIST) \
+	  > $(SELFTEST)/rsp_miss_unknown.v
+	! cmp -s $(SCAN_TOP_NETLIST) $(SELFTEST)/rsp_miss_unknown.v
+	$(call EXPECT_FAIL,xcheck_netlist,$(call XCHECK_NETLIST_RUN,$(SELFTEST)/rsp_miss_unknown.v $(SCAN_SHARD_NETLIST)),\
+	  ^UNKNOWN .* pipe0 .* rsp_miss x)
+
 	sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(SCAN_SHARD_NETLIST) > $(SELFTEST)/scan_enable_cut.v
 	! cmp -s $(SCAN_SHARD_NETLIST) $(SELFTEST)/scan_enable_cut.v
 	$(call EXPECT_FAIL,scan_enable_cut,$(call SCAN_SHIFT,scan_enable_cut,$(SELFTEST)/scan_enable_cut.v,\
@@ -140,4 +162,6 @@ check-selftest: $(SCAN_CELL_MODELS)
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_SHARD_NETLIST) > $(SELFTEST)/scan_link_broken.v
 	$(call EXPECT_FAIL,scan_link_broken,$(call SCAN_SHIFT,scan_link_broken,$(SELFTEST)/scan_link_broken.v,\
 	  --netlist $(SELFTEST)/scan_link_broken.v --module nrt_shard --chains 2),^FAIL +chain [01]: nothing drives)
+	$(call EXPECT_FAIL,scan_spares,python3 checks/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --module nrt_top --chains 9 \
+	  --partition $(SCAN_SHARD_NETLIST) nrt_shard 2 --spares 'u_registers.capture*',^FAIL +13 spare flops are on a chain)
 	@echo "check-selftest: every check failed on its bad input"

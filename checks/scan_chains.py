@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Trace the scan chains of a gate-level netlist from scan_out back to scan_in."""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -94,6 +95,7 @@ parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--partition", nargs=3, action="append", default=[], metavar=("NETLIST", "MODULE", "CHAINS"),
                     help="a hardened level inside this one, traced first")
 parser.add_argument("--plusargs", help="write the chains for the shift bench here")
+parser.add_argument("--spares", help="pattern of spare flops, which must be on no chain")
 arguments = parser.parse_args()
 
 try:
@@ -111,6 +113,15 @@ except (Broken, OSError) as error:
 scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH")}
 on_chains = [flop for flops, _, _ in chains for flop in flops if "/" not in flop or flop in scan_flops]
 failed = False
+if arguments.spares:
+    spares = {name for name in scan_flops if fnmatch.fnmatchcase(name.lstrip("\\"), arguments.spares)}
+    chained = spares & set(on_chains)
+    if chained:
+        print(f"FAIL  {len(chained)} spare flops are on a chain, such as {sorted(chained)[0]}")
+        failed = True
+    else:
+        print(f"pass  {len(spares)} spare flops, none on a chain")
+    scan_flops -= spares
 for chain, (flops, inverted, hops) in enumerate(chains):
     through = f", through {', '.join(hops)}" if hops else ""
     print(f"chain {chain}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}{through}")

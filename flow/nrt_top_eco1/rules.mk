@@ -71,3 +71,12 @@ gds-eco1: $(ECO1)/gds.done
 .PHONY: frozen-eco1
 frozen-eco1: $(ECO1_PATCH)
 	python3 flow/nrt_top_eco1/frozen_except.py --patch $(ECO1_PATCH) --toml signoff/nrt_top_eco1.toml
+
+# picture of the ECO's cells on the floorplan, for the run record
+ECO1_NEW_CELLS := eco1_[0-9]* eco1_inv* eco1_tie* u_registers.capture* u_header.entry_egress* u_header.interface_error_egress*
+.PHONY: picture-eco1
+picture-eco1: $(ECO1)/nrt_top_eco1.png
+$(ECO1)/nrt_top_eco1.png: $(ECO1)/gds.done flow/nrt_top_eco1/picture.py
+	python3 flow/nrt_top_eco1/picture.py --def $(ECO1_RESULTS)/6_final.def \
+	  --lefs $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(KIT_DIR)/lef/fakeram_256x64.lef $(SHARD_ABSTRACT_LEF) --new $(ECO1_NEW_CELLS) --out $@
