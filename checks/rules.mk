@@ -6,9 +6,10 @@ CHECK_THREADS ?= 3
 
 .PHONY: own-checks check-slvt check-ir check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift scan-shift-shard \
         scan-shift-top check-selftest
-# The block's timing model against flat timing and the pipe pin orders (scripts/release.mk) count too.
+# The block's timing model against flat timing, the pipe pin orders, the hand-off views against release
+# 1.0's and the hand-off constraints (scripts/release.mk) count too.
 own-checks: check-slvt check-ir check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift handoff-arcs \
-  check-pin-order
+  check-pin-order check-release-views handoff-sdc-check
 
 check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift scan-shift-shard scan-shift-top check-selftest: \
   THREADS = $(CHECK_THREADS)

@@ -1,16 +1,19 @@
-# Whole sign-off of both levels from the committed sources, and the hand-off views.
+# Whole sign-off of the shard, release 1.0's top and release 1.1's ECO from the committed sources, and
+# the hand-off views of the current release.
 
-.PHONY: signoff signoff-shard signoff-top handoff
+.PHONY: signoff signoff-shard signoff-top signoff-eco1 handoff handoff-1.0 check-release-views
 
-# Hand-off to chip integration, from the signed-off layouts into build/handoff/. The views (LEF, Liberty,
-# pin orders) come from the flow's own databases and parasitics, so that each whole sign-off run can hold
-# the committed copies equal to them. The GDS, the flat netlist and the parasitics are copied only once
-# each level's sign-off run has been made on the layout files used here. Trials on existing databases
-# set HANDOFF_LAYOUTS empty and point HANDOFF_TOP_DB, HANDOFF_SHARD_DB, HANDOFF_SHARD_VIEWS, the
-# parasitics and the two runs at them, so that nothing rebuilds.
+# Hand-off to chip integration, from the signed-off layouts into build/handoff/. The current release is
+# 1.1, whose top is the ECO's layout. The views (LEF, Liberty, pin orders) come from the flow's own
+# databases and parasitics, so that each whole sign-off run can hold the committed copies equal to them.
+# The GDS, the flat netlist and the parasitics are copied only once each level's sign-off run has been
+# made on the layout files used here. make handoff-1.0 builds release 1.0's views into build/handoff_1.0.
+# Trials on existing databases set HANDOFF_LAYOUTS empty and point HANDOFF_TOP_DB, HANDOFF_SHARD_DB,
+# HANDOFF_SHARD_VIEWS, the parasitics and the two runs at them, so that nothing rebuilds.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_LAYOUTS ?= $(TOP)/gds.done $(SHARD)/gds.done
-HANDOFF_TOP_DB ?= $(TOP_RESULTS)/6_final
+HANDOFF_LAYOUTS ?= $(ECO1)/gds.done $(SHARD)/gds.done
+HANDOFF_TOP_DB ?= $(ECO1_RESULTS)/6_final
+HANDOFF_TOP_CONFIG ?= signoff/nrt_top_eco1.toml
 HANDOFF_SHARD_DB ?= $(SHARD_FINAL)
 HANDOFF_SHARD_VIEWS ?= $(SHARD_ABSTRACT)
 HANDOFF_EXTRACTED ?= $(HANDOFF)/extracted
@@ -28,17 +31,50 @@ HANDOFF_SHARD_VIEWS_BUILT := nrt_shard.lef $(foreach corner,$(HANDOFF_CORNERS),n
 HANDOFF_TOP_VIEWS_BUILT := nrt_top.lef $(foreach corner,$(HANDOFF_CORNERS),nrt_top_$(corner).lib) nrt_top_pin_order.csv
 HANDOFF_VIEWS := $(HANDOFF_TOP_VIEWS_BUILT) $(HANDOFF_SHARD_VIEWS_BUILT)
 
-# The shard is signed off first: the top's levels check needs its passing run on the same GDS.
+# Release 1.0's views, from its routed top and its own sign-off run
+HANDOFF_1.0 := $(BUILD)/handoff_1.0
+HANDOFF_1.0_VARS = HANDOFF=$(HANDOFF_1.0) HANDOFF_LAYOUTS='$(TOP)/gds.done $(SHARD)/gds.done' \
+                   HANDOFF_TOP_DB=$(TOP_RESULTS)/6_final HANDOFF_TOP_CONFIG=signoff/nrt_top.toml \
+                   HANDOFF_TOP_RUN=$(SIGNOFF_RUNS)/nrt_top
+handoff-1.0:
+	$(MAKE) handoff $(HANDOFF_1.0_VARS)
+
+# The shard is signed off first: the levels check of each top needs its passing run on the same GDS.
+# Release 1.0's top keeps its own run, which holds the LEF and pin orders that release 1.1 keeps.
 signoff:
 	$(MAKE) signoff-shard
 	$(MAKE) signoff-top
+	$(MAKE) signoff-eco1
 	$(MAKE) own-checks
 
 signoff-shard: gds-shard abstract-shard $(addprefix $(HANDOFF)/,$(HANDOFF_SHARD_VIEWS_BUILT))
 	signoff run signoff/nrt_shard.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_shard
 
-signoff-top: gds-top $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
+signoff-top: gds-top
+	$(MAKE) $(HANDOFF_1.0_VARS) $(HANDOFF_1.0)/nrt_top.lef $(HANDOFF_1.0)/nrt_top_pin_order.csv
 	signoff run signoff/nrt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_top
+
+signoff-eco1: gds-eco1 $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
+	signoff run signoff/nrt_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_top_eco1
+
+# No pin moves in release 1.1, so its LEF and pin orders must equal release 1.0's, byte for byte.
+# $(call RELEASE_VIEWS_CHECK,FOLDER): the views of FOLDER against release 1.0's
+RELEASE_VIEWS_CHECK = for view in nrt_top.lef nrt_top_pin_order.csv; do \
+                        if cmp -s $(1)/$$view $(HANDOFF_1.0)/$$view; then echo "pass  $$view equals release 1.0's"; \
+                        else echo "FAIL  $$view differs from release 1.0's"; failed=1; fi; done; [ -z "$$failed" ]
+check-release-views: $(HANDOFF)/nrt_top.lef $(HANDOFF)/nrt_top_pin_order.csv
+	$(MAKE) $(HANDOFF_1.0_VARS) $(HANDOFF_1.0)/nrt_top.lef $(HANDOFF_1.0)/nrt_top_pin_order.csv
+	@$(call RELEASE_VIEWS_CHECK,$(HANDOFF))
+
+# The check on views with two pipe pins swapped in the pin orders
+.PHONY: check-release-views-selftest
+check-release-views-selftest: check-release-views
+	@rm -rf $(HANDOFF_SELFTEST)/release_views && mkdir -p $(HANDOFF_SELFTEST)/release_views
+	cp $(HANDOFF)/nrt_top.lef $(HANDOFF_SELFTEST)/release_views/
+	sed -e 's/^pipe1_req_index\[4\],/SWAP,/' -e 's/^pipe1_req_index\[5\],/pipe1_req_index[4],/' \
+	  -e 's/^SWAP,/pipe1_req_index[5],/' $(HANDOFF)/nrt_top_pin_order.csv > $(HANDOFF_SELFTEST)/release_views/nrt_top_pin_order.csv
+	$(call EXPECT_FAIL_IN,$(HANDOFF_SELFTEST)/release_views,release_views,\
+	  $(call RELEASE_VIEWS_CHECK,$(HANDOFF_SELFTEST)/release_views),^FAIL +nrt_top_pin_order.csv differs)
 
 .PHONY: handoff handoff-views check-pin-order check-pin-order-selftest handoff-arcs handoff-selftest
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
@@ -71,9 +107,84 @@ $(HANDOFF)/nrt_top_%.spef: $(HANDOFF)/signed.txt
 $(HANDOFF)/nrt_shard_%.spef: $(HANDOFF)/signed.txt
 	cp $(HANDOFF_SHARD_RUN)/parasitics/$(call handoff_rc,$*).spef $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
+# Each mode's constraints with the budgets' reference register written out, so that the chip's timing
+# tools need neither sign-off's procedures nor a Tcl variable. The clock arrival at every register is taken
+# at each sign-off corner in the setting in which sign-off times the level: the top's netlist with the
+# shard's timing view, or the shard alone, and the level's sign-off extraction. The router's timer lies
+# up to 0.1 ps from sign-off's there, enough to pick another register, so these sessions run in OpenSTA,
+# the timer that sign-off runs.
+OPENSTA ?= sta
+OPENSTA_RUN = $(OPENSTA) -no_init -no_splash -exit
+HANDOFF_LEVELS := nrt_top nrt_shard
+HANDOFF_MODES := func shift
+HANDOFF_SDC_CORNERS := SS TT FF
+HANDOFF_SDC_WORK = $(HANDOFF)/sdc
+handoff_corner = $(patsubst %:$(1),%,$(filter %:$(1),$(HANDOFF_RC)))
+HANDOFF_NETLIST_nrt_top = $(HANDOFF_TOP_DB).v
+HANDOFF_NETLIST_nrt_shard = $(HANDOFF_SHARD_DB).v
+HANDOFF_PARASITICS_nrt_top = $(HANDOFF_TOP_RUN)/parasitics
+HANDOFF_PARASITICS_nrt_shard = $(HANDOFF_SHARD_RUN)/parasitics
+HANDOFF_LAYOUT_nrt_top = $(HANDOFF_TOP_DB)
+HANDOFF_LAYOUT_nrt_shard = $(HANDOFF_SHARD_DB)
+HANDOFF_SHARD_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/nrt_shard_$(corner).lib)
+handoff_blocks_nrt_top = $(RAM_LIBS) $(HANDOFF)/nrt_shard_$(call handoff_corner,$(1)).lib
+handoff_blocks_nrt_shard = $(RAM_LIBS)
+handoff_project_path = $(patsubst $(NRT_ROOT)/%,%,$(abspath $(1)))
+
+# The kit's flop libraries with the clock gates' open-gate arc made unconditional, as sign-off reads them.
+# Without it OpenSTA loses the clock behind every gate in the shift mode (flow/handoff/sdc_liberty.py).
+HANDOFF_SDC_LIBERTY = $(HANDOFF_SDC_WORK)/liberty
+handoff_cell_libs = $(patsubst $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_%,$(HANDOFF_SDC_LIBERTY)/asap7sc7p5t_SEQ_%,$(call cell_libs,$(1)))
+$(HANDOFF_SDC_LIBERTY)/%.lib: $(KIT_LIB_DIR)/%.lib flow/handoff/sdc_liberty.py
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 flow/handoff/sdc_liberty.py $< $@
+.SECONDARY: $(filter $(HANDOFF_SDC_LIBERTY)/%,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_cell_libs,$(corner))))
+
+# $(call handoff_sdc_rules,LEVEL,MODE)
+define handoff_sdc_rules
+$(HANDOFF_SDC_WORK)/$(1).$(2).%.tsv: constraints/$(1).$(2).sdc flow/handoff/sdc_arrival.tcl $(HANDOFF)/signed.txt \
+  $(if $(filter nrt_top,$(1)),$(HANDOFF_SHARD_LIBS)) $(call handoff_cell_libs,%)
+	@mkdir -p $$(@D)
+	NRT_CELL_LIBS='$$(call handoff_cell_libs,$$*)' NRT_BLOCK_LIBS='$$(call handoff_blocks_$(1),$$*)' \
+	NRT_NETLIST=$$(HANDOFF_NETLIST_$(1)) NRT_DESIGN=$(1) NRT_SPEF=$$(HANDOFF_PARASITICS_$(1))/$$*.spef \
+	NRT_SDC=constraints/$(1).$(2).sdc NRT_OUT=$$@ $$(OPENSTA_RUN) flow/handoff/sdc_arrival.tcl > $$(@:.tsv=.log) 2>&1 \
+	  || { tail -20 $$(@:.tsv=.log); exit 1; }
+$(HANDOFF)/$(1).$(2).sdc: constraints/$(1).$(2).sdc flow/handoff/sdc.tcl \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_WORK)/$(1).$(2).$(corner).tsv)
+	tclsh flow/handoff/sdc.tcl --constraints $$< \
+	  $(foreach corner,$(HANDOFF_SDC_CORNERS),--arrival $(corner)=$(HANDOFF_SDC_WORK)/$(1).$(2).$(corner).tsv) \
+	  --layout $$(call handoff_project_path,$$(HANDOFF_LAYOUT_$(1))) \
+	  --parasitics $$(call handoff_project_path,$$(HANDOFF_PARASITICS_$(1))) --out $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+
+# The hand-off SDCs read in a plain OpenSTA session with the hand-off netlist and parasitics, the cell and
+# memory Liberty of one corner and, for the top, the shard's view. It fails on a warning while the SDC is
+# read, and where a port group's worst setup or hold slack at SS or FF lies more than 1 ps from sign-off's.
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
+HANDOFF_SDC_CHECK_INPUTS := $(HANDOFF_SDCS) $(HANDOFF)/nrt_top.v $(HANDOFF)/nrt_shard_slow.lib $(HANDOFF)/nrt_shard_fast.lib \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_slow.spef $(HANDOFF)/$(level)_fast.spef) \
+  $(call handoff_cell_libs,SS) $(call handoff_cell_libs,FF)
+HANDOFF_SDC_CHECK = python3 flow/handoff/sdc_check.py --handoff $(HANDOFF) --top-run $(HANDOFF_TOP_RUN) \
+  --shard-run $(HANDOFF_SHARD_RUN) --slow-libs '$(call handoff_cell_libs,SS) $(RAM_LIBS)' \
+  --fast-libs '$(call handoff_cell_libs,FF) $(RAM_LIBS)' --run '$(OPENSTA_RUN)' --jobs $(THREADS)
+.PHONY: handoff-sdc-check handoff-sdc-selftest
+handoff-sdc-check: $(HANDOFF_SDC_CHECK_INPUTS) flow/handoff/sdc_check.py flow/handoff/sdc_check.tcl
+	$(HANDOFF_SDC_CHECK) --out $(HANDOFF)/sdc_check
+
+# The check on the top's functional SDC with the clk_core budgets moved to the latest register, with the
+# procedures of sign-off sourced, and with a port pattern that matches nothing
+handoff-sdc-selftest: $(HANDOFF_SDC_CHECK_INPUTS) $(HANDOFF_SDC_WORK)/nrt_top.func.SS.tsv flow/handoff/sdc_faults.py
+	@rm -rf $(HANDOFF_SELFTEST)/sdc && mkdir -p $(HANDOFF_SELFTEST)/sdc
+	python3 flow/handoff/sdc_faults.py --sdc $(HANDOFF)/nrt_top.func.sdc --arrival $(HANDOFF_SDC_WORK)/nrt_top.func.SS.tsv \
+	  --out $(HANDOFF_SELFTEST)/sdc
+	$(call EXPECT_FAIL_IN,$(HANDOFF_SELFTEST)/sdc,other_register,$(HANDOFF_SDC_CHECK) --out $(HANDOFF_SELFTEST)/sdc/other_register \
+	  --case nrt_top.func=$(HANDOFF_SELFTEST)/sdc/other_register.sdc,^FAIL +nrt_top func pipe inputs setup SS: .* apart)
+	$(call EXPECT_FAIL_IN,$(HANDOFF_SELFTEST)/sdc,sourced,$(HANDOFF_SDC_CHECK) --out $(HANDOFF_SELFTEST)/sdc/sourced \
+	  --case nrt_top.func=$(HANDOFF_SELFTEST)/sdc/sourced.sdc,^FAIL .*: source is not an SDC command)
+	$(call EXPECT_FAIL_IN,$(HANDOFF_SELFTEST)/sdc,unmatched,$(HANDOFF_SDC_CHECK) --out $(HANDOFF_SELFTEST)/sdc/unmatched \
+	  --case nrt_top.func=$(HANDOFF_SELFTEST)/sdc/unmatched.sdc,^FAIL .*: Warning .* not found)
+	@echo "handoff-sdc-selftest: the hand-off SDC check failed on each bad input"
 
 # The block's Liberty, one session a corner, timed flat from the constraints without the driving cell
 $(HANDOFF)/view.sdc: $(TOP_SDC)
@@ -84,7 +195,7 @@ $(HANDOFF)/view.sdc: $(TOP_SDC)
 $(HANDOFF_EXTRACTED)/nrt_shard/parasitics/SS.spef: $(HANDOFF_LAYOUTS)
 	signoff run signoff/nrt_shard.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(HANDOFF_EXTRACTED)/nrt_shard
 $(HANDOFF_EXTRACTED)/nrt_top/parasitics/SS.spef: $(HANDOFF_LAYOUTS) $(SHARD_ABSTRACT_LEF) $(SHARD_ABSTRACT_LIBS)
-	signoff run signoff/nrt_top.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(HANDOFF_EXTRACTED)/nrt_top
+	signoff run $(HANDOFF_TOP_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(HANDOFF_EXTRACTED)/nrt_top
 
 $(HANDOFF)/nrt_top_%.lib: $(HANDOFF_EXTRACTED)/nrt_top/parasitics/SS.spef $(HANDOFF_EXTRACTED)/nrt_shard/parasitics/SS.spef \
   $(HANDOFF)/view.sdc flow/handoff/views.tcl flow/handoff/flat.tcl
@@ -144,8 +255,9 @@ check-pin-order-selftest:
 	  $(HANDOFF_SELFTEST)/pin_order/swapped.csv,^FAIL +pipe1_req_index\[4\] is number 8 from the spine)
 
 # The GDS check, the sign-off guard and the arcs, each on a bad input: the top's GDS with the shard's cell
-# emptied, the shard's layout given for the top's, and the fast Liberty given for the slow one
-handoff-selftest: check-pin-order-selftest $(HANDOFF)/nrt_top_fast.lib
+# emptied, the shard's layout given for the top's, and the fast Liberty given for the slow one. The SDC
+# check's own bad inputs come with it.
+handoff-selftest: check-pin-order-selftest check-release-views-selftest handoff-sdc-selftest $(HANDOFF)/nrt_top_fast.lib
 	@rm -rf $(HANDOFF_SELFTEST)/gds && mkdir -p $(HANDOFF_SELFTEST)/gds
 	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  layout.cell("nrt_shard").clear(); layout.write(sys.argv[2])' $(HANDOFF_TOP_DB).gds $(HANDOFF_SELFTEST)/gds/no_shard.gds

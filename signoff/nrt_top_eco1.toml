@@ -91,6 +91,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after placement"
 
+# Hand-off views of release 1.1, committed in handoff/ by make handoff-views from what make handoff wrote
+[[rebuilt]]
+committed = "handoff/nrt_top.lef"
+built = "build/handoff/nrt_top.lef"
+
+[[rebuilt]]
+committed = "handoff/nrt_top_*.lib"
+built = "build/handoff/nrt_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/nrt_top_pin_order.csv"
+built = "build/handoff/nrt_top_pin_order.csv"
+
 # The ECO starts from release 1.0's routed top and keeps its ports, pins, pin order, outline and the
 # place of every cell that it does not change. The exceptions are the gates of the read data register's
 # old cones that the change leaves without a load, which the ECO removes (written by make frozen-eco1
