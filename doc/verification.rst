@@ -247,6 +247,179 @@ Own checks
   ``scan_en`` low and uses ``scan_mode`` only for a reset.
 
 
+Release 1.1
+===========
+
+Release 1.1 adds ``IF_CAPTURE`` (0x0009), which holds the pipe and interface of the first
+lookup whose interface row fails parity, and changes ``ID`` to 0x4E52_5402. The release 1.0
+bench and model stay as they are, and ``eco/nrt_top_eco1/tb.patch`` changes their copies,
+which ``make eco1-src`` makes in ``build/eco1/src`` together with the RTL patch.
+``designs/nrt_top_eco1.json`` lists the eleven runs above and ``test=if_capture``.
+
+The model reads ``IF_CAPTURE`` as it reads any other register. It keeps ``valid`` as known
+low, known high or either, and the two fields wherever the responses seen so far fix them.
+A response whose interface row failed parity loads the register while ``valid`` is known
+low. A write of 1 to ``valid`` takes effect at some cycle between the raise of its request
+and its acknowledge, so a failure in that window leaves ``valid`` and the fields unknown
+until the next clear. A lookup that met an interface write of its row may or may not have
+failed, and while ``valid`` is low it leaves the register unknown in the same way. Three
+release 1.0 runs change slightly.
+``test=commands`` no longer writes 0x0009 as an unlisted address (it writes 0x000A
+instead), and ``test=errors`` and the random runs read ``IF_CAPTURE`` once at their end.
+The ``ID`` check expects 0x4E52_5402.
+
+The run test=if_capture
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 24 16
+
+   * - Run
+     - Covers
+     - Rules
+     - Review rows
+   * - ``test=if_capture``
+     - a failing lookup on each pipe in traffic of good lookups, each after a clear, with
+       egress numbers that give every field bit both values (pipe 2 on 0x155 reads
+       0x8002_0155, then 0x0002_0155 after a write of 0x8000_0000), later failures left
+       out but counted in ``IF_ERRORS``, a read with bit 31 of the write data set, a write
+       of 0x7FFF_FFFF, writes of 0xFFFF_FFFF to ``STATUS`` and to the 16 addresses one bit
+       away from 0x0009, lookups that fail neighbor parity or name an invalid entry, and
+       interface read commands of failing rows. Then the eight timed cases below, a
+       management reset alone and a core reset alone, both in mid-traffic, each followed
+       by a read of ``IF_CAPTURE`` at the first ``clk_mgmt`` edge after the reset ends, and
+       a read raised during a core reset and performed after it
+     - I IF_CAPTURE, I Where requests meet, I Registers, I Management port
+     -
+
+The interface specification puts a failure and a write "in one cycle" when the failure
+loads at the edge at which the register block performs the write. The pins do not show
+that edge directly, but the run works it out from them without looking inside the design.
+A counter clear is raised in a stream of failing lookups, one in every cycle. Because
+``IF_ERRORS`` counts at the same edge as ``IF_CAPTURE`` loads and the clear wins in its own
+cycle, the count read afterwards is the number of failures loaded after the performed
+cycle. An access raised at the same phase between the two clocks is performed the same
+number of cycles after its raise. At 0.943 ns the clocks come back to the same phase every
+4,715 ns (943 ``clk_mgmt`` and 5,000 ``clk_core`` cycles), so each timed access is raised
+a whole number of those periods after the measured one. The measurement is taken twice,
+and the two results must agree. In sign-off's run the clear raised in cycle 12,954 was
+performed in cycle 12,959, and the one raised in cycle 17,954 in cycle 17,959. The seed
+chooses the phase. Over seeds 0 to 24 the access was performed 5 or 6 cycles after its
+raise, and every seed passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 26 32
+
+   * - Access
+     - ``IF_CAPTURE`` before
+     - Failure loaded
+     - Read afterwards
+   * - write of 1 to ``valid``
+     - valid (old failure)
+     - in the performed cycle
+     - valid, the new failure
+   * - write of 1 to ``valid``
+     - cleared
+     - in the performed cycle
+     - valid, the new failure
+   * - write of 1 to ``valid``
+     - valid (old failure)
+     - one cycle before
+     - not valid, the old failure
+   * - write of 1 to ``valid``
+     - cleared
+     - one cycle before
+     - not valid, the new failure
+   * - write of 1 to ``valid``
+     - valid (old failure)
+     - one cycle after
+     - valid, the new failure
+   * - write of 1 to ``valid``
+     - cleared
+     - one cycle after
+     - valid, the new failure
+   * - ``CONTROL.clear_counters``
+     - cleared
+     - in the performed cycle
+     - valid, the new failure, and ``IF_ERRORS`` 0
+   * - ``CONTROL.clear_counters``
+     - valid (old failure)
+     - in the performed cycle
+     - unchanged, and ``IF_ERRORS`` 0
+
+Faulty RTL
+----------
+
+Three faults of the new logic stand in the ECO's sign-off configuration as ``[[fault]]``
+entries, each a patch of ``eco/nrt_top_eco1/rtl.patch`` in ``tests/faults/``: the clear
+taking priority over a failure in the same cycle, a capture on every failure, and the pipe
+taken one slot off. Sign-off's ``faults`` check plants each in a copy of the project and
+requires the bench to fail. The patched bench was also run, outside make, on more faulty
+copies of the RTL. Release 1.0's
+RTL with only ``ID`` changed to 0x4E52_5402 fails ``test=if_capture`` (at the first
+failure, on pipe 0) and ``test=errors`` (the read of ``IF_CAPTURE`` at its end). The
+patched RTL with the clear taking priority over a failure in the same cycle passes the
+eleven release 1.0 runs and fails ``test=if_capture`` in the two same-cycle cases of
+the table above. Sixteen more faults of the new logic all fail ``test=if_capture``, and
+four of them (the pipe offset, the egress bits, ``interface`` bit 9 and the read address)
+fail ``test=errors`` too:
+
+* a capture on every failure, fields loaded on every failure, and the clear ignored in the
+  load
+* a clear on any write to 0x0009, on a read, on a write to 0x0008, and never
+* no reset of ``valid``, of ``pipe`` and of ``interface``
+* the pipe taken one slot off, and the egress taken one stage early or from bits
+  ``[13:4]``
+* ``pipe`` bit 1 or ``interface`` bit 9 read as 0, and ``IF_CAPTURE`` read at 0x000B
+
+Results
+-------
+
+Sign-off's function checks ran on commit bb2ca6f with ``eco/nrt_top_eco1/tb.patch``
+added but not yet committed: ``signoff run signoff/nrt_top_eco1.toml --only design,bench``
+and ``--only mutants,coverage``.
+
+==============================  ============
+Figure                          Release 1.1
+==============================  ============
+bench runs passed               12 of 12
+lookup rate (test=workload)     1.0604 G/s
+latency, every run              11 cycles
+lines covered                   539 of 539
+branches covered                213 of 213
+mutants caught, all modules     29 of 30
+mutants caught, control logic   19 of 20
+survivors                       20, 103
+==============================  ============
+
+``test=if_capture`` ran 67,196 cycles with 8,979 lookups in 0.45 s. The two survivors are
+release 1.0's mutants top 20 and top 103, described above. None of the 50 drawn mutants
+falls in the capture logic, its read-back or the pipe and egress fed to it, so the
+faults listed under Faulty RTL stand in for them.
+
+Not covered in release 1.1
+--------------------------
+
+* Sign-off's mutants do not reach the new logic, as noted above. Of the faulty copies,
+  the three sign-off faults are repeated by every whole sign-off run of release 1.1; the
+  others were run once by hand and are not repeated.
+* Each run places the timed cases at one phase between the clocks. The phase comes from
+  the seed, and sign-off runs one seed. The run fails when the core period shares no
+  common period with ``clk_mgmt`` of 20,000 ``clk_mgmt`` cycles or fewer.
+* No run lets a management reset cut off a write of 1 to ``valid``. The model accepts
+  either outcome there.
+* The random runs never clear ``IF_CAPTURE``. After a lookup that may or may not have
+  failed, they check nothing of the register, and with seeds 1 and 2 no interface row
+  fails at all, so they read 0 at their end.
+* Gate simulation of release 1.1 runs in sign-off's ``gatesim`` check of the ECO's
+  configuration, on its synthesized and final netlists.
+* ``make bench-1024`` builds release 1.0's bench and RTL. The patched bench and RTL at
+  1,024 entries passed ``test=beyond_table``, ``test=random,seed=3``,
+  ``test=if_capture``, ``test=commands`` and ``test=errors`` in Verilator outside make.
+
+
 What is not covered
 ===================
 

@@ -288,3 +288,11 @@ HANDOFF_ARCS = python3 flow/handoff/arcs.py --lefs '$(CELL_LEFS) $(RAM_LEFS)' \
   --sdc $(TOP_SDC) --views $(1) --limits signoff/nrt_top.limits.toml --run '$(PNR_RUN)' --out $(2)
 handoff-arcs: $(HANDOFF)/nrt_top_slow.lib $(HANDOFF)/nrt_top_fast.lib
 	$(call HANDOFF_ARCS,$(HANDOFF),$(HANDOFF)/arcs)
+
+# The block model's worst port arcs of release 1.1 beside release 1.0's, for the integration notes
+.PHONY: handoff-release-arcs
+handoff-release-arcs:
+	$(MAKE) handoff-arcs
+	$(MAKE) handoff-arcs $(HANDOFF_1.0_VARS)
+	python3 flow/handoff/releases.py --before $(HANDOFF_1.0)/arcs/arcs.rst --after $(HANDOFF)/arcs/arcs.rst \
+	  --out $(HANDOFF)/release_arcs.rst

@@ -104,6 +104,23 @@ built = "build/handoff/nrt_top_*.lib"
 committed = "handoff/nrt_top_pin_order.csv"
 built = "build/handoff/nrt_top_pin_order.csv"
 
+# Faults of the new logic, each planted in the RTL patch: the bench must fail on every one. Sign-off's
+# mutants drew none of their 50 in the capture logic.
+[[fault]]
+patch = "tests/faults/eco1_clear_wins.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_every_failure.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_pipe_offset.patch"
+build = "make eco1-src"
+fails = "bench"
+
 # The ECO starts from release 1.0's routed top and keeps its ports, pins, pin order, outline and the
 # place of every cell that it does not change. The exceptions are the gates of the read data register's
 # old cones that the change leaves without a load, which the ECO removes (written by make frozen-eco1

@@ -3,6 +3,8 @@
 
 ECO1 := $(BUILD)/eco1
 ECO1_PATCHES := $(sort $(wildcard eco/nrt_top_eco1/*.patch))
+# synthesis reads only the RTL patch
+ECO1_RTL_PATCHES := eco/nrt_top_eco1/rtl.patch
 ECO1_SRC := $(ECO1)/src
 ECO1_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL))
 
@@ -20,7 +22,7 @@ eco1-src: $(ECO1)/src.done
 
 # synthesis of the patched RTL, as for the top
 ECO1_NETLIST := $(ECO1)/synth/nrt_top.v
-$(eval $(call content_stamp,$(ECO1)/stamps/synth,$(ECO1_PATCHES) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+$(eval $(call content_stamp,$(ECO1)/stamps/synth,$(ECO1_RTL_PATCHES) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
   $(SHARD_VIEWS)/nrt_shard_slow.lib,'$(SYNTH_VT_LIBS)' '$(SYNTH_DONT_USE)' '$(SYNTH_EFFORT)' '$(SYNTH_LEAK_PRICE)'))
 $(ECO1)/stamps/synth: $(ECO1)/src.done
 $(ECO1_NETLIST): $(ECO1)/stamps/synth | $(TOP_SHARD_LEF)
