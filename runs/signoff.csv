@@ -29,3 +29,19 @@ nrt_top,setup_slack_ns,0.013158
 nrt_top,synth_cells,5129
 nrt_top,timed_endpoints,10616
 nrt_top,wire_length_um,279865
+nrt_top_eco1,bench_latency_cycles,11
+nrt_top_eco1,bench_lookup_rate_gps,1.0604
+nrt_top_eco1,cell_area_um2,1550.82
+nrt_top_eco1,core_area_um2,119290
+nrt_top_eco1,die_area_um2,119290
+nrt_top_eco1,die_aspect,1.38235
+nrt_top_eco1,excepted_endpoints,1680
+nrt_top_eco1,exceptions,24
+nrt_top_eco1,hold_slack_ns,0.010267
+nrt_top_eco1,max_delays_ns,5.943
+nrt_top_eco1,period_ns,0.943
+nrt_top_eco1,power_mw,217.016
+nrt_top_eco1,setup_slack_ns,0.012528
+nrt_top_eco1,synth_cells,5256
+nrt_top_eco1,timed_endpoints,10748
+nrt_top_eco1,wire_length_um,283624

@@ -82,3 +82,10 @@ $(ECO1)/nrt_top_eco1.png: $(ECO1)/gds.done flow/nrt_top_eco1/picture.py
 	python3 flow/nrt_top_eco1/picture.py --def $(ECO1_RESULTS)/6_final.def \
 	  --lefs $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(KIT_DIR)/lef/fakeram_256x64.lef $(SHARD_ABSTRACT_LEF) --new $(ECO1_NEW_CELLS) --out $@
+
+# picture of the routed top of release 1.1, about 800 pixels wide, as for release 1.0
+.PHONY: picture-final-eco1
+picture-final-eco1: $(ECO1)/nrt_top.png
+$(ECO1)/nrt_top.png: $(ECO1)/gds.done flow/nrt_top/picture.tcl
+	cd $(ECO1) && QT_QPA_PLATFORM=offscreen NRT_DEF=$(ECO1_RESULTS)/6_final.def NRT_IMAGE=$@ NRT_RESOLUTION=0.51 \
+	NRT_LEFS='$(TOP_PICTURE_LEFS)' openroad -no_init -exit $(NRT_ROOT)/flow/nrt_top/picture.tcl > $(ECO1)/picture_final.log 2>&1
