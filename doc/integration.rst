@@ -10,9 +10,11 @@ how the views were made, and what the chip must provide around the block. The po
 specified in the Ucluelet-NRT interface specification, and the readable pin positions are in the
 pipe pin orders.
 
-The figures on this page come from the final layouts, as a clean checkout of release 1.0 builds
-them, and their whole sign-off runs, the top's run 10 and the shard's run 10, and from
-``make handoff-arcs`` and the project's own checks on those layouts, all run on 2026-12-26.
+This page describes release 1.1. Its top is release 1.0's routed top with one functional ECO, which
+adds the ``IF_CAPTURE`` register and a new ``ID`` (section Changes from release 1.0). The figures on
+this page come from the final layouts, as a clean checkout builds them, and their whole sign-off runs
+(the shard's run 10 and the ECO's first run), and from ``make handoff-arcs`` and the project's own
+checks on those layouts, all run on 2026-12-26.
 
 
 Views
@@ -59,7 +61,8 @@ run's report. Netlists, GDS and SPEF are never committed.
        hold the same parasitics. The shard's file goes into each of ``u_shard0`` to ``u_shard3``.
    * - SDC
      - ``nrt_top.func.sdc``, ``nrt_top.shift.sdc``, ``nrt_shard.func.sdc``, ``nrt_shard.shift.sdc``
-     - The constraints of each mode and level as signed off.
+     - The constraints of each mode and level as signed off, in plain SDC, with the reference
+       register of every port budget written out (section Hand-off constraints).
    * - Partition abstract
      - ``nrt_shard.lef``, ``nrt_shard_<corner>.lib`` (committed)
      - The shard's abstract as the top was built with (``make abstract-shard``), with the shard's port
@@ -82,9 +85,153 @@ Three properties of the views need care in the chip's flow.
   adds the shard's copy of a cell to the top's cell of the same name. The two copies are identical,
   and the block passed DRC and LVS with them.
 
-The SDC files place their port budgets with ``at_mean_arrival``, a procedure that the sign-off
-command provides, against the register nearest the mean clock arrival of the layout. A chip flow
-without it gives the same budgets as plain numbers against the mean arrivals listed under Clocks.
+Hand-off constraints
+--------------------
+
+``make handoff`` writes one SDC for each level and mode: ``nrt_top.func.sdc``,
+``nrt_top.shift.sdc``, ``nrt_shard.func.sdc`` and ``nrt_shard.shift.sdc``. Each holds the
+project's constraints of that mode, line for line and with their comments, in plain SDC that any
+timer reads. Nothing is sourced, variables are written out, and every port budget names its clock
+and a register clock pin of the routed layout as its reference, for example::
+
+    set_input_delay -clock clk_core -reference_pin [get_pins {u_command_issue.if_command_row[31]$_SDFF_PP0_/CLK}] \
+        -max 615 [get_ports {pipe*_req_valid pipe*_req_index[*]}]
+
+The files also set ``set_propagated_clock [all_clocks]``, because sign-off times the built tree
+propagated. Times are in ps and loads in fF. The first line of each file names the generator, the
+constraints, the layout and the parasitics that it was made from, and comments list the registers
+that sign-off took at each corner.
+
+Every port budget counts from the mean clock arrival at the registers of its level: the top's own
+registers for ``nrt_top`` and the shard's registers for ``nrt_shard``, each register at the
+mid-point of its early and late arrival. At each corner sign-off places the budgets against the
+clock pin of the register nearest that mean. ``make handoff`` finds the same registers by timing
+each level at SS, TT and FF in sign-off's own setting (the top's netlist with the shard's timing
+view, or the shard alone, with the level's sign-off extraction) in OpenSTA, the timer that sign-off
+runs. The router's timer lies up to 0.1 ps from it in clock arrival, which is enough to pick another
+register. The nearest register differs between corners, but one SDC serves every corner, so each
+clock takes the register whose early and late arrival stay closest to those of sign-off's registers
+at all three corners.
+
+=========  ============  =====================================================  =================================
+Level      Clock         Reference clock pin (release 1.1)                      Largest arrival offset
+=========  ============  =====================================================  =================================
+nrt_top    ``clk_core``  ``u_command_issue.if_command_row[31]$_SDFF_PP0_/CLK``  1.00 ps (late, SS)
+nrt_top    ``clk_mgmt``  ``u_bridge.access_wdata[2]$_DFF_P_/CLK``               0, sign-off's own at every corner
+nrt_shard  ``clk_core``  ``u_command.command_entry[14]$_SDFF_PP0_/CLK``         0.42 ps (early, TT)
+=========  ============  =====================================================  =================================
+
+Release 1.0's top took ``u_command_issue.if_command_row[18]`` for ``clk_core``. A new layout of
+either level has other arrivals, so its hand-off SDC must be made again from that layout and its own
+sign-off run, as ``make handoff`` does.
+
+The kit's clock gates split their CLK to GCLK arc into an open-gate and a closed-gate arc, each with
+a condition. With ``scan_en`` held high in the shift mode, OpenSTA then drops the rising edge at
+GCLK, and every register behind a clock gate loses its clock. Sign-off reads the flop libraries with
+the open-gate condition removed, and the hand-off sessions do the same
+(``flow/handoff/sdc_liberty.py``). A chip flow should check that its own timer clocks every
+register of the block in the shift mode.
+
+``make handoff-sdc-check`` reads each hand-off SDC in a plain OpenSTA session, with the hand-off
+netlist and SPEF, the cell and memory Liberty files of one corner and, for the top, the shard's
+Liberty view. It fails where the SDC holds anything but SDC commands, where reading it gives a
+warning or an error, and where the worst setup or hold slack of a port group at SS or FF lies more
+than 1 ps from sign-off's. Its self-test sees it fail on an SDC with the budgets placed against
+another register, on one that sources sign-off's procedures and on one with a port pattern that
+matches nothing. On release 1.1 (shard run 10, the ECO's run 1) every port group lies within
+1.00 ps of sign-off at the top and 0.27 ps in the shard. In the functional mode:
+
+=========  ==================  ===========  ===========  ===========  ===========  ==========
+Level      Ports               Setup SS,    Setup SS,    Hold FF,     Hold FF,     Largest
+                               hand-off     sign-off     hand-off     sign-off     difference
+=========  ==================  ===========  ===========  ===========  ===========  ==========
+nrt_top    pipe inputs         +17.6 ps     +16.6 ps     +32.0 ps     +31.6 ps     1.00 ps
+nrt_top    pipe outputs        +54.6 ps     +55.6 ps     +43.8 ps     +44.3 ps     1.00 ps
+nrt_top    management inputs   +2,657.6 ps  +2,657.6 ps  +18.3 ps     +18.3 ps     0.00 ps
+nrt_top    management outputs  +2,744.6 ps  +2,744.6 ps  +77.6 ps     +77.6 ps     0.00 ps
+nrt_top    scan inputs         +135.1 ps    +134.1 ps    +21.5 ps     +21.5 ps     1.00 ps
+nrt_top    scan outputs        +101.2 ps    +102.2 ps    +40.1 ps     +40.1 ps     1.00 ps
+nrt_top    reset inputs        +746.5 ps    +746.5 ps    no check     no check     0.00 ps
+nrt_shard  ring inputs         +67.5 ps     +67.3 ps     +24.7 ps     +24.5 ps     0.27 ps
+nrt_shard  ring outputs        +110.1 ps    +110.2 ps    +41.8 ps     +42.1 ps     0.27 ps
+nrt_shard  home inputs         +100.1 ps    +99.9 ps     +26.0 ps     +25.7 ps     0.27 ps
+nrt_shard  home outputs        +275.2 ps    +275.4 ps    +48.8 ps     +49.1 ps     0.27 ps
+nrt_shard  command inputs      +230.8 ps    +230.6 ps    +26.1 ps     +25.8 ps     0.27 ps
+nrt_shard  command outputs     +126.6 ps    +126.8 ps    +42.8 ps     +43.1 ps     0.27 ps
+nrt_shard  control inputs      +128.5 ps    +128.4 ps    +36.9 ps     +36.7 ps     0.27 ps
+nrt_shard  scan inputs         +62.6 ps     +62.4 ps     +21.4 ps     +21.2 ps     0.27 ps
+nrt_shard  scan outputs        +243.7 ps    +243.9 ps    +53.1 ps     +53.4 ps     0.27 ps
+=========  ==================  ===========  ===========  ===========  ===========  ==========
+
+The top's 1.00 ps is the limit of what one reference can do for three corners here, and it is
+also the check's bound, so a later layout of the top may need per-corner SDC files or separate
+references for ``-max`` and ``-min``.
+
+
+Changes from release 1.0
+========================
+
+Release 1.1 is release 1.0's routed top with one functional ECO. The shard, the outline, the ports
+and every pin position are release 1.0's, and so is the place of every cell that the ECO does not
+change.
+
+* ``IF_CAPTURE`` (0x0009, read only with a write-1-to-clear ``valid``) holds the pipe and egress
+  interface of the first lookup whose interface row fails its parity, so that software can find
+  the row and write it again. The interface specification, section IF_CAPTURE, gives the register
+  and its outcomes where a failure meets a clearing write or ``CONTROL.clear_counters``.
+* ``ID`` reads 0x4E52_5402 (release 1.0: 0x4E52_5401). ``PARAMS`` is unchanged.
+* The 33 new registers are scan flops on the ``clk_core`` tree. They sit in chain 3, which grows
+  from 489 to 522 flops and no longer inverts (table under Test).
+* 136 spare cells (32 scan flops and 104 gates with 8 tie cells, in 8 groups by the register block,
+  header assembly and the four edge strips) allow a later change of about the same kind in metal
+  only. Their inputs and clocks are tied low, they are on no chain, and the tools leave them alone
+  (``dont_touch``).
+
+========================  ======================================================================
+View                      Release 1.1 against release 1.0
+========================  ======================================================================
+GDS, flat netlist, SPEF   changed by the ECO: 182 cells added (33 registers), 114 removed, 136
+                          spares; the shard's layout, netlist and SPEF are unchanged
+LEF                       unchanged, byte for byte (``make check-release-views``)
+Pin orders                unchanged, byte for byte (``make check-release-views``)
+Liberty                   written again from the ECO's layout (table below)
+SDC                       written again from the ECO's layout: ``clk_core``'s reference register
+                          is another (section Hand-off constraints)
+Partition abstract        unchanged
+========================  ======================================================================
+
+The block model's worst arc of each port group moved by at most 0.9 ps at the pipes, and every
+pipe budget slack stays within 0.7 ps of release 1.0's. The management port moved most: its
+outputs' late clock to output grew by 7.7 ps at SS, against a budget that keeps 2.75 ns of slack.
+That change was not traced to a cell. At SS, from ``make handoff-release-arcs`` on both releases'
+final layouts, with the instance derated as under Clocks:
+
+==================  ======================  =============  =============  ===========  ======================  ======================
+Ports               Check                   Arc, 1.0 (ps)  Arc, 1.1 (ps)  Change (ps)  Budget slack, 1.0 (ps)  Budget slack, 1.1 (ps)
+==================  ======================  =============  =============  ===========  ======================  ======================
+pipe 0 inputs       setup                   -218.8         -219.6         -0.8         61.7                    61.3
+pipe 0 inputs       hold                    353.5          354.4          +0.9         95.5                    95.9
+pipe 0 outputs      clock to output, late   695.2          696.1          +0.9         61.8                    62.2
+pipe 0 outputs      clock to output, early  551.6          552.4          +0.8         86.5                    86.1
+pipe 1 inputs       setup                   -232.2         -233.0         -0.8         75.1                    74.7
+pipe 1 inputs       hold                    354.8          355.7          +0.9         94.2                    94.6
+pipe 1 outputs      clock to output, late   734.0          734.9          +0.9         23.1                    23.4
+pipe 1 outputs      clock to output, early  559.9          560.7          +0.8         94.9                    94.4
+pipe 2 inputs       setup                   -217.0         -217.5         -0.5         59.9                    59.2
+pipe 2 inputs       hold                    344.8          345.4          +0.6         104.2                   104.9
+pipe 2 outputs      clock to output, late   710.6          711.2          +0.6         46.4                    47.1
+pipe 2 outputs      clock to output, early  530.9          531.4          +0.5         65.8                    65.1
+pipe 3 inputs       setup                   -220.8         -221.2         -0.4         63.7                    63.0
+pipe 3 inputs       hold                    343.7          344.2          +0.5         105.4                   106.1
+pipe 3 outputs      clock to output, late   697.8          698.4          +0.6         59.2                    59.9
+pipe 3 outputs      clock to output, early  526.8          527.3          +0.5         61.7                    61.0
+management inputs   setup                   211.5          213.2          +1.7         2672.2                  2670.3
+management inputs   hold                    34.4           34.3           -0.1         45.9                    46.3
+management outputs  clock to output, late   302.3          310.0          +7.7         2758.0                  2750.6
+management outputs  clock to output, early  220.2          223.3          +3.1         123.9                   126.7
+==================  ======================  =============  =============  ===========  ======================  ======================
+
+At FF no arc moved by more than 1.5 ps. ``make handoff-release-arcs`` writes both corners.
 
 
 Clocks
@@ -109,7 +256,7 @@ own clock edge at the block's pin, and the 615 ps are met when the model's arcs 
 placed at the mean arrival below. The management port has 2.0 ns outside in each direction, counted
 in the same way from the mean over the top's ``clk_mgmt`` registers.
 
-.. list-table:: Clock arrival from the block's ``clk_core`` pin (``make handoff-arcs``, 2026-12-25)
+.. list-table:: Clock arrival from the block's pins in release 1.1 (``make handoff-arcs``, 2026-12-26)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -117,30 +264,30 @@ in the same way from the mean over the top's ``clk_mgmt`` registers.
      - SS (ps)
      - FF (ps)
    * - the top's ``clk_core`` registers, mean (where the budgets count from)
-     - 457.1
-     - 262.5
+     - 458.3
+     - 263.2
    * - every ``clk_core`` register, the shards' included, mean
-     - 468.8
-     - 267.6
+     - 469.3
+     - 267.9
    * - pipe port registers, mean of each group of a pipe
-     - 447.1 to 493.3
-     - 257.1 to 274.6
+     - 447.7 to 494.1
+     - 257.4 to 275.0
    * - earliest and latest clock pin (the model's clock tree paths)
-     - 432.3 to 638.4
-     - 248.7 to 365.9
+     - 432.8 to 638.6
+     - 248.9 to 366.1
    * - the top's ``clk_mgmt`` registers, mean
-     - 88.3
-     - 52.7
+     - 88.6
+     - 52.9
 
 Sign-off drives the clock pin through the constraints' driving cell, which adds about 10 ps at SS:
-with it the mean of the top's registers is 467.9 ps. The table gives the arrival from the pin, which
+with it the mean of the top's registers is 469.2 ps. The table gives the arrival from the pin, which
 is what the chip adds its own tree to.
 
-As an example, take pipe 0's inputs at SS. Their worst setup arc is -218.8 ps, so a request may
-reach the pin up to 943 + 218.8 - 28 = 1,133.8 ps after the clock edge at the pin, with the 28 ps
-setup uncertainty. The budget places it at 457.1 + 615 = 1,072.1 ps, which leaves 61.7 ps. At the
-outputs the worst late clock to output is 695.2 ps, against 943 + 457.1 - 28 - 615 = 757.1 ps, which
-leaves 61.9 ps.
+As an example, take pipe 0's inputs at SS. Their worst setup arc is -219.6 ps, so a request may
+reach the pin up to 943 + 219.6 - 28 = 1,134.6 ps after the clock edge at the pin, with the 28 ps
+setup uncertainty. The budget places it at 458.3 + 615 = 1,073.3 ps, which leaves 61.3 ps. At the
+outputs the worst late clock to output is 696.1 ps, against 943 + 458.3 - 28 - 615 = 758.3 ps, which
+leaves 62.2 ps.
 
 The model's clock to output arcs are written without on-chip variation, while its setup and hold
 arcs already include it. The chip must therefore derate the block's instance like its own cells, by
@@ -203,16 +350,16 @@ The chip's bumps must be at least this dense over the block, or the drop must be
 requirements allow a static drop of 2.5% on each rail, shared between the levels because their drops
 add: 0.5% in the shard and 2.0% at the top.
 
-=======  ================  ==============  ============
-Rail     Shard (run 10)    Top (run 10)    Sum
-=======  ================  ==============  ============
-VDD      0.14%             1.31%           1.45%
-VSS      0.13%             1.16%           1.29%
-=======  ================  ==============  ============
+=======  ================  ================  ============
+Rail     Shard (run 10)    Top (ECO run 1)   Sum
+=======  ================  ================  ============
+VDD      0.14%             1.31%             1.45%
+VSS      0.13%             1.16%             1.29%
+=======  ================  ================  ============
 
 The analysis takes the memories' powers from the requirements, 3.0 mW for each 256x128 and 2.0 mW for
 each 256x64 memory, all active in every cycle. These are estimates, and so is the block's power of
-217 mW at TT on the bench's workload run (top's sign-off run 10).
+217 mW at TT on the bench's workload run (the ECO's sign-off run 1; release 1.0's top gave 216.9 mW).
 
 
 Test
@@ -220,7 +367,8 @@ Test
 
 The block has full scan with nine chains, and no chain mixes clocks. Chain k enters at ``scan_in[k]``
 and leaves at ``scan_out[k]``. The chains were stitched by location after placement, and their
-lengths below were traced from the routed netlists. The scan flops have an inverting output, so a
+lengths below were traced from the routed netlists of release 1.1, whose 33 new registers joined
+chain 3. The scan flops have an inverting output, so a
 chain marked as inverting returns its pattern inverted.
 
 ======  ============  ======  =========  ================================================
@@ -229,7 +377,7 @@ Chain   Clock         Flops   Inverts    Path
 0       ``clk_core``  490     no         ``u_shard0`` chain 0 (302 flops), then top flops
 1       ``clk_core``  489     yes        ``u_shard0`` chain 1 (302 flops), then top flops
 2       ``clk_core``  489     yes        ``u_shard1`` chain 0, then top flops
-3       ``clk_core``  489     yes        ``u_shard1`` chain 1, then top flops
+3       ``clk_core``  522     no         ``u_shard1`` chain 1, then top flops
 4       ``clk_core``  490     no         ``u_shard2`` chain 0, then top flops
 5       ``clk_core``  489     yes        ``u_shard2`` chain 1, then top flops
 6       ``clk_core``  489     yes        ``u_shard3`` chain 0, then top flops
@@ -255,8 +403,8 @@ Threshold voltages and layers
 =============================
 
 Cells are LVT by default, and SLVT is used where timing needs it. ``make check-slvt`` on the
-signed-off layouts counted 177 of 6,522 cells SLVT in a shard (2.7%), 2,331 of 11,562 at the top
-(20.2%) and 3,039 of 37,650 in the whole block (8.1%), against at most 32%.
+signed-off layouts of release 1.1 counted 177 of 6,522 cells SLVT in a shard (2.7%), 2,330 of
+11,766 at the top (19.8%) and 3,038 of 37,854 in the whole block (8.0%), against at most 32%.
 
 ========  =================================  ==========================  ======================
 Level     Signals                            Power                       Pins
@@ -288,9 +436,11 @@ wait, states the rule.
 Open items
 ==========
 
-None. Both levels gave SIGNOFF PASS in their final whole runs, and the project's own checks pass on
-the same layouts: flat timing of the whole block at +4.4 ps setup (SS) and +11.6 ps hold (FF) in
-``func``, and +247.9 ps and +11.6 ps in ``shift`` (``make check-flat-timing``); the block's Liberty
-arcs within 1.2 ps of flat timing (``make handoff-arcs``, with the instance derated); the summed
-drop, SLVT share, scan shift and four-state reset run as above. The shard's pin budgets against
-flat timing in all four positions are in the shard pin budgets document.
+None. The shard, release 1.0's top and release 1.1's ECO gave SIGNOFF PASS in their whole runs,
+and the project's own checks pass on release 1.1's layouts: flat timing of the whole block at
++4.9 ps setup (SS) and +11.5 ps hold (FF) in ``func``, and +150.3 ps and +11.5 ps in ``shift``
+(``make check-flat-timing``); the block's Liberty arcs within 1.2 ps of flat timing
+(``make handoff-arcs``, with the instance derated); the hand-off SDC within 1.00 ps of sign-off
+(``make handoff-sdc-check``); LEF and pin orders equal to release 1.0's; the summed drop, SLVT
+share, scan shift and four-state reset runs as above. The shard's pin budgets against flat timing
+in all four positions are in the shard pin budgets document.

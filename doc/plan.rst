@@ -810,16 +810,18 @@ Size
 
 The requirements estimated the cells. Synthesis and layout measured them, and the table gives
 both. Synthesized cells are sign-off's ``size`` figure of each level's final whole run (shard run
-10, top run 10, 2026-12-26). Placed cells are those of the routed layouts without taps and fill, as
-``make check-slvt`` counts them on the same layouts.
+10, and for the top release 1.1's ECO run 1, 2026-12-26). Placed cells are those of the routed
+layouts without taps and fill, as ``make check-slvt`` counts them on the same layouts. Release 1.0's
+top had 5,129 synthesized and 11,562 placed cells. The ECO added 182 cells and 136 spares to it and
+took out 114.
 
 ===============  ===========  ===========  ===========  =================  ======================
 Level            Estimate     Synthesized  Placed       Memories           Utilization
 ===============  ===========  ===========  ===========  =================  ======================
 shard            18,000       2,915        6,522        8 x 256x128        51.8% placed, 52.8%
                                                                            routed, macros in
-top, own logic   10,000       5,129        11,562       4 x 256x64
-whole block      82,000       16,789       37,650       36
+top, own logic   10,000       5,256        11,766       4 x 256x64
+whole block      82,000       16,916       37,854       36
 ===============  ===========  ===========  ===========  =================  ======================
 
 The function is complete at 2,048 entries per shard, the largest size that the requirements

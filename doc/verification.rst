@@ -377,9 +377,8 @@ fail ``test=errors`` too:
 Results
 -------
 
-Sign-off's function checks ran on commit bb2ca6f with ``eco/nrt_top_eco1/tb.patch``
-added but not yet committed: ``signoff run signoff/nrt_top_eco1.toml --only design,bench``
-and ``--only mutants,coverage``.
+The figures come from the ECO's whole sign-off run 1 (``make signoff-eco1``), which also
+ran the three faults, and agree with the function checks run while the bench was written.
 
 ==============================  ============
 Figure                          Release 1.1

@@ -346,6 +346,80 @@ Top level
      - 37,650 in all
      - ``top/04_flat_timing.rst``
 
+
+Release 1.1 ECO on the top
+--------------------------
+
+The ECO's rows count the top's own placed cells, and its setup and hold are sign-off's or flat
+timing's as in the rows above. Nets is the number of nets routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Nets
+     - DRC
+     - Cells
+     - Record
+   * - cut points by random signatures alone
+     - ECO, routed
+     - +13.0
+     - 0
+     - +6.3
+     - 621
+     - 0
+     - 11,757
+     - ``top/10_eco1.rst``: equiv failed, 25 registers
+   * - cut points proved, register names escaped
+     - ECO, routed
+     - +12.5
+     - 0
+     - +10.3
+     - 685
+     - 0
+     - 11,766
+     - ``top/10_eco1.rst``
+   * - new gates' drive raised where slew > 100 ps
+     - ECO, routed
+     - +12.6
+     - 0
+     - +9.8
+     - 697
+     -
+     - 11,766
+     - ``top/10_eco1.rst``: 16 slew failures, dropped
+   * - cut at the nearest copy of a signal
+     - ECO, routed
+     - +12.8
+     - 0
+     - +9.2
+     - 693
+     -
+     - 11,777
+     - ``top/10_eco1.rst``: flat hold +9.2, dropped
+   * - ECO run 1 (final), whole sign-off
+     - GDS
+     - +12.5
+     - 0
+     - +10.3
+     - 685
+     - 0
+     - 11,766
+     - ``top/11_signoff_eco1_run1.txt``
+   * - flat timing of ECO run 1 and shard run 10
+     - flat, both levels
+     - +4.9
+     - 0
+     - +11.5
+     -
+     -
+     - 37,854 in all
+     - ``top/10_eco1.rst``, ``top/10_eco1_classes.rst``
+
 The top's global route ended with overflow up to run 6 (1,046 tracks in run 4), which the
 detailed router cleared with no violation; ``top/05_global_route.rst`` finds where it lay and
 removes it.
