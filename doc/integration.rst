@@ -359,7 +359,8 @@ VSS      0.13%             1.16%             1.29%
 
 The analysis takes the memories' powers from the requirements, 3.0 mW for each 256x128 and 2.0 mW for
 each 256x64 memory, all active in every cycle. These are estimates, and so is the block's power of
-217 mW at TT on the bench's workload run (the ECO's sign-off run 1; release 1.0's top gave 216.9 mW).
+217 mW at TT on the bench's workload run (the ECO's sign-off run 1, where release 1.0's top gave
+216.9 mW).
 
 
 Test
@@ -437,10 +438,15 @@ Open items
 ==========
 
 None. The shard, release 1.0's top and release 1.1's ECO gave SIGNOFF PASS in their whole runs,
-and the project's own checks pass on release 1.1's layouts: flat timing of the whole block at
-+4.9 ps setup (SS) and +11.5 ps hold (FF) in ``func``, and +150.3 ps and +11.5 ps in ``shift``
-(``make check-flat-timing``); the block's Liberty arcs within 1.2 ps of flat timing
-(``make handoff-arcs``, with the instance derated); the hand-off SDC within 1.00 ps of sign-off
-(``make handoff-sdc-check``); LEF and pin orders equal to release 1.0's; the summed drop, SLVT
-share, scan shift and four-state reset runs as above. The shard's pin budgets against flat timing
-in all four positions are in the shard pin budgets document.
+and the project's own checks pass on release 1.1's layouts:
+
+* flat timing of the whole block at +4.9 ps setup (SS) and +11.5 ps hold (FF) in ``func``, and
+  +150.3 ps and +11.5 ps in ``shift`` (``make check-flat-timing``)
+* the block's Liberty arcs within 1.2 ps of flat timing (``make handoff-arcs``, with the instance
+  derated)
+* the hand-off SDC within 1.00 ps of sign-off (``make handoff-sdc-check``)
+* LEF and pin orders equal to release 1.0's (``make check-release-views``)
+* the summed drop, SLVT share, scan shift and four-state reset runs as above.
+
+The shard's pin budgets against flat timing in all four positions are in the shard pin budgets
+document.

@@ -402,7 +402,7 @@ Not covered in release 1.1
 --------------------------
 
 * Sign-off's mutants do not reach the new logic, as noted above. Of the faulty copies,
-  the three sign-off faults are repeated by every whole sign-off run of release 1.1; the
+  the three sign-off faults are repeated by every whole sign-off run of release 1.1. The
   others were run once by hand and are not repeated.
 * Each run places the timed cases at one phase between the clocks. The phase comes from
   the seed, and sign-off runs one seed. The run fails when the core period shares no

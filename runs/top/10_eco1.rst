@@ -86,7 +86,7 @@ placement of every cell. The 114 removed gates stand under ``except``, written f
     PASS  frozen       6 of 6 items passed
     cells_added 318, cells_removed 114, cells_resized 0, cells_moved 0, nets_rerouted 685
 
-The goals bound cells added at 350, removed at 130, moved at 0 and nets routed again at 800; all
+The goals bound cells added at 350, removed at 130, moved at 0 and nets routed again at 800. All
 pass.
 
 Before and after
