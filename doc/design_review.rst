@@ -212,3 +212,87 @@ specification carries their fixes too.
        majority copy is returned as a hit, and the disagreement is counted in
        ``NB_ERRORS``.
      - bench run test=errors
+
+
+Release 1.1 review
+==================
+
+The plan and the interface specification of release 1.1 (``IF_CAPTURE``, the new ``ID``, the
+ECO and its spare cells) were reviewed in the same way, without the RTL or the testbench. Nine
+cases came out of it. None needed a change of the design, and the specification carries the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Read as "the stage 8 register holds the egress", two registers after it capture the
+       egress of the next lookup (pipe 1 good at cycle 101, pipe 2 failing at 102 reads
+       0x8002_00AA).
+     - serious if so
+     - The stage 8 register does not hold the egress, which goes only into the memory's
+       address latch. The capture takes it from the merged answer and carries it through
+       two registers. The plan now names the tap.
+     - bench run test=if_capture (failures among good lookups in the next slots), and a
+       fault with the egress one stage early, which it catches
+   * - 2
+     - An access performed one cycle before or after a capture gives another outcome than
+       on the same edge, and the specification gave only the same-edge outcome, so a
+       testbench could not tell a correct result from a wrong one.
+     - moderate
+     - A new row of Where requests meet says the order is free there and lists both
+       outcomes of each access.
+     - bench run test=if_capture, which places the performed cycle from the pins and
+       checks one cycle before, on and after the edge
+   * - 3
+     - "The same lookups that IF_ERRORS counts" conflicts with a clear in the capture's
+       cycle and with a saturated counter.
+     - minor
+     - The register now loads on every failing lookup whether or not the counter can count
+       it.
+     - bench run test=if_capture (clear_counters in the capture's cycle)
+   * - 4
+     - The interface specification did not say which lookups read the interface table, so
+       a lookup of an invalid entry whose egress points at a bad row was undefined.
+     - minor
+     - Only a lookup whose selected copy is valid with good parity reads it, as the plan
+       says. The interface specification now says so too.
+     - bench run test=if_capture (invalid entries and neighbor parity failures capture
+       nothing)
+   * - 5
+     - A spare group of 12 gates cannot build the four-bit field it was sized for (about
+       sixteen gates, eight of them AO22-class).
+     - moderate
+     - The sizing is restated: a group takes a two-bit field or a small header rule, and the
+       two groups at one place together a four-bit field. The set is unchanged.
+     - the specification, section Release 1.1
+   * - 6
+     - "The nearest leaf" could be a gated one, which would lose captures, and "a chain
+       beside them" could be chain 8 in ``clk_mgmt``.
+     - moderate
+     - The ECO takes leaves of the ungated ``clk_core`` tree only, and a chain link only
+       between registers on such leaves. The plan now says so.
+     - ECO log (every new register's leaf), ``make scan-shift`` (chain 3, 522 flops),
+       sign-off ``clocks`` and ``crossings``
+   * - 7
+     - The ECO has no hold repair, and new scan links between leaves may miss hold at FF.
+     - minor
+     - No new path missed. The closest, a new scan link, keeps 18 ps at FF.
+     - sign-off hold of ``nrt_top_eco1`` at SS and FF, ``make check-flat-timing``
+   * - 8
+     - "Full scan" conflicts with 32 spare flops on no chain.
+     - minor
+     - The plan states the exemption, and the scan check holds the spares off every chain.
+     - ``make scan-shift`` and its bad-input case
+   * - 9
+     - The ``interface`` field was called "the interface table row", while the plan uses
+       "row" for a memory row.
+     - minor
+     - It now reads as the index of the interface entry, as ``IF_COMMAND.egress`` takes it.
+     - the interface specification, section IF_CAPTURE

@@ -404,9 +404,11 @@ IF_CAPTURE (0x0009)
 -------------------
 
 The first lookup whose interface row fails its parity, so that software can find the row
-and write it again. The register loads on the first such lookup after it was last cleared,
-the same lookups that ``IF_ERRORS`` counts, and keeps it until software writes 1 to
-``valid``. Later failures leave it as it is. For a request at the pins in cycle c, the
+and write it again. Only a lookup whose selected neighbor copy is valid with good parity
+reads its interface row, so only such a lookup can fail here, as for ``IF_ERRORS``. The
+register loads on the first failure after it was last cleared, whether or not ``IF_ERRORS``
+can count it (a clear in the same cycle, or a saturated counter), and keeps it until
+software writes 1 to ``valid``. Later failures leave it as it is. For a request at the pins in cycle c, the
 register loads at the end of cycle c + 10, at the same edge as ``IF_ERRORS`` counts the
 lookup and as the pipe's response register takes the response with the miss flag. A
 failure and a write "in one cycle" below means that this edge is also the edge at which
@@ -416,8 +418,8 @@ with op 1) is not a lookup and loads nothing.
 =========  ========  ======  =====  ============================================================
 Field      Bits      Access  Reset  Meaning
 =========  ========  ======  =====  ============================================================
-interface  [9:0]     RO      0      egress interface of the failing lookup, the interface table
-                                    row that failed
+interface  [9:0]     RO      0      egress interface of the failing lookup, the index of the
+                                    interface entry that failed, as ``IF_COMMAND.egress`` takes it
 pipe       [17:16]   RO      0      pipe that made the failing lookup
 valid      [31]      W1C     0      a failing lookup has been captured since the last clear
 =========  ========  ======  =====  ============================================================
@@ -810,6 +812,15 @@ its outcome. Where the order is free, a testbench must accept either outcome.
        while ``IF_ERRORS`` reads 0.
    * - A software read of an interface row whose parity fails
      - Nothing is captured or counted. Only lookups load ``IF_CAPTURE``.
+   * - A read of ``IF_CAPTURE``, a write of 1 to ``valid`` or a ``CONTROL.clear_counters``
+       write while a failing lookup is in flight
+     - The order is free, because software does not choose the ``clk_core`` edge at which
+       its access is performed. A read returns the register before or after the capture. A
+       write of 1 to ``valid`` performed before the capture edge leaves the new failure
+       captured, and one performed after it clears that failure, so it is lost from
+       ``IF_CAPTURE`` while ``IF_ERRORS`` counts it. A ``clear_counters`` write leaves
+       ``IF_ERRORS`` at 1 or 0. Every outcome is exact for lookups that responded before
+       ``mgmt_req`` rose and for lookups accepted after ``mgmt_ack`` rose.
 
 A core reset does not touch the management side of the bridge. The core performs an
 access whenever it sees the synchronized request level high with its own acknowledge low.

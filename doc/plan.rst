@@ -334,9 +334,11 @@ the egress interface of the first such lookup until software clears it. The inte
 specification gives the register and its outcomes (section IF_CAPTURE).
 
 The failure is known in stage 9, where the row's parity is checked, and counted at the end of
-stage 10, when the pipe's response register loads. We take the egress index from the merged
-answer in stage 8 and carry it through two registers, so that it sits beside the error flag
-in the cycle of the count. Those registers load in every cycle and need no enable, since only
+stage 10, when the pipe's response register loads. The stage 8 register keeps the destination
+MAC and flags of the entry, but its egress index goes only into the interface memory's address
+latch. We therefore take the egress index from the merged answer before that latch (bits
+[12:3] of the selected copy in stage 8) and carry it through two registers, loaded at the ends
+of stages 8 and 9, so that it sits beside the error flag in the cycle of the count. Those registers load in every cycle and need no enable, since only
 the cycle of a failure reads them. In that cycle the slot counter reads the pipe plus 2, as it
 does for the response register, so the pipe needs no register of its own. The capture adds 33
 registers (20 for the egress, 13 in the register block) and some 20 gates, and puts nothing on
@@ -761,6 +763,10 @@ Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. Inside shard s, 
 uses the shard's ``scan_in[k - 2s]`` and ``scan_out[k - 2s]``. The chains are stitched by
 location after the first global placement, so the RTL ties the scan outputs to zero.
 
+Full scan covers every flop that holds state. The 32 spare flops of release 1.1 hold none
+(clock and inputs tied low, no load), so no chain passes through them, and the scan check
+holds them off every chain by their names.
+
 ``scan_en`` selects shift and opens every clock gate. ``scan_mode`` bypasses the reset
 synchronizers, so the reset pins act directly, and holds every memory chip enable low, so
 shifting never writes a memory. The memories are outside the chains. Both clocks run at
@@ -777,21 +783,26 @@ and the ECO copies into the routed top the cones of the registers that differ (t
 and the read data register's bits 0 to 9, 16, 17 and 31), cut where the routed netlist
 already has the same signal. The new cells are placed in free sites beside the cells they
 connect to, every other cell is held in place, the new registers join the nearest leaf of
-the ``clk_core`` tree and one scan chain of the top beside them, and only the changed nets
-are routed again.
+the ungated ``clk_core`` tree (the RTL clocks them without a gate) and one of the ``clk_core``
+chains 0 to 7 beside them, and only the changed nets are routed again. The ECO has no hold
+repair of its own: sign-off's hold at SS and FF and flat timing cover the new paths, and none
+missed (the closest, a new scan link, kept 18 ps at FF).
 
 Release 1.0 had no spare cells, so release 1.1 changes every layer. It also places spare
-cells, so that a later change of about the same kind can be made in metal only. A register
-field of up to four bits with its load, clear and read-back needs four flops and about eight
-gates, and a changed rule in header assembly needs a few gates on the tag or miss logic and
-perhaps a flop to align it. We size one group for one such change: four scan flops
-(``SDFHx1``) and twelve gates (two each of ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AO22x1`` and
-``OAI21x1``, one ``XOR2x1``, and a ``BUFx4`` for a longer wire), with a tie cell for their
-inputs. Two groups sit beside the register block and two beside header assembly on the spine,
-so each place can take two such changes or one twice as large, and one group sits in each of
-the four edge strips, for a fix at a pipe port. That makes 8 groups and 136 cells, 128 spare
-and 8 ties. A change of the size of release 1.1 itself (33 flops) would not fit, and would
-again be an all-layer ECO.
+cells, so that a later change of a small kind can be made in metal only. The scan flop
+(``SDFHx1``) has only an inverted output and no reset, so each bit of a register field needs
+its flop and about three gates: a load and clear multiplexer (an ``AO22``), the inverted hold
+value and a term of the read-back multiplexer. The address decode adds about four gates. A
+two-bit field therefore needs two flops and about ten gates, and a changed rule in header
+assembly needs a few gates on the tag or miss logic and perhaps a flop to align it. We size one
+group for one such change: four scan flops and twelve gates (two each of ``INVx2``,
+``NAND2x1``, ``NOR2x1``, ``AO22x1`` and ``OAI21x1``, one ``XOR2x1``, and a ``BUFx4`` for a
+longer wire), with a tie cell for their inputs. Two groups sit beside the register block and
+two beside header assembly on the spine, so each place can take two such changes, or together
+a four-bit field (four flops and about sixteen gates, some ``AO22`` built from ``NAND2`` pairs),
+and one group sits in each of the four edge strips, for a fix at a pipe port. That makes 8 groups
+and 136 cells, 128 spare and 8 ties. A change of the size of release 1.1 itself (33 flops)
+would not fit, and would again be an all-layer ECO.
 
 Every spare input is tied low and the spares are marked ``dont_touch``, so repair leaves them
 alone. The spare flops' clock pins are tied too, so they are no sinks of the tree and do not
