@@ -81,7 +81,10 @@ xcheck: $(ECO1)/src.done
 	grep -q '^XCHECK PASS' $(CHECKS_OUT)/xcheck.log
 	grep '^XCHECK' $(CHECKS_OUT)/xcheck.log
 
-# The same run on the routed netlists of the top and the shard, with the kit's cell models
+# The same run on the routed netlists of the top and the shard, with the kit's cell models, which
+# the scan shift below also takes
+SCAN_OUT := $(CHECKS_OUT)/scan
+SCAN_CELL_MODELS := $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v
 XCHECK_NETLIST_RUN = $(CHECK_SIM) $(SIM_NO_ASSERT) $(SIM_NO_SPECIFY) $(SCAN_CELL_MODELS) tb/models/fakeram_256x128.sv \
                      tb/models/fakeram_256x64.sv $(1) checks/xcheck_tb.sv $(SIM_TOP) xcheck_tb
 xcheck-netlist: $(SCAN_CELL_MODELS)
@@ -93,9 +96,7 @@ xcheck-netlist: $(SCAN_CELL_MODELS)
 
 # Scan shift through every chain. The kit's cell models are written for the
 # RVT flavor, and the L and SL cells of the netlists take them under their names.
-SCAN_OUT := $(CHECKS_OUT)/scan
 KIT_CELL_MODELS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
-SCAN_CELL_MODELS := $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v
 $(SCAN_OUT)/cells_%.v: $(KIT_CELL_MODELS)
 	@mkdir -p $(@D)
 	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
