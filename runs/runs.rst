@@ -430,3 +430,7 @@ Cells at the top count its own placed cells without taps and fill, and the shard
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 4277ab2,
 rebuilt shard run 10 and top run 10 exactly and passed at both levels (``release_1.0.rst``).
+
+The release run of release 1.1, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit ab09eb7, rebuilt the shard, release 1.0's top and the ECO exactly (the ECO's final DEF equals
+the one of its run 1) and passed all three levels and every own check (``release_1.1.rst``).
