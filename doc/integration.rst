@@ -94,13 +94,13 @@ project's constraints of that mode, line for line and with their comments, in pl
 timer reads. Nothing is sourced, variables are written out, and every port budget names its clock
 and a register clock pin of the routed layout as its reference, for example::
 
-    set_input_delay -clock clk_core -reference_pin [get_pins {u_command_issue.if_command_row[31]$_SDFF_PP0_/CLK}] \
-        -max 615 [get_ports {pipe*_req_valid pipe*_req_index[*]}]
+    set_input_delay -clock clk_core -reference_pin [get_pins {u_registers.if_smac_low[27]$_SDFF_PP0_/CLK}] \
+        -max 618.72 [get_ports {pipe*_req_valid pipe*_req_index[*]}]
 
 The files also set ``set_propagated_clock [all_clocks]``, because sign-off times the built tree
 propagated. Times are in ps and loads in fF. The first line of each file names the generator, the
 constraints, the layout and the parasitics that it was made from, and comments list the registers
-that sign-off took at each corner.
+that sign-off took at each corner and how far the budgets were moved.
 
 Every port budget counts from the mean clock arrival at the registers of its level: the top's own
 registers for ``nrt_top`` and the shard's registers for ``nrt_shard``, each register at the
@@ -109,21 +109,41 @@ clock pin of the register nearest that mean. ``make handoff`` finds the same reg
 each level at SS, TT and FF in sign-off's own setting (the top's netlist with the shard's timing
 view, or the shard alone, with the level's sign-off extraction) in OpenSTA, the timer that sign-off
 runs. The router's timer lies up to 0.1 ps from it in clock arrival, which is enough to pick another
-register. The nearest register differs between corners, but one SDC serves every corner, so each
-clock takes the register whose early and late arrival stay closest to those of sign-off's registers
-at all three corners.
+register.
 
-=========  ============  =====================================================  =================================
-Level      Clock         Reference clock pin (release 1.1)                      Largest arrival offset
-=========  ============  =====================================================  =================================
-nrt_top    ``clk_core``  ``u_command_issue.if_command_row[31]$_SDFF_PP0_/CLK``  1.00 ps (late, SS)
-nrt_top    ``clk_mgmt``  ``u_bridge.access_wdata[2]$_DFF_P_/CLK``               0, sign-off's own at every corner
-nrt_shard  ``clk_core``  ``u_command.command_entry[14]$_SDFF_PP0_/CLK``         0.42 ps (early, TT)
-=========  ============  =====================================================  =================================
+The nearest register differs between corners, but an SDC names one reference pin for all of them.
+Each clock therefore takes one register and moves its budgets by the mid-point, over SS, TT and FF,
+of how much later sign-off's register arrives than that one. Early and late arrival are moved
+separately, because ``-max`` delays count from the reference's late arrival and ``-min`` delays
+from its early one. An input delay grows by the shift and an output delay shrinks by it, written
+to 0.01 ps. The reference is the register of the clock that leaves the least over the three
+corners. At the top, for example, the late arrival of the ``clk_core`` reference lies 3.72 ps
+before sign-off's registers on the mid-point, so the pipe inputs' 615 ps is written as 618.72 ps
+and the pipe outputs' 615 ps as 611.28 ps.
 
-Release 1.0's top took ``u_command_issue.if_command_row[18]`` for ``clk_core``. A new layout of
-either level has other arrivals, so its hand-off SDC must be made again from that layout and its own
-sign-off run, as ``make handoff`` does.
+=========  ============  ==============================================  ===========  ================================
+Level      Clock         Reference clock pin (release 1.1)               Shift,       Left after the shift,
+                                                                         early/late   early/late
+=========  ============  ==============================================  ===========  ================================
+nrt_top    ``clk_core``  ``u_registers.if_smac_low[27]$_SDFF_PP0_/CLK``  +3.65/+3.72  SS +0.08/+0.24, TT +0.27/-0.25,
+                                                                         ps           FF -0.26/-0.01 ps
+nrt_top    ``clk_mgmt``  ``u_bridge.access_wdata[2]$_DFF_P_/CLK``        none         none, sign-off's own register at
+                                                                                      every corner
+nrt_shard  ``clk_core``  ``u_command.command_entry[4]$_SDFF_PP0_/CLK``   +0.77/+1.52  SS -0.24/+0.13, TT +0.25/-0.13,
+                                                                         ps           FF +0.00/-0.05 ps
+=========  ============  ==============================================  ===========  ================================
+
+What is left cannot be removed with one SDC for each mode. No register keeps the same distance
+from sign-off's three registers at every corner, because the tree's branches scale differently
+between SS, TT and FF, and a single shift can only split the difference. Only an SDC for each
+corner could follow sign-off exactly. A positive figure means that the hand-off's reference arrives
+later than sign-off's, so the chip sees that much less setup slack at the inputs (late) or hold
+slack at the outputs (early), and that much more at the other side.
+
+Release 1.0's hand-off, written before the budgets were moved, took
+``u_command_issue.if_command_row[18]`` for ``clk_core``. A new layout of either level has other
+arrivals, so its hand-off SDC must be made again from that layout and its own sign-off run, as
+``make handoff`` does.
 
 The kit's clock gates split their CLK to GCLK arc into an open-gate and a closed-gate arc, each with
 a condition. With ``scan_en`` held high in the shift mode, OpenSTA then drops the rising edge at
@@ -135,38 +155,63 @@ register of the block in the shift mode.
 ``make handoff-sdc-check`` reads each hand-off SDC in a plain OpenSTA session, with the hand-off
 netlist and SPEF, the cell and memory Liberty files of one corner and, for the top, the shard's
 Liberty view. It fails where the SDC holds anything but SDC commands, where reading it gives a
-warning or an error, and where the worst setup or hold slack of a port group at SS or FF lies more
-than 1 ps from sign-off's. Its self-test sees it fail on an SDC with the budgets placed against
-another register, on one that sources sign-off's procedures and on one with a port pattern that
-matches nothing. On release 1.1 (shard run 10, the ECO's run 1) every port group lies within
-1.00 ps of sign-off at the top and 0.27 ps in the shard. In the functional mode:
+warning or an error, and where the worst setup or hold slack of a port group at SS or FF lies
+further from sign-off's than its bound. The bound of each level, mode, corner and side is the sum of
+what is known to differ:
+
+* the distance that one SDC cannot follow, for the level's worst clock: its reference, moved by the
+  unrounded mid-point, against the register that sign-off's run names at that corner, with the late
+  arrival for setup and the early one for hold, from the arrival tables that the SDC was written
+  from;
+* half the 0.01 ps step of the moved budgets, 0.005 ps;
+* half the step of each side's slack figures: 0.0005 ps for sign-off's, which are in ns to six
+  places, and 0.00005 ps for the session's, in ps to four.
+
+Parasitics, derates and units are the same in both sessions. The management budgets, whose
+reference is sign-off's own register at every corner, agree to 0.001 ps. Its self-test sees the
+check fail on an SDC with the budgets placed against another register, on one that sources
+sign-off's procedures and on one with a port pattern that matches nothing.
+
+On release 1.1 (shard run 10, the ECO's run 1) the bounds came out as follows, the same in both
+modes:
+
+=========  ==========  =========  ==========  =========
+Level      Setup SS    Hold SS    Setup FF    Hold FF
+=========  ==========  =========  ==========  =========
+nrt_top    0.251 ps    0.085 ps   0.018 ps    0.270 ps
+nrt_shard  0.133 ps    0.250 ps   0.055 ps    0.008 ps
+=========  ==========  =========  ==========  =========
+
+Every port group lies within its bound: at most 0.263 ps from sign-off at the top and 0.242 ps in
+the shard, in both modes. Before the budgets were moved, the top lay 1.00 ps and the shard 0.27 ps
+from sign-off. In the functional mode:
 
 =========  ==================  ===========  ===========  ===========  ===========  ==========
 Level      Ports               Setup SS,    Setup SS,    Hold FF,     Hold FF,     Largest
                                hand-off     sign-off     hand-off     sign-off     difference
 =========  ==================  ===========  ===========  ===========  ===========  ==========
-nrt_top    pipe inputs         +17.6 ps     +16.6 ps     +32.0 ps     +31.6 ps     1.00 ps
-nrt_top    pipe outputs        +54.6 ps     +55.6 ps     +43.8 ps     +44.3 ps     1.00 ps
-nrt_top    management inputs   +2,657.6 ps  +2,657.6 ps  +18.3 ps     +18.3 ps     0.00 ps
-nrt_top    management outputs  +2,744.6 ps  +2,744.6 ps  +77.6 ps     +77.6 ps     0.00 ps
-nrt_top    scan inputs         +135.1 ps    +134.1 ps    +21.5 ps     +21.5 ps     1.00 ps
-nrt_top    scan outputs        +101.2 ps    +102.2 ps    +40.1 ps     +40.1 ps     1.00 ps
-nrt_top    reset inputs        +746.5 ps    +746.5 ps    no check     no check     0.00 ps
-nrt_shard  ring inputs         +67.5 ps     +67.3 ps     +24.7 ps     +24.5 ps     0.27 ps
-nrt_shard  ring outputs        +110.1 ps    +110.2 ps    +41.8 ps     +42.1 ps     0.27 ps
-nrt_shard  home inputs         +100.1 ps    +99.9 ps     +26.0 ps     +25.7 ps     0.27 ps
-nrt_shard  home outputs        +275.2 ps    +275.4 ps    +48.8 ps     +49.1 ps     0.27 ps
-nrt_shard  command inputs      +230.8 ps    +230.6 ps    +26.1 ps     +25.8 ps     0.27 ps
-nrt_shard  command outputs     +126.6 ps    +126.8 ps    +42.8 ps     +43.1 ps     0.27 ps
-nrt_shard  control inputs      +128.5 ps    +128.4 ps    +36.9 ps     +36.7 ps     0.27 ps
-nrt_shard  scan inputs         +62.6 ps     +62.4 ps     +21.4 ps     +21.2 ps     0.27 ps
-nrt_shard  scan outputs        +243.7 ps    +243.9 ps    +53.1 ps     +53.4 ps     0.27 ps
+nrt_top    pipe inputs         +16.36 ps    +16.60 ps    +31.32 ps    +31.58 ps    0.263 ps
+nrt_top    pipe outputs        +55.83 ps    +55.59 ps    +44.52 ps    +44.26 ps    0.263 ps
+nrt_top    management inputs   +2,657.61    +2,657.61    +18.28 ps    +18.28 ps    0.000 ps
+                               ps           ps
+nrt_top    management outputs  +2,744.59    +2,744.59    +77.58 ps    +77.58 ps    0.000 ps
+                               ps           ps
+nrt_top    scan inputs         +133.81 ps   +134.06 ps   +21.54 ps    +21.54 ps    0.245 ps
+nrt_top    scan outputs        +102.45 ps   +102.21 ps   +40.06 ps    +40.06 ps    0.244 ps
+nrt_top    reset inputs        +746.52 ps   +746.52 ps   no check     no check     0.000 ps
+nrt_shard  ring inputs         +67.21 ps    +67.34 ps    +24.47 ps    +24.46 ps    0.242 ps
+nrt_shard  ring outputs        +110.37 ps   +110.24 ps   +42.09 ps    +42.10 ps    0.242 ps
+nrt_shard  home inputs         +99.75 ps    +99.88 ps    +25.69 ps    +25.69 ps    0.242 ps
+nrt_shard  home outputs        +275.49 ps   +275.36 ps   +49.08 ps    +49.08 ps    0.242 ps
+nrt_shard  command inputs      +230.44 ps   +230.57 ps   +25.82 ps    +25.82 ps    0.242 ps
+nrt_shard  command outputs     +126.94 ps   +126.81 ps   +43.07 ps    +43.07 ps    0.242 ps
+nrt_shard  control inputs      +128.23 ps   +128.36 ps   +36.67 ps    +36.67 ps    0.242 ps
+nrt_shard  scan inputs         +62.24 ps    +62.37 ps    +21.16 ps    +21.15 ps    0.242 ps
+nrt_shard  scan outputs        +244.02 ps   +243.89 ps   +53.36 ps    +53.36 ps    0.242 ps
 =========  ==================  ===========  ===========  ===========  ===========  ==========
 
-The top's 1.00 ps is the limit of what one reference can do for three corners here, and it is
-also the check's bound, so a later layout of the top may need per-corner SDC files or separate
-references for ``-max`` and ``-min``.
-
+The shard's largest differences lie in hold at SS, where its reference's early arrival lies
+0.24 ps before sign-off's register.
 
 Changes from release 1.0
 ========================

@@ -119,6 +119,9 @@ HANDOFF_LEVELS := nrt_top nrt_shard
 HANDOFF_MODES := func shift
 HANDOFF_SDC_CORNERS := SS TT FF
 HANDOFF_SDC_WORK = $(HANDOFF)/sdc
+# An SDC names one reference register for every corner, so each clock's budgets are moved by the mid-point
+# of its lags behind sign-off's registers, written to this step (ps).
+HANDOFF_SDC_STEP := 0.01
 handoff_corner = $(patsubst %:$(1),%,$(filter %:$(1),$(HANDOFF_RC)))
 HANDOFF_NETLIST_nrt_top = $(HANDOFF_TOP_DB).v
 HANDOFF_NETLIST_nrt_shard = $(HANDOFF_SHARD_DB).v
@@ -154,20 +157,25 @@ $(HANDOFF)/$(1).$(2).sdc: constraints/$(1).$(2).sdc flow/handoff/sdc.tcl \
 	tclsh flow/handoff/sdc.tcl --constraints $$< \
 	  $(foreach corner,$(HANDOFF_SDC_CORNERS),--arrival $(corner)=$(HANDOFF_SDC_WORK)/$(1).$(2).$(corner).tsv) \
 	  --layout $$(call handoff_project_path,$$(HANDOFF_LAYOUT_$(1))) \
-	  --parasitics $$(call handoff_project_path,$$(HANDOFF_PARASITICS_$(1))) --out $$@
+	  --parasitics $$(call handoff_project_path,$$(HANDOFF_PARASITICS_$(1))) --step $$(HANDOFF_SDC_STEP) --out $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
 # The hand-off SDCs read in a plain OpenSTA session with the hand-off netlist and parasitics, the cell and
 # memory Liberty of one corner and, for the top, the shard's view. It fails on a warning while the SDC is
-# read, and where a port group's worst setup or hold slack at SS or FF lies more than 1 ps from sign-off's.
+# read, and where a port group's worst setup or hold slack at SS or FF lies further from sign-off's than
+# its bound: the worst clock's reference, moved, against sign-off's register at that corner (from the
+# arrival tables), and half the step of the moved budgets and of either side's slack figures.
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
-HANDOFF_SDC_CHECK_INPUTS := $(HANDOFF_SDCS) $(HANDOFF)/nrt_top.v $(HANDOFF)/nrt_shard_slow.lib $(HANDOFF)/nrt_shard_fast.lib \
-  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_slow.spef $(HANDOFF)/$(level)_fast.spef) \
+HANDOFF_SDC_ARRIVALS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_WORK)/$(level).$(mode).$(corner).tsv)))
+HANDOFF_SDC_CHECK_INPUTS := $(HANDOFF_SDCS) $(HANDOFF_SDC_ARRIVALS) $(HANDOFF)/nrt_top.v $(HANDOFF)/nrt_shard_slow.lib \
+  $(HANDOFF)/nrt_shard_fast.lib $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_slow.spef $(HANDOFF)/$(level)_fast.spef) \
   $(call handoff_cell_libs,SS) $(call handoff_cell_libs,FF)
 HANDOFF_SDC_CHECK = python3 flow/handoff/sdc_check.py --handoff $(HANDOFF) --top-run $(HANDOFF_TOP_RUN) \
   --shard-run $(HANDOFF_SHARD_RUN) --slow-libs '$(call handoff_cell_libs,SS) $(RAM_LIBS)' \
-  --fast-libs '$(call handoff_cell_libs,FF) $(RAM_LIBS)' --run '$(OPENSTA_RUN)' --jobs $(THREADS)
+  --fast-libs '$(call handoff_cell_libs,FF) $(RAM_LIBS)' --arrival $(HANDOFF_SDC_WORK) --step $(HANDOFF_SDC_STEP) \
+  --run '$(OPENSTA_RUN)' --jobs $(THREADS)
 .PHONY: handoff-sdc-check handoff-sdc-selftest
 handoff-sdc-check: $(HANDOFF_SDC_CHECK_INPUTS) flow/handoff/sdc_check.py flow/handoff/sdc_check.tcl
 	$(HANDOFF_SDC_CHECK) --out $(HANDOFF)/sdc_check

@@ -4,6 +4,7 @@ set constraints ""
 set arrival_files {}
 set layout ""
 set parasitics ""
+set step 0.01
 set out ""
 foreach {option value} $argv {
     switch -- $option {
@@ -16,12 +17,15 @@ foreach {option value} $argv {
         }
         --layout { set layout $value }
         --parasitics { set parasitics $value }
+        --step { set step $value }
         --out { set out $value }
         default { error "unknown option $option" }
     }
 }
-if {$constraints eq "" || $out eq "" || $layout eq "" || $parasitics eq "" || [dict size $arrival_files] == 0} {
-    error "usage: sdc.tcl --constraints SDC --arrival CORNER=TSV ... --layout TEXT --parasitics TEXT --out FILE"
+if {$constraints eq "" || $out eq "" || $layout eq "" || $parasitics eq "" || [dict size $arrival_files] == 0
+    || ![string is double -strict $step] || $step <= 0} {
+    error "usage: sdc.tcl --constraints SDC --arrival CORNER=TSV ... --layout TEXT --parasitics TEXT\
+        \[--step PS\] --out FILE"
 }
 set corners [dict keys $arrival_files]
 
@@ -61,28 +65,45 @@ proc nearest {pins} {
     return $best
 }
 
-# A budget moves with its reference's late arrival for setup and its early arrival for hold, so these
-# offsets from the nearest register are what a port slack moves by against sign-off's, at each corner.
-proc offsets {clock pin corner} {
+# How much later sign-off's register arrives than PIN at one corner, early and late. A budget moves with its
+# reference's late arrival for setup and its early arrival for hold.
+proc lags {clock pin corner} {
     set times [dict get $::arrival $clock $corner]
-    lmap now [dict get $times $pin] then [dict get $times [dict get $::nearest $clock $corner]] {
-        expr {$now - $then}
+    lmap then [dict get $times [dict get $::nearest $clock $corner]] now [dict get $times $pin] {
+        expr {$then - $now}
     }
 }
-proc worst_offset {clock pin} {
+
+# An SDC serves every corner, so a budget can only be moved by one amount a side: the mid-point of the lags
+# over the corners, in steps of the written numbers' resolution.
+proc shifts {clock pin} {
+    lmap side {0 1} {
+        set values [lmap corner $::corners { lindex [lags $clock $pin $corner] $side }]
+        set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+        expr {round($middle / $::step) * $::step}
+    }
+}
+proc residuals {clock pin corner shifts} {
+    lmap lag [lags $clock $pin $corner] shift $shifts {
+        expr {$shift - $lag}
+    }
+}
+proc worst_residual {clock pin} {
+    set shifts [shifts $clock $pin]
     set worst 0.0
     foreach corner $::corners {
-        foreach offset [offsets $clock $pin $corner] {
-            set worst [expr {max($worst, abs($offset))}]
+        foreach residual [residuals $clock $pin $corner $shifts] {
+            set worst [expr {max($worst, abs($residual))}]
         }
     }
     return $worst
 }
 
-# An SDC serves every corner, so each clock gets the one register that stays closest to sign-off's choice
-# at every corner, early and late. On a tie the first corner's choice is kept.
+# Each clock gets the register whose arrival, moved by its shifts, stays closest to sign-off's register at
+# every corner, early and late. On a tie the first corner's choice is kept.
 set nearest {}
 set reference {}
+set shift {}
 dict for {clock times} $arrival {
     set pins [dict keys [dict get $times [lindex $corners 0]]]
     foreach corner $corners {
@@ -95,33 +116,38 @@ dict for {clock times} $arrival {
         dict set nearest $clock $corner [nearest [dict get $times $corner]]
     }
     set chosen [dict get $nearest $clock [lindex $corners 0]]
-    set least [worst_offset $clock $chosen]
+    set least [worst_residual $clock $chosen]
     foreach pin $pins {
-        if {[set worst [worst_offset $clock $pin]] < $least} {
+        if {[set worst [worst_residual $clock $pin]] < $least} {
             set chosen $pin
             set least $worst
         }
     }
     dict set reference $clock $chosen
+    dict set shift $clock [shifts $clock $chosen]
 }
 
 # The note that stands in the SDC in place of sign-off's procedures, for one clock
 proc note {clock} {
     set pin [dict get $::reference $clock]
-    set offsets {}
-    foreach corner $::corners {
-        lappend offsets "$corner [join [lmap offset [offsets $clock $pin $corner] { format %+.2f $offset }] /] ps"
-    }
     set lines [list "# $clock reference $pin"]
     foreach corner $::corners {
         lappend lines "# $clock nearest the mean $corner [dict get $::nearest $clock $corner]"
     }
     if {[llength [lsort -unique [dict values [dict get $::nearest $clock]]]] == 1} {
         lappend lines "# Sign-off took this register at every corner."
-    } else {
-        lappend lines "# Sign-off took the register nearest the mean at each corner. The reference stays closest to those:" \
-            "# its early/late arrival lies [join $offsets {, }] from theirs."
+        return $lines
     }
+    lassign [set shifts [dict get $::shift $clock]] early late
+    set left [lmap corner $::corners {
+        format "%s %s ps" $corner [join [lmap residual [residuals $clock $pin $corner $shifts] {
+            format %+.*f $::decimals $residual }] /]
+    }]
+    lappend lines "# Sign-off took the register nearest the mean at each corner, which one SDC cannot follow. The budgets" \
+        [format "# below count from this reference with its early arrival moved by %+.*f ps and its late arrival by %+.*f ps," \
+            $::decimals $early $::decimals $late] \
+        "# so input delays are larger and output delays smaller by that. It then lies this far from sign-off's" \
+        "# registers, early/late: [join $left {, }]."
     return $lines
 }
 
@@ -144,10 +170,60 @@ proc word_text {word} {
 proc query {name args} {
     marked "\[[join [concat [list $name] [lmap word $args { word_text $word }]] { }]\]"
 }
+
+# A budget that counts from a clock's reference is moved by the clock's shift: an input delay grows by it and
+# an output delay shrinks by it, -max by the late arrival's shift and -min by the early arrival's.
+set budget_pins {}
+set decimals [expr {max(0, int(ceil(-log10($step) - 1e-9)))}]
+proc number {value places} {
+    set text [format %.*f [expr {max($::decimals, $places)}] $value]
+    if {[string first . $text] >= 0} {
+        set text [string trimright [string trimright $text 0] .]
+    }
+    return [expr {$text eq "-0" ? "0" : $text}]
+}
+proc moved {words} {
+    set command [lindex $words 0]
+    set at [lsearch -exact $words -reference_pin]
+    if {$command ni {set_input_delay set_output_delay} || $at < 0
+        || ![dict exists $::budget_pins [lindex $words $at+1]]} {
+        return $words
+    }
+    lassign [dict get $::shift [dict get $::budget_pins [lindex $words $at+1]]] early late
+    if {"-clock_fall" in $words} {
+        error "$command counts from the falling edge, whose arrival was not measured"
+    }
+    if {"-max" in $words && "-min" ni $words} {
+        set amount $late
+    } elseif {"-min" in $words && "-max" ni $words} {
+        set amount $early
+    } elseif {$early == $late} {
+        set amount $late
+    } else {
+        error "$command sets -max and -min together, which move by different amounts here"
+    }
+    if {$amount == 0} {
+        return $words
+    }
+    for {set index 1} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word in {-clock -reference_pin}} {
+            incr index
+        } elseif {[string is double -strict $word] || ![string match -* $word]} {
+            break
+        }
+    }
+    if {![string is double -strict $word]} {
+        error "$command has no delay value that the hand-off can move"
+    }
+    set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+    lreplace $words $index $index [number [expr {$word + $sign * $amount}] [string length [lindex [split $word .] 1]]]
+}
+
 set written {}
 # A long command is broken between an option with its value and the next.
 proc emit {args} {
-    set words [lmap word $args { word_text $word }]
+    set words [lmap word [moved $args] { word_text $word }]
     set phrases {}
     for {set index 0} {$index < [llength $words]} {incr index} {
         set word [lindex $words $index]
@@ -201,7 +277,9 @@ proc at_mean_arrival {clock} {
         lappend ::written {*}[note $clock]
         dict set ::noted $clock 1
     }
-    list -clock $clock -reference_pin [marked "\[get_pins [list [dict get $::reference $clock]]\]"]
+    set pin [marked "\[get_pins [list [dict get $::reference $clock]]\]"]
+    dict set ::budget_pins $pin $clock
+    list -clock $clock -reference_pin $pin
 }
 
 set sandbox [interp create -safe]
@@ -265,5 +343,6 @@ puts -nonewline $output $text
 close $output
 file rename -force $out.new $out
 dict for {clock pin} $reference {
-    puts "$out: $clock counts from $pin"
+    puts "$out: $clock counts from $pin, moved by\
+        [join [lmap value [dict get $shift $clock] { format %+.*f $decimals $value }] /] ps early/late"
 }
