@@ -296,3 +296,84 @@ fixes.
      - minor
      - It now reads as the index of the interface entry, as ``IF_COMMAND.egress`` takes it.
      - the interface specification, section IF_CAPTURE
+
+
+Release 1.2 review
+==================
+
+Release 1.2 adds ``IF_CAPTURE.overrun`` and changes ``ID``. The cases below were worked
+through the interface specification before the testbench was written. Each is a place where
+the new bit meets a clear, a counter clear, a read or a reset, and where the release 1.1
+text allowed more than one outcome or none. None needed a change of the design,
+and the specification now fixes each outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``IF_CAPTURE`` reads 0xC002_0155 and software writes 0x8000_0000. A failure of
+       pipe 1 on interface 0x2AA loads at the edge of the write. Taken after ``valid`` is
+       tested, it both loads the fields and sets ``overrun`` (0xC001_02AA), and software
+       believes a failure was lost after its clear.
+     - moderate
+     - The failure is the first after the clear. It is captured and ``overrun`` reads 0
+       (0x8001_02AA), whatever it was before.
+     - bench run test=if_overrun (a failure in the performed cycle with ``overrun`` 0 and
+       1 before, and with a second failure one cycle later, which sets it)
+   * - 2
+     - A failure one cycle before the clearing write sets ``overrun`` (or is captured), and
+       the write clears it at the next edge. Software reads 0 in both bits and has no sign
+       of that failure in ``IF_CAPTURE``.
+     - minor
+     - None in the design, since the write and the failure are ordered by their edges. The
+       specification states the outcome and that only ``IF_ERRORS`` shows the failure.
+     - bench run test=if_overrun (a failure one cycle before the performed write with
+       ``valid`` 0, with ``valid`` 1 and with ``overrun`` 1, ``IF_ERRORS`` read after each)
+   * - 3
+     - ``STATUS.overrun`` is W1C, so software clears ``IF_CAPTURE.overrun`` the same way with
+       0x4000_0000 and expects it to read 0.
+     - minor
+     - Bit 30 is read only and a write of 1 to it alone changes nothing. A write with bits
+       31 and 30 set clears both, through bit 31. The specification names the bit
+       ``IF_CAPTURE.overrun`` where the two could be confused.
+     - bench run test=if_overrun (0x4000_0000 with ``overrun`` 1 and 0, in the cycle of a
+       failure, 0x7FFF_FFFF and 0xC000_0000) and test=if_capture (0x7FFF_FFFF)
+   * - 4
+     - A counter clear in the cycle of a failure while ``valid`` is 1. The failure is not
+       counted, and ``overrun`` could follow the counter and stay 0.
+     - minor
+     - ``overrun`` is set whether or not ``IF_ERRORS`` counts the failure, as the capture
+       itself is. A counter clear leaves all four fields.
+     - bench runs test=if_overrun and test=if_capture (a failure in the performed cycle of
+       the counter clear, ``IF_ERRORS`` read after it)
+   * - 5
+     - A read in the cycle in which ``overrun`` or ``valid`` changes. Fields taken from two
+       cycles could read 0x4000_0000 (``overrun`` without ``valid``) or a new ``valid``
+       with old fields.
+     - moderate
+     - A read returns the register before the edge of its cycle, all four fields from that
+       cycle, so a read near a change is exact before or after it, and ``overrun`` 1 with
+       ``valid`` 0 is never read.
+     - bench run test=if_overrun (reads placed in the cycle of a first capture and of a
+       setting of ``overrun``, and one cycle after), and every read of ``IF_CAPTURE`` in
+       every run checked for ``overrun`` without ``valid``
+   * - 6
+     - The release 1.1 text said that the core reset clears "all three fields", which left
+       ``overrun`` across either reset undefined.
+     - minor
+     - The core reset clears all four fields, and a management reset leaves them.
+     - bench run test=if_overrun (each reset alone in mid-traffic with failing lookups,
+       with a read in the first cycle after it ends)
+   * - 7
+     - Release 1.1 software reads 0x4E52_5402 and cannot tell a block with bit 30 from one
+       without it.
+     - minor
+     - ``ID`` reads 0x4E52_5403.
+     - bench run test=if_overrun, and the ``ID`` reads of test=commands, test=mgmt_reset
+       and test=cross_reset

@@ -288,10 +288,11 @@ ID (0x0000)
 ========  =======  ======  ============  ======================================
 Field     Bits     Access  Reset         Meaning
 ========  =======  ======  ============  ======================================
-id        [31:0]   RO      0x4E52_5402   identifies the block and its version
+id        [31:0]   RO      0x4E52_5403   identifies the block and its version
 ========  =======  ======  ============  ======================================
 
 Release 1.0 read 0x4E52_5401. Release 1.1 adds ``IF_CAPTURE`` and reads 0x4E52_5402.
+Release 1.2 adds ``IF_CAPTURE.overrun`` and reads 0x4E52_5403.
 
 PARAMS (0x0001)
 ---------------
@@ -408,8 +409,10 @@ and write it again. Only a lookup whose selected neighbor copy is valid with goo
 reads its interface row, so only such a lookup can fail here, as for ``IF_ERRORS``. The
 register loads on the first failure after it was last cleared, whether or not ``IF_ERRORS``
 can count it (a clear in the same cycle, or a saturated counter), and keeps it until
-software writes 1 to ``valid``. Later failures leave it as it is. For a request at the pins in cycle c, the
-register loads at the end of cycle c + 10, at the same edge as ``IF_ERRORS`` counts the
+software writes 1 to ``valid``. A later failure, which finds ``valid`` already 1, leaves
+``pipe`` and ``interface`` as they are and sets ``overrun``, again whether or not
+``IF_ERRORS`` can count it. For a request at the pins in cycle c, the register loads, or
+``overrun`` is set, at the end of cycle c + 10, at the same edge as ``IF_ERRORS`` counts the
 lookup and as the pipe's response register takes the response with the miss flag. A
 failure and a write "in one cycle" below means that this edge is also the edge at which
 the register block performs the write. A software read of an interface row (``IF_COMMAND``
@@ -421,15 +424,24 @@ Field      Bits      Access  Reset  Meaning
 interface  [9:0]     RO      0      egress interface of the failing lookup, the index of the
                                     interface entry that failed, as ``IF_COMMAND.egress`` takes it
 pipe       [17:16]   RO      0      pipe that made the failing lookup
+overrun    [30]      RO      0      a failing lookup found ``valid`` already 1 since the last
+                                    clear, so it was not captured
 valid      [31]      W1C     0      a failing lookup has been captured since the last clear
 =========  ========  ======  =====  ============================================================
 
-Writing 1 to ``valid`` clears it. ``pipe`` and ``interface`` keep the last capture after
-that and are meaningful only while ``valid`` is 1. The core reset clears all three fields,
-and a management reset leaves them. ``CONTROL.clear_counters`` does not touch the
-register, so a capture survives the clearing of the counters. For example, after a failing
-lookup of pipe 2 on interface 0x155 the register reads 0x8002_0155, and after a write of
-0x8000_0000 it reads 0x0002_0155.
+Writing 1 to ``valid`` clears ``valid`` and ``overrun`` together, whatever bit 30 of the
+write data is. ``overrun`` is read only, so a write of 1 to bit 30 alone changes nothing.
+``pipe`` and ``interface`` keep the last capture after a clear and are meaningful only
+while ``valid`` is 1. ``overrun`` is set only while ``valid`` is 1 and is cleared with it,
+so it never reads 1 while ``valid`` reads 0. It says only that at least one failure was
+lost since the last clear and does not count them. ``IF_ERRORS`` counts every failing
+lookup.
+
+The core reset clears all four fields, and a management reset leaves them.
+``CONTROL.clear_counters`` does not touch the register, so a capture and its ``overrun``
+survive the clearing of the counters. For example, after a failing lookup of pipe 2 on
+interface 0x155 and then one of pipe 1, the register reads 0xC002_0155, and after a write
+of 0x8000_0000 it reads 0x0002_0155.
 
 NB_STAGE_LO and NB_STAGE_HI (0x0010, 0x0011)
 --------------------------------------------
@@ -800,27 +812,53 @@ its outcome. Where the order is free, a testbench must accept either outcome.
        pipeline. A count is exact once every lookup accepted before the read has
        responded.
    * - A W1C write and a set of the same bit in one cycle
-     - The set wins, and the bit stays 1.
+     - The set wins, and the bit stays 1. This applies to the W1C bits of ``STATUS`` and
+       to ``IF_CAPTURE.valid``. ``IF_CAPTURE.overrun`` is cleared by the write of 1 to
+       ``valid`` and follows the rows on ``IF_CAPTURE`` below.
    * - A failing lookup while ``IF_CAPTURE.valid`` is 1
-     - The register is unchanged. ``IF_ERRORS`` still counts the lookup.
+     - ``pipe`` and ``interface`` are unchanged, and ``overrun`` is set, or stays 1.
+       ``IF_ERRORS`` still counts the lookup.
    * - A failing lookup in the cycle of a write of 1 to ``IF_CAPTURE.valid``
-     - The write clears the old capture and the failing lookup is captured in the same
-       cycle, so ``valid`` stays 1 and ``pipe`` and ``interface`` name the new failure.
+     - The write clears the old capture and ``overrun``, and the failing lookup is
+       captured in the same cycle as the first failure after the clear. ``valid`` stays 1,
+       ``pipe`` and ``interface`` name the new failure, and ``overrun`` reads 0, whatever
+       it was before.
+   * - A failing lookup one cycle before a write of 1 to ``IF_CAPTURE.valid``
+     - At its own edge the lookup is captured if ``valid`` was 0, or sets ``overrun`` if
+       ``valid`` was 1. At the next edge the write clears ``valid`` and ``overrun``. After
+       the write both read 0, and that failure is in neither field, although
+       ``IF_ERRORS`` counts it. ``pipe`` and ``interface`` hold the last capture.
+   * - A failing lookup one cycle after a write of 1 to ``IF_CAPTURE.valid``
+     - It is the first failure after the clear and is captured. ``valid`` reads 1 and
+       ``overrun`` 0.
+   * - A write to ``IF_CAPTURE`` with bit 30 set
+     - Bit 30 is read only. A write of 1 to bit 30 alone (0x4000_0000) changes neither
+       ``valid`` nor ``overrun``, also in the cycle of a failure. A write with bits 31 and
+       30 set (0xC000_0000) clears both, because bit 31 does.
    * - A failing lookup in the cycle of a ``CONTROL.clear_counters`` write
      - ``IF_ERRORS`` is cleared and does not count the lookup, since the clear wins.
        ``IF_CAPTURE`` captures it all the same if ``valid`` was 0, so it can read valid
-       while ``IF_ERRORS`` reads 0.
+       while ``IF_ERRORS`` reads 0. If ``valid`` was 1, the lookup sets ``overrun``
+       although ``IF_ERRORS`` does not count it. The clear itself leaves ``valid``,
+       ``overrun``, ``pipe`` and ``interface`` as they are.
+   * - A read of ``IF_CAPTURE`` in the cycle in which ``valid`` or ``overrun`` changes
+     - The read returns the register as it was before that edge, all four fields from
+       the same cycle. Software does not choose the ``clk_core`` edge at which its access
+       is performed, so a read near a change returns the value before or after it, and
+       either is exact. ``valid`` 0 with ``overrun`` 1 is never read.
    * - A software read of an interface row whose parity fails
      - Nothing is captured or counted. Only lookups load ``IF_CAPTURE``.
    * - A read of ``IF_CAPTURE``, a write of 1 to ``valid`` or a ``CONTROL.clear_counters``
        write while a failing lookup is in flight
      - The order is free, because software does not choose the ``clk_core`` edge at which
-       its access is performed. A read returns the register before or after the capture. A
-       write of 1 to ``valid`` performed before the capture edge leaves the new failure
-       captured, and one performed after it clears that failure, so it is lost from
-       ``IF_CAPTURE`` while ``IF_ERRORS`` counts it. A ``clear_counters`` write leaves
-       ``IF_ERRORS`` at 1 or 0. Every outcome is exact for lookups that responded before
-       ``mgmt_req`` rose and for lookups accepted after ``mgmt_ack`` rose.
+       its access is performed. A read returns the register before or after the capture,
+       or before or after the failure sets ``overrun``. A write of 1 to ``valid`` performed
+       at or before the failure's edge leaves the new failure captured with ``overrun``
+       0. One performed after it clears ``valid`` and ``overrun``, so the failure is lost
+       from ``IF_CAPTURE`` while ``IF_ERRORS`` counts it. A ``clear_counters`` write leaves
+       ``IF_ERRORS`` at 1 or 0 and ``IF_CAPTURE`` the same either way. Every outcome is
+       exact for lookups that responded before ``mgmt_req`` rose and for lookups accepted
+       after ``mgmt_ack`` rose.
 
 A core reset does not touch the management side of the bridge. The core performs an
 access whenever it sees the synchronized request level high with its own acknowledge low.

@@ -809,6 +809,22 @@ alone. The spare flops' clock pins are tied too, so they are no sinks of the tre
 change its balance, and no scan chain passes through them.
 
 
+Release 1.2
+===========
+
+``IF_CAPTURE`` keeps only the first failing lookup after a clear. When software finds it
+valid, the register does not tell whether that lookup was the only failure or whether more
+lookups failed behind it and were dropped, of the same interface row or of others, and so
+whether rewriting the captured row is enough or the table must be read back row by row.
+Release 1.2 adds ``IF_CAPTURE.overrun`` (bit 30) for this. A failing lookup that finds
+``valid`` already 1 sets it, and the write of 1 to ``valid`` clears both. With ``overrun``
+0 the captured lookup is the only failure since the clear took effect, and with
+``overrun`` 1 at least one more was lost. The bit does not count the lost ones, which
+``IF_ERRORS`` still does. ``ID`` moves to 0x4E52_5403. The interface specification
+gives the bit and its outcomes against a clear, a counter clear, a read and each reset
+(section IF_CAPTURE and Where requests meet).
+
+
 Threshold voltages
 ==================
 
