@@ -419,6 +419,216 @@ Not covered in release 1.1
   ``test=if_capture``, ``test=commands`` and ``test=errors`` in Verilator outside make.
 
 
+Release 1.2
+===========
+
+Release 1.2 adds ``IF_CAPTURE.overrun`` (bit 30), which a failing lookup sets when it finds
+``valid`` already 1 and which is cleared with ``valid``, and changes ``ID`` to 0x4E52_5403.
+``eco/nrt_top_eco2/tb.patch`` changes the bench and model as release 1.1's patches leave
+them, and ``make eco2-src`` applies it in ``build/eco2/src`` after release 1.1's patches and
+release 1.2's RTL patch. ``designs/nrt_top_eco2.json`` lists the twelve runs of release 1.1
+and ``test=if_overrun``.
+
+The model keeps ``overrun`` as it keeps ``valid``, known low, known high or either. A
+failure that finds ``valid`` known high sets it, and one that finds ``valid`` unknown leaves
+it unknown. A write of 1 to ``valid`` clears both. While that write is in flight, a single
+failure leaves ``overrun`` 0 on whichever side of the write it falls, and a second one
+leaves it unknown. The package also gives the register after one ``clk_core`` edge
+(``capture_edge``), which the timed cases of the new run follow edge by edge. Every read of
+``IF_CAPTURE`` in every run fails when ``overrun`` reads 1 with ``valid`` 0. The model's
+``ID`` is 0x4E52_5403, which the release 1.0 runs read. In ``test=if_capture`` the three
+reads after later failures expect 0xC002_0155 instead of 0x8002_0155, and the failure in
+the cycle of a counter clear with ``valid`` 1 now sets ``overrun``.
+
+The run test=if_overrun
+-----------------------
+
+The review rows are those of the release 1.2 review in the Ucluelet-NRT design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 24 16
+
+   * - Run
+     - Covers
+     - Rules
+     - Review rows
+   * - ``test=if_overrun``
+     - ``ID``, a first failure that sets ``valid`` only, a second that sets ``overrun``,
+       later ones and a stream of failures that change neither, the example of the
+       interface specification (0xC002_0155, then 0x0002_0155 after 0x8000_0000), writes of
+       0x4000_0000 with ``overrun`` 1 and 0, of 0x7FFF_FFFF, 0, 0xC000_0000 and
+       0xFFFF_FFFF, a read with bits 31 and 30 of its write data set, a counter clear. Then
+       the twenty timed cases below under full traffic, each followed by a read of
+       ``IF_ERRORS``, and each reset alone in mid-traffic with failing lookups, followed
+       by a read of ``IF_CAPTURE`` at the first ``clk_mgmt`` edge after it ends
+     - I IF_CAPTURE, I ID, I Where requests meet, I Registers
+     - 1 to 7
+
+The timed accesses are placed from the pins as in ``test=if_capture``, and a failure
+"at" n is loaded n cycles after the edge at which the access is performed. Before each
+case the register is cleared and then holds no failure, one (``valid``) or two
+(``overrun``), on entries other than the timed ones, so that the fields tell the failures
+apart. The expected values are those of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Access
+     - Before
+     - Failures at
+     - Result
+   * - write of 0x8000_0000
+     - ``overrun``
+     - 0
+     - ``valid``, the new failure, ``overrun`` 0
+   * - write of 0x8000_0000
+     - ``valid``
+     - 0
+     - ``valid``, the new failure, ``overrun`` 0
+   * - write of 0x8000_0000
+     - ``valid``
+     - -1
+     - 0 in both bits, the old fields
+   * - write of 0x8000_0000
+     - ``overrun``
+     - -1
+     - 0 in both bits, the old fields
+   * - write of 0x8000_0000
+     - cleared
+     - -1
+     - 0 in both bits, the fields of the new failure
+   * - write of 0x8000_0000
+     - ``overrun``
+     - 1
+     - ``valid``, the new failure, ``overrun`` 0
+   * - write of 0x8000_0000
+     - ``valid``
+     - 0 and 1
+     - ``valid``, the failure at 0, ``overrun`` 1
+   * - write of 0x8000_0000
+     - ``overrun``
+     - -1 and 0
+     - ``valid``, the failure at 0, ``overrun`` 0
+   * - write of 0x8000_0000
+     - cleared
+     - -1 and 1
+     - ``valid``, the failure at 1, ``overrun`` 0
+   * - write of 0xC000_0000
+     - ``overrun``
+     - 0
+     - ``valid``, the new failure, ``overrun`` 0
+   * - write of 0xC000_0000
+     - ``valid``
+     - -1
+     - 0 in both bits, the old fields
+   * - write of 0x4000_0000
+     - ``valid``
+     - 0
+     - unchanged, and ``overrun`` 1
+   * - write of 0x4000_0000
+     - ``overrun``
+     - -1 and 1
+     - unchanged
+   * - ``CONTROL.clear_counters``
+     - ``valid``
+     - 0
+     - unchanged, and ``overrun`` 1, ``IF_ERRORS`` 0
+   * - ``CONTROL.clear_counters``
+     - cleared
+     - 0 and 1
+     - ``valid``, the failure at 0, ``overrun`` 1, ``IF_ERRORS`` 1
+   * - ``CONTROL.clear_counters``
+     - ``overrun``
+     - -1, 0 and 1
+     - unchanged, ``IF_ERRORS`` 1
+   * - read
+     - ``valid``
+     - 0
+     - the read returns ``overrun`` 0, and ``overrun`` is 1 afterwards
+   * - read
+     - ``valid``
+     - -1
+     - the read returns ``overrun`` 1
+   * - read
+     - cleared
+     - 0
+     - the read returns 0 in both bits, and ``valid`` is 1 afterwards
+   * - read
+     - cleared
+     - -1 and 0
+     - the read returns the failure at -1 with ``overrun`` 0, and ``overrun`` is 1
+       afterwards
+
+Outside sign-off, ``test=if_overrun`` passed in the simulator with seeds 0 to 24
+(2026-12-26). The access was performed 5 cycles after its raise for 22 seeds and 6 cycles
+for 3.
+
+Faulty RTL of release 1.2
+-------------------------
+
+Three faults of the new logic stand in ``tests/faults/`` as ``eco2_*.patch``, each a patch
+of ``eco/nrt_top_eco2/rtl.patch`` as release 1.1's faults are of its RTL patch: ``overrun``
+set by the first failure as well (``eco2_first_failure``), ``overrun`` not cleared by the
+write of 1 to ``valid`` (``eco2_clear_kept``), and ``overrun`` cleared by a write of 1 to
+bit 30 (``eco2_bit30_clears``). Each was planted in a copy of the sources made as ``make
+eco2-src`` makes it, and all thirteen runs were run on it in the simulator. Each fails
+``test=if_overrun`` and ``test=if_capture``, and the other runs pass. The first messages
+were these::
+
+   eco2_first_failure  IF_CAPTURE c00100c3 after the first failure, expected 800100c3
+   eco2_clear_kept     IF_CAPTURE read 400100c3, overrun without valid
+   eco2_bit30_clears   IF_CAPTURE 80020155 after a write of 0x4000_0000, expected c0020155
+
+Eight more faulty copies were run once in the same way, and each fails ``test=if_overrun``:
+``overrun`` set by a failure in the cycle of the clearing write (only the timed cases with
+a failure at 0 and ``valid`` 1 show it), cleared by ``CONTROL.clear_counters``, set one
+cycle after ``valid`` without a second failure, never set, without a reset, read at bit
+29, cleared by any write to 0x0009, and ``ID`` left at 0x4E52_5402. All but the last fail
+``test=if_capture`` too.
+
+Results of release 1.2
+----------------------
+
+The figures come from ``signoff run signoff/nrt_top_eco2.toml --only
+lock,design,bench,mutants,coverage -j 4`` on 2026-12-26, on ``build/eco2/src`` made by
+``make eco2-src`` with the patches above.
+
+==============================  ============
+Figure                          Release 1.2
+==============================  ============
+bench runs passed               13 of 13
+lookup rate (test=workload)     1.0604 G/s
+latency, every run              11 cycles
+lines covered                   541 of 541
+branches covered                213 of 213
+mutants caught, all modules     29 of 30
+mutants caught, control logic   19 of 20
+survivors                       20, 103
+==============================  ============
+
+``test=if_overrun`` ran 122,238 cycles with 98,851 lookups in 0.96 s, and the thirteen
+runs took 4.9 s of simulation together. The two survivors are release 1.0's mutants top 20
+and top 103. None of the 50 drawn mutants falls in the ``overrun`` logic or its read-back,
+so the faults above stand in for them. The run's ``design`` check failed, because
+``designs/nrt_top_eco2.json`` lists 13 runs and sign-off takes at most 12.
+
+Not covered in release 1.2
+--------------------------
+
+* The faults above were run by hand in the simulator, not by sign-off.
+* As in release 1.1, each run places the timed cases at one phase between the clocks, no
+  run lets a management reset cut off a write of 1 to ``valid``, and the random runs never
+  clear ``IF_CAPTURE``. With seeds 1 and 2 no interface row fails, so they read
+  ``overrun`` 0 only.
+* Gate simulation of release 1.2 has not run. It needs the synthesized and final netlists
+  of the ECO.
+* The patched bench and RTL at 1,024 entries passed ``test=beyond_table``,
+  ``test=random,seed=3``, ``test=if_capture``, ``test=if_overrun``, ``test=commands`` and
+  ``test=errors`` in the simulator outside make (2026-12-26).
+
+
 What is not covered
 ===================
 
