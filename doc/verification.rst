@@ -426,8 +426,11 @@ Release 1.2 adds ``IF_CAPTURE.overrun`` (bit 30), which a failing lookup sets wh
 ``valid`` already 1 and which is cleared with ``valid``, and changes ``ID`` to 0x4E52_5403.
 ``eco/nrt_top_eco2/tb.patch`` changes the bench and model as release 1.1's patches leave
 them, and ``make eco2-src`` applies it in ``build/eco2/src`` after release 1.1's patches and
-release 1.2's RTL patch. ``designs/nrt_top_eco2.json`` lists the twelve runs of release 1.1
-and ``test=if_overrun``.
+release 1.2's RTL patch. ``designs/nrt_top_eco2.json`` lists the runs of release 1.1 but
+``test=random +seed=2`` and adds ``test=if_overrun``, since sign-off takes at most twelve runs
+of one bench. The second random seed passed on release 1.2's sources when all thirteen runs
+were made in the simulator (2026-12-26), and release 1.1's configuration still runs it on
+release 1.1's sources. It is not part of release 1.2's sign-off.
 
 The model keeps ``overrun`` as it keeps ``valid``, known low, known high or either. A
 failure that finds ``valid`` known high sets it, and one that finds ``valid`` unknown leaves
