@@ -32,6 +32,9 @@ define synthesize
 	@grep -h -E 'FLOW-04[0-2]' $(4)/synth.log || true
 endef
 
+# synthesis of a small patch onto the spare cells alone (release 1.2's ECO)
+SPARE_MAP = env GATESYN=$(GATESYN) tools/map_cells.sh
+
 # place and route: the stock flow with the router's own binary
 LAYPNR ?= /usr/local/bin/laypnr
 ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) PNR_TOOL=laypnr
