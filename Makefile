@@ -238,10 +238,12 @@ clean-shard:
 CI_TARGETS := ci-shard early-shard
 -include flow/nrt_top/rules.mk
 -include flow/nrt_top_eco1/rules.mk
+-include flow/nrt_top_eco2/rules.mk
 
 # ---------------------------------------------------------------------------
 # Own sign-off scripts and the landing checks
 
 -include checks/rules.mk
+-include checks/mask_layers.mk
 include scripts/ci.mk
 include scripts/release.mk

@@ -7,27 +7,29 @@ CHECK_THREADS ?= 3
 .PHONY: own-checks check-slvt check-ir check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift scan-shift-shard \
         scan-shift-top check-selftest
 # The block's timing model against flat timing, the pipe pin orders, the hand-off views against release
-# 1.0's and the hand-off constraints (scripts/release.mk) count too.
+# 1.0's and the hand-off constraints (scripts/release.mk) count too, and the masks that release 1.2
+# changes against release 1.1's (checks/mask_layers.mk).
 own-checks: check-slvt check-ir check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift handoff-arcs \
-  check-pin-order check-release-views handoff-sdc-check
+  check-pin-order check-release-views handoff-sdc-check check-mask-layers
 
 check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift scan-shift-shard scan-shift-top check-selftest: \
   THREADS = $(CHECK_THREADS)
 
-# Final files of each level in the current release, whose top is release 1.1's ECO. Until a level is
+# Final files of each level in the current release, whose top is release 1.2's ECO. Until a level is
 # routed, the placed DEF stands in for the SLVT count.
 SHARD_FINAL_DEF ?= $(SHARD_ECO)/6_final.def
-TOP_FINAL_DEF ?= $(ECO1_RESULTS)/6_final.def
+TOP_FINAL_DEF ?= $(ECO2_RESULTS)/6_final.def
 SLVT_SHARD_DEF = $(firstword $(wildcard $(SHARD_FINAL_DEF)) $(SHARD)/place.def)
 SLVT_TOP_DEF = $(firstword $(wildcard $(TOP_FINAL_DEF)) $(BUILD)/top/nrt_top_place.def)
 SCAN_SHARD_NETLIST ?= $(SHARD_ECO)/6_final.v
-SCAN_TOP_NETLIST ?= $(ECO1_RESULTS)/6_final.v
-# The ECO's spare flops stay off the chains.
-SCAN_SPARES ?= eco1_spare*
+SCAN_TOP_NETLIST ?= $(ECO2_RESULTS)/6_final.v
+# Spare flops, whose clock pins sit on a tie cell, stay off the chains. A spare that an ECO used has its
+# clock on the tree and must be on a chain.
+SCAN_SPARES ?= --tied-spares
 
 # What sign-off read and extracted for each level
 SHARD_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/nrt_shard
-TOP_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/nrt_top_eco1
+TOP_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/nrt_top_eco2
 
 # kit views by corner, and the memories' single view
 CELL_LEFS := $(KIT_TECH_LEF) $(foreach flavor,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
@@ -72,10 +74,10 @@ check-flat-timing:
 # Four-state simulation of the current release's RTL through each reset. The RTL's own assertions
 # are left out: they fire on the unknown start state before any reset.
 CHECK_SIM = $(SIM_RUN)
-XCHECK_RTL ?= $(ECO1_RTL)
+XCHECK_RTL ?= $(ECO2_RTL)
 XCHECK_RUN = $(CHECK_SIM) $(SIM_NO_ASSERT) $(1) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
              checks/icg_model.sv checks/ao22_model.sv checks/xcheck_tb.sv $(SIM_TOP) xcheck_tb
-xcheck: $(ECO1)/src.done
+xcheck: $(ECO2)/src.done
 	@mkdir -p $(CHECKS_OUT)
 	$(call XCHECK_RUN,$(XCHECK_RTL)) > $(CHECKS_OUT)/xcheck.log 2>&1 || { tail -30 $(CHECKS_OUT)/xcheck.log; exit 1; }
 	grep -q '^XCHECK PASS' $(CHECKS_OUT)/xcheck.log
@@ -113,7 +115,7 @@ scan-shift-shard: $(SCAN_CELL_MODELS)
 	$(call SCAN_SHIFT,nrt_shard,$(SCAN_SHARD_NETLIST),--netlist $(SCAN_SHARD_NETLIST) --module nrt_shard --chains 2)
 scan-shift-top: $(SCAN_CELL_MODELS)
 	$(call SCAN_SHIFT,nrt_top,$(SCAN_TOP_NETLIST) $(SCAN_SHARD_NETLIST),--netlist $(SCAN_TOP_NETLIST) --module nrt_top \
-	  --chains 9 --partition $(SCAN_SHARD_NETLIST) nrt_shard 2 --spares '$(SCAN_SPARES)',$(SIM_DEFINE) SCAN_TOP)
+	  --chains 9 --partition $(SCAN_SHARD_NETLIST) nrt_shard 2 $(SCAN_SPARES),$(SIM_DEFINE) SCAN_TOP)
 
 # Each check must fail once on a bad input, and for the right reason:
 # $(call EXPECT_FAIL,NAME,COMMAND,PATTERN)
@@ -166,4 +168,9 @@ check-selftest: $(SCAN_CELL_MODELS)
 	  --netlist $(SELFTEST)/scan_link_broken.v --module nrt_shard --chains 2),^FAIL +chain [01]: nothing drives)
 	$(call EXPECT_FAIL,scan_spares,python3 checks/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --module nrt_top --chains 9 \
 	  --partition $(SCAN_SHARD_NETLIST) nrt_shard 2 --spares 'u_registers.capture*',^FAIL +13 spare flops are on a chain)
+	tie=$$(grep -m1 -o 'TIELOx1_ASAP7_75t_L [^ ]* (\.L([^)]*)' $(SCAN_TOP_NETLIST) | sed 's/.*\.L(\(.*\))/\1/'); \
+	  test -n "$$tie" && sed "0,/\.CLK(clknet[^)]*)/s//.CLK($$tie)/" $(SCAN_TOP_NETLIST) > $(SELFTEST)/clock_tied.v
+	! cmp -s $(SCAN_TOP_NETLIST) $(SELFTEST)/clock_tied.v
+	$(call EXPECT_FAIL,scan_clock_tied,python3 checks/scan_chains.py --netlist $(SELFTEST)/clock_tied.v --module nrt_top \
+	  --chains 9 --partition $(SCAN_SHARD_NETLIST) nrt_shard 2 --tied-spares,^FAIL +1 spare flops are on a chain)
 	@echo "check-selftest: every check failed on its bad input"

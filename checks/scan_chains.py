@@ -96,6 +96,8 @@ parser.add_argument("--partition", nargs=3, action="append", default=[], metavar
                     help="a hardened level inside this one, traced first")
 parser.add_argument("--plusargs", help="write the chains for the shift bench here")
 parser.add_argument("--spares", help="pattern of spare flops, which must be on no chain")
+parser.add_argument("--tied-spares", action="store_true",
+                    help="flops whose clock pin sits on a tie cell are spares, which must be on no chain")
 arguments = parser.parse_args()
 
 try:
@@ -113,8 +115,13 @@ except (Broken, OSError) as error:
 scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH")}
 on_chains = [flop for flops, _, _ in chains for flop in flops if "/" not in flop or flop in scan_flops]
 failed = False
-if arguments.spares:
-    spares = {name for name in scan_flops if fnmatch.fnmatchcase(name.lstrip("\\"), arguments.spares)}
+if arguments.spares or arguments.tied_spares:
+    if arguments.tied_spares:
+        tie_nets = {net for cell, pins in instances.values() if cell.startswith(("TIELO", "TIEHI"))
+                    for pin, net in pins.items() if pin in ("L", "H")}
+        spares = {name for name in scan_flops if instances[name][1].get("CLK") in tie_nets}
+    else:
+        spares = {name for name in scan_flops if fnmatch.fnmatchcase(name.lstrip("\\"), arguments.spares)}
     chained = spares & set(on_chains)
     if chained:
         print(f"FAIL  {len(chained)} spare flops are on a chain, such as {sorted(chained)[0]}")
