@@ -7,7 +7,7 @@ CI_OUT := $(BUILD)/ci
 
 KIT_CELL_LEFS := $(foreach flavour,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
-.PHONY: signoff-function-top signoff-function-shard signoff-function-eco1 early-top check-floorplan-shard check-floorplan-top \
+.PHONY: signoff-function-top signoff-function-shard signoff-function-eco1 signoff-function-eco2 early-top check-floorplan-shard check-floorplan-top \
         check-floorplan-selftest ci
 
 # bench, mutants and coverage, with the lock of the locked limits
@@ -22,6 +22,11 @@ signoff-function-shard:
 signoff-function-eco1: $(ECO1)/src.done
 	signoff run signoff/nrt_top_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/signoff_eco1
+
+# and for release 1.2, on its patches applied after release 1.1's
+signoff-function-eco2: $(ECO2)/src.done
+	signoff run signoff/nrt_top_eco2.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(CI_OUT)/signoff_eco2
 
 # Constraints of the top on its synthesized netlist, since the landing does not place the top.
 # The landing has no shard abstract, so this synthesis takes the shard as a black box without timing.
@@ -106,7 +111,8 @@ bench-1024-selftest:
 	grep -m1 -E 'read of 0012 returned' $(SMALL_TABLE_FAULTS)/commands.log
 	@echo "the 1,024-entry runs fail without the range check, as they must"
 
-CI_TARGETS += signoff-function-top signoff-function-shard signoff-function-eco1 early-top check-floorplan-shard \
+CI_TARGETS += signoff-function-top signoff-function-shard signoff-function-eco1 signoff-function-eco2 early-top \
+              check-floorplan-shard \
               check-floorplan-selftest \
               bench-1024 bench-1024-selftest
 

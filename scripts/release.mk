@@ -1,19 +1,20 @@
-# Whole sign-off of the shard, release 1.0's top and release 1.1's ECO from the committed sources, and
-# the hand-off views of the current release.
+# Whole sign-off of the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 from the committed
+# sources, and the hand-off views of the current release.
 
-.PHONY: signoff signoff-shard signoff-top signoff-eco1 handoff handoff-1.0 check-release-views
+.PHONY: signoff signoff-shard signoff-top signoff-eco1 signoff-eco2 handoff handoff-1.0 handoff-1.1 check-release-views
 
 # Hand-off to chip integration, from the signed-off layouts into build/handoff/. The current release is
-# 1.1, whose top is the ECO's layout. The views (LEF, Liberty, pin orders) come from the flow's own
+# 1.2, whose top is the layout of its metal-only ECO. The views (LEF, Liberty, pin orders) come from the flow's own
 # databases and parasitics, so that each whole sign-off run can hold the committed copies equal to them.
 # The GDS, the flat netlist and the parasitics are copied only once each level's sign-off run has been
-# made on the layout files used here. make handoff-1.0 builds release 1.0's views into build/handoff_1.0.
+# made on the layout files used here. make handoff-1.0 and make handoff-1.1 build the earlier releases'
+# views into build/handoff_1.0 and build/handoff_1.1.
 # Trials on existing databases set HANDOFF_LAYOUTS empty and point HANDOFF_TOP_DB, HANDOFF_SHARD_DB,
 # HANDOFF_SHARD_VIEWS, the parasitics and the two runs at them, so that nothing rebuilds.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_LAYOUTS ?= $(ECO1)/gds.done $(SHARD)/gds.done
-HANDOFF_TOP_DB ?= $(ECO1_RESULTS)/6_final
-HANDOFF_TOP_CONFIG ?= signoff/nrt_top_eco1.toml
+HANDOFF_LAYOUTS ?= $(ECO2)/gds.done $(SHARD)/gds.done
+HANDOFF_TOP_DB ?= $(ECO2_RESULTS)/6_final
+HANDOFF_TOP_CONFIG ?= signoff/nrt_top_eco2.toml
 HANDOFF_SHARD_DB ?= $(SHARD_FINAL)
 HANDOFF_SHARD_VIEWS ?= $(SHARD_ABSTRACT)
 HANDOFF_EXTRACTED ?= $(HANDOFF)/extracted
@@ -39,12 +40,22 @@ HANDOFF_1.0_VARS = HANDOFF=$(HANDOFF_1.0) HANDOFF_LAYOUTS='$(TOP)/gds.done $(SHA
 handoff-1.0:
 	$(MAKE) handoff $(HANDOFF_1.0_VARS)
 
+# Release 1.1's views, from its ECO's layout and its own sign-off run
+HANDOFF_1.1 := $(BUILD)/handoff_1.1
+HANDOFF_1.1_VARS = HANDOFF=$(HANDOFF_1.1) HANDOFF_LAYOUTS='$(ECO1)/gds.done $(SHARD)/gds.done' \
+                   HANDOFF_TOP_DB=$(ECO1_RESULTS)/6_final HANDOFF_TOP_CONFIG=signoff/nrt_top_eco1.toml \
+                   HANDOFF_TOP_RUN=$(SIGNOFF_RUNS)/nrt_top_eco1
+handoff-1.1:
+	$(MAKE) handoff $(HANDOFF_1.1_VARS)
+
 # The shard is signed off first: the levels check of each top needs its passing run on the same GDS.
-# Release 1.0's top keeps its own run, which holds the LEF and pin orders that release 1.1 keeps.
+# Release 1.0's top and release 1.1's ECO keep their own runs, which hold the LEF and pin orders that the
+# later releases keep.
 signoff:
 	$(MAKE) signoff-shard
 	$(MAKE) signoff-top
 	$(MAKE) signoff-eco1
+	$(MAKE) signoff-eco2
 	$(MAKE) own-checks
 
 signoff-shard: gds-shard abstract-shard $(addprefix $(HANDOFF)/,$(HANDOFF_SHARD_VIEWS_BUILT))
@@ -54,10 +65,14 @@ signoff-top: gds-top
 	$(MAKE) $(HANDOFF_1.0_VARS) $(HANDOFF_1.0)/nrt_top.lef $(HANDOFF_1.0)/nrt_top_pin_order.csv
 	signoff run signoff/nrt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_top
 
-signoff-eco1: gds-eco1 $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
+signoff-eco1: gds-eco1
+	$(MAKE) $(HANDOFF_1.1_VARS) $(HANDOFF_1.1)/nrt_top.lef $(HANDOFF_1.1)/nrt_top_pin_order.csv
 	signoff run signoff/nrt_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_top_eco1
 
-# No pin moves in release 1.1, so its LEF and pin orders must equal release 1.0's, byte for byte.
+signoff-eco2: gds-eco2 $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
+	signoff run signoff/nrt_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_top_eco2
+
+# No pin moves in releases 1.1 and 1.2, so the LEF and pin orders must equal release 1.0's, byte for byte.
 # $(call RELEASE_VIEWS_CHECK,FOLDER): the views of FOLDER against release 1.0's
 RELEASE_VIEWS_CHECK = for view in nrt_top.lef nrt_top_pin_order.csv; do \
                         if cmp -s $(1)/$$view $(HANDOFF_1.0)/$$view; then echo "pass  $$view equals release 1.0's"; \
@@ -297,10 +312,10 @@ HANDOFF_ARCS = python3 flow/handoff/arcs.py --lefs '$(CELL_LEFS) $(RAM_LEFS)' \
 handoff-arcs: $(HANDOFF)/nrt_top_slow.lib $(HANDOFF)/nrt_top_fast.lib
 	$(call HANDOFF_ARCS,$(HANDOFF),$(HANDOFF)/arcs)
 
-# The block model's worst port arcs of release 1.1 beside release 1.0's, for the integration notes
+# The block model's worst port arcs of release 1.2 beside release 1.1's, for the integration notes
 .PHONY: handoff-release-arcs
 handoff-release-arcs:
 	$(MAKE) handoff-arcs
-	$(MAKE) handoff-arcs $(HANDOFF_1.0_VARS)
-	python3 flow/handoff/releases.py --before $(HANDOFF_1.0)/arcs/arcs.rst --after $(HANDOFF)/arcs/arcs.rst \
-	  --out $(HANDOFF)/release_arcs.rst
+	$(MAKE) handoff-arcs $(HANDOFF_1.1_VARS)
+	python3 flow/handoff/releases.py --before $(HANDOFF_1.1)/arcs/arcs.rst --after $(HANDOFF)/arcs/arcs.rst \
+	  --names 1.1 1.2 --out $(HANDOFF)/release_arcs.rst

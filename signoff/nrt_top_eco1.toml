@@ -91,18 +91,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after placement"
 
-# Hand-off views of release 1.1, committed in handoff/ by make handoff-views from what make handoff wrote
+# Release 1.1's hand-off LEF and pin orders, built by make handoff-1.1. handoff/ holds the views of the
+# current release, 1.2, whose LEF and pin orders equal release 1.1's since no pin moved; its Liberty
+# views are held by release 1.2's configuration.
 [[rebuilt]]
 committed = "handoff/nrt_top.lef"
-built = "build/handoff/nrt_top.lef"
-
-[[rebuilt]]
-committed = "handoff/nrt_top_*.lib"
-built = "build/handoff/nrt_top_*.lib"
+built = "build/handoff_1.1/nrt_top.lef"
 
 [[rebuilt]]
 committed = "handoff/nrt_top_pin_order.csv"
-built = "build/handoff/nrt_top_pin_order.csv"
+built = "build/handoff_1.1/nrt_top_pin_order.csv"
 
 # Faults of the new logic, each planted in the RTL patch: the bench must fail on every one. Sign-off's
 # mutants drew none of their 50 in the capture logic.
