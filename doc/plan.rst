@@ -824,6 +824,29 @@ Release 1.2 adds ``IF_CAPTURE.overrun`` (bit 30) for this. A failing lookup that
 gives the bit and its outcomes against a clear, a counter clear, a read and each reset
 (section IF_CAPTURE and Where requests meet).
 
+Release 1.2 is made in metal only on release 1.1's routed top. Every cell of release 1.1,
+fill and spares included, keeps its master and its place, and only wires and vias change.
+The patched RTL is synthesized again, and the ECO compares the routed netlist with it
+register by register, as release 1.1 did. Three endpoints change: the new register's input
+and the read data register's bits 0 and 30. Where the routed top already drives an endpoint,
+only the difference is added: a product of at most four existing nets, proved equal to the
+change, joined to the old net. Bit 0's old last gate lay 37 um beyond the read data register,
+on the far side from the spares, so that gate is made again on the spares and its old copy
+drives nothing. The patch is then synthesized with every cell but the spare kinds barred:
+twelve gates (four ``INVx2``, two ``NAND2x1``, two ``NOR2x1`` and four ``OAI21x1``) and one
+``SDFHx1``. Each takes the nearest free spare of its kind to the cells on its nets, from the
+two groups beside the register block, and the register's clock, scan enable and scan input
+move to the nearest ungated ``clk_core`` leaf, enable leaf and chain link, as for release
+1.1's registers.
+
+The router takes up only the nets that the change touches, 29 of them, and every other net
+is held as it is. The new wires run on M2 to M4, with M1 for the cells' pins: the spares lie
+within about 40 um of the cells they connect to, which three layers reach without crowding.
+The router routes a touched net again whole, so the old segments of seven such nets on M5 to
+M7 are removed, and those layers and their vias change too. M8, M9 and the vias up to them
+do not, and no layer below M1 changes. A larger change than two groups of spares can take
+would be an all-layer ECO again.
+
 
 Threshold voltages
 ==================

@@ -72,8 +72,9 @@ check-floorplan-selftest: $(SHARD)/place.figures
 	grep -q "FAIL  scan chains" $(CI_OUT)/bad_shard.txt
 	@echo "the floorplan check fails on a turned memory, a pin on the wrong side and a cut chain, as it must"
 
-# The 1,024-entry build, in simulation only. Sign-off's mutants take the RTL at the size that design.json
-# builds, so a bench of another size cannot stand in its configuration, and these runs stand here instead.
+# The 1,024-entry build of the current release (release 1.2's patched sources), in simulation only.
+# Sign-off's mutants take the RTL at the size that design.json builds, so a bench of another size cannot
+# stand in its configuration, and these runs stand here instead.
 SMALL_TABLE_OUT := $(CI_OUT)/bench_1024
 SMALL_TABLE_RUNS := beyond_table random_seed3
 small_table_args_beyond_table := +test=beyond_table
@@ -81,37 +82,39 @@ small_table_args_random_seed3 := +test=random +seed=3
 
 # $(call SMALL_TABLE_RUN,RTL,RUN,LOG): one run, which passes on a clean exit with BENCH PASS and no BENCH FAIL
 SMALL_TABLE_RUN = timeout 600 $(SIM_RUN) $(SIM_DEFINE) NRT_ENTRIES_PER_SHARD=1024 $(1) tb/models/fakeram_256x128.sv \
-                  tb/models/fakeram_256x64.sv checks/icg_model.sv checks/ao22_model.sv model/nrt_model_pkg.sv \
-                  tb/nrt_tb.sv $(SIM_TOP) nrt_tb $(small_table_args_$(2)) +period_ns=0.943 > $(3) 2>&1 && \
+                  tb/models/fakeram_256x64.sv checks/icg_model.sv checks/ao22_model.sv $(ECO2_SRC)/model/nrt_model_pkg.sv \
+                  $(ECO2_SRC)/tb/nrt_tb.sv $(SIM_TOP) nrt_tb $(small_table_args_$(2)) +period_ns=0.943 > $(3) 2>&1 && \
                   grep -q '^BENCH PASS$$' $(3) && ! grep -q '^BENCH FAIL' $(3)
 
 .PHONY: bench-1024 bench-1024-selftest
-bench-1024:
+bench-1024: $(ECO2)/src.done
 	@mkdir -p $(SMALL_TABLE_OUT)
 	@failed=; $(foreach run,$(SMALL_TABLE_RUNS),\
-	  if $(call SMALL_TABLE_RUN,$(TOP_RTL),$(run),$(SMALL_TABLE_OUT)/$(run).log); then echo "PASS  $(run)"; \
+	  if $(call SMALL_TABLE_RUN,$(ECO2_RTL),$(run),$(SMALL_TABLE_OUT)/$(run).log); then echo "PASS  $(run)"; \
 	  else tail -20 $(SMALL_TABLE_OUT)/$(run).log; echo "FAIL  $(run)"; failed=1; fi;) [ -z "$$failed" ]
 
 # The runs must fail on the RTL without its range check, once with the answers of lookups beyond the table
 # passed on and once with commands beyond it issued.
 SMALL_TABLE_FAULTS := $(SMALL_TABLE_OUT)/faults
-bench-1024-selftest:
+bench-1024-selftest: $(ECO2)/src.done
 	@rm -rf $(SMALL_TABLE_FAULTS) && mkdir -p $(SMALL_TABLE_FAULTS)/lookups $(SMALL_TABLE_FAULTS)/commands
-	cp $(TOP_RTL) $(SMALL_TABLE_FAULTS)/lookups/
-	cp $(TOP_RTL) $(SMALL_TABLE_FAULTS)/commands/
+	cp $(ECO2_RTL) $(SMALL_TABLE_FAULTS)/lookups/
+	cp $(ECO2_RTL) $(SMALL_TABLE_FAULTS)/commands/
 	sed -i 's/beyond_stage\[7\] ? .0 : //' $(SMALL_TABLE_FAULTS)/lookups/nrt_top.sv
-	! cmp -s rtl/nrt_top.sv $(SMALL_TABLE_FAULTS)/lookups/nrt_top.sv
+	! cmp -s $(ECO2_SRC)/rtl/nrt_top.sv $(SMALL_TABLE_FAULTS)/lookups/nrt_top.sv
 	sed -i 's/ & ~nb_index_beyond;/;/' $(SMALL_TABLE_FAULTS)/commands/nrt_registers.sv
-	! cmp -s rtl/nrt_registers.sv $(SMALL_TABLE_FAULTS)/commands/nrt_registers.sv
-	if $(call SMALL_TABLE_RUN,$(patsubst rtl/%,$(SMALL_TABLE_FAULTS)/lookups/%,$(TOP_RTL)),beyond_table,\
+	! cmp -s $(ECO2_SRC)/rtl/nrt_registers.sv $(SMALL_TABLE_FAULTS)/commands/nrt_registers.sv
+	if $(call SMALL_TABLE_RUN,$(patsubst $(ECO2_SRC)/rtl/%,$(SMALL_TABLE_FAULTS)/lookups/%,$(ECO2_RTL)),beyond_table,\
 	  $(SMALL_TABLE_FAULTS)/lookups.log); then echo "the run passed answers beyond the table"; exit 1; fi
 	grep -m1 -E 'index 0000[0-9a-f]{4} .*miss 0, expected 0{32} miss 1' $(SMALL_TABLE_FAULTS)/lookups.log
-	if $(call SMALL_TABLE_RUN,$(patsubst rtl/%,$(SMALL_TABLE_FAULTS)/commands/%,$(TOP_RTL)),beyond_table,\
+	if $(call SMALL_TABLE_RUN,$(patsubst $(ECO2_SRC)/rtl/%,$(SMALL_TABLE_FAULTS)/commands/%,$(ECO2_RTL)),beyond_table,\
 	  $(SMALL_TABLE_FAULTS)/commands.log); then echo "the run passed commands beyond the table"; exit 1; fi
 	grep -m1 -E 'read of 0012 returned' $(SMALL_TABLE_FAULTS)/commands.log
 	@echo "the 1,024-entry runs fail without the range check, as they must"
 
-CI_TARGETS += signoff-function-top signoff-function-shard signoff-function-eco1 signoff-function-eco2 early-top \
+# Release 1.1's sources are locked, and its function groups run in its whole sign-off (make signoff), so
+# CI runs those of release 1.2 in their place.
+CI_TARGETS += signoff-function-top signoff-function-shard signoff-function-eco2 early-top \
               check-floorplan-shard \
               check-floorplan-selftest \
               bench-1024 bench-1024-selftest
