@@ -830,20 +830,24 @@ The patched RTL is synthesized again, and the ECO compares the routed netlist wi
 register by register, as release 1.1 did. Three endpoints change: the new register's input
 and the read data register's bits 0 and 30. Where the routed top already drives an endpoint,
 only the difference is added: a product of at most four existing nets, proved equal to the
-change, joined to the old net. Bit 0's old last gate lay 37 um beyond the read data register,
-on the far side from the spares, so that gate is made again on the spares and its old copy
-drives nothing. The patch is then synthesized with every cell but the spare kinds barred:
-twelve gates (four ``INVx2``, two ``NAND2x1``, two ``NOR2x1`` and four ``OAI21x1``) and one
-``SDFHx1``. Each takes the nearest free spare of its kind to the cells on its nets, from the
+change and taken as few gates behind a register as possible, joined to the old net. Bit 0's
+old last gate lay 37 um beyond the read data register, on the far side from the spares, so
+that gate is made again on the spares. Its old copy then drives nothing, and its inputs move
+to a spare group's tie net, which makes it a spare and takes its 70 um of wire off the read
+path. The patch is then synthesized with every cell but the spare kinds barred: twelve gates
+(four ``INVx2``, three ``NAND2x1``, one ``NOR2x1`` and four ``OAI21x1``) and one ``SDFHx1``. Each takes the nearest free spare of its kind to the cells on its nets, from the
 two groups beside the register block, and the register's clock, scan enable and scan input
 move to the nearest ungated ``clk_core`` leaf, enable leaf and chain link, as for release
 1.1's registers.
 
-The router takes up only the nets that the change touches, 29 of them, and every other net
+The router takes up only the nets that the change touches, 31 of them, and every other net
 is held as it is. The new wires run on M2 to M4, with M1 for the cells' pins: the spares lie
 within about 40 um of the cells they connect to, which three layers reach without crowding.
-The router routes a touched net again whole, so the old segments of seven such nets on M5 to
-M7 are removed, and those layers and their vias change too. M8, M9 and the vias up to them
+The router routes a touched net again whole, so the old segments of such nets on M5 to M7
+are removed, as is the wire of bit 0's old last gate. Those layers and their vias change
+too, with no new shape above M4. Letting a touched net take again the upper layers that its
+old wire reached was tried and made the read path 12 ps slower, so every touched net keeps to
+M2 to M4. M8, M9 and the vias up to them
 do not, and no layer below M1 changes. A larger change than two groups of spares can take
 would be an all-layer ECO again.
 

@@ -38,6 +38,12 @@ read_spef $::env(RESULTS_DIR)/6_0_eco2_base.spef
 puts "before the change:"
 report_worst_slack -max
 report_worst_slack -min
+proc report_read_back {} {
+  foreach bit {0 30} {
+    report_checks -to [get_pins "u_bridge.read_hold\\\[$bit\\\]\$_SDFF_PP0_/D"] -path_delay max -format full
+  }
+}
+report_read_back
 
 set start_cells [llength [$block getInsts]]
 set start_places {}
@@ -278,6 +284,42 @@ foreach {iterm net} $moves {
   rewire $iterm $net
 }
 
+# A base gate that the patch leaves without a load becomes a spare: its inputs leave their nets for the
+# tie net of the nearest spare group, so that they no longer load the patch's paths, and it is marked
+# dont_touch.
+set freed {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] } {
+    continue
+  }
+  set inst [$driver getInst]
+  if { [$inst isDoNotTouch] || [string match TIE* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set tie ""
+  foreach entry $group_order {
+    set candidate [$block findInst [lindex $entry 0]]
+    if { $tie eq "" || [distance [center $candidate] [center $inst]] < [distance [center $tie] [center $inst]] } {
+      set tie $candidate
+    }
+  }
+  foreach iterm [$tie getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set tie_net [$iterm getNet]
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      rewire $iterm $tie_net
+    }
+  }
+  $inst setDoNotTouch 1
+  lappend freed [$inst getName]
+  utl::info FLW 978 "[$inst getName] drives nothing now: its inputs move to [$tie getName], and it is a spare"
+}
+
 # Clock and scan enable of the new register
 #
 # The leaves of a tree are the nets below its root, through buffers, that reach register pins. The
@@ -404,9 +446,9 @@ foreach net $touched_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set held_wires {}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
+set held_wires {}
 foreach net [$block getNets] {
   if { [$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL" } {
     continue
@@ -463,8 +505,10 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_read_back
 foreach flop $flops {
   report_checks -to [get_pins "[[lindex $flop 0] getName]/D"] -path_delay min_max -format full_clock_expanded
+  report_checks -from [get_pins "[[lindex $flop 0] getName]/CLK"] -path_delay min_max -format full_clock_expanded
 }
 # every spare with its group and whether the ECO took it, for the run record and the picture
 set stream [open $::env(RESULTS_DIR)/6_0_eco2_spares.csv w]

@@ -140,6 +140,7 @@ def main():
     # so that the patch's wires stay short.
     places = read_places(args.def_file)
     spare_place = spare_centre(base, places, args.groups_first)
+    depth = logic_depth(base)
     def base_reference(bit):
         cell, pin = base.driver[bit]
         return f"port:{pin}" if cell == "port" else f"{cell}/{pin}"
@@ -152,12 +153,13 @@ def main():
         if cell != "port" and (base.kind(cell) in ("one", "zero") or cell in spare_cells):
             continue
         reach = gap(places[cell], spare_place) if cell in places else float("inf")
-        candidates.append((("old", base_reference(bit)), ("b", base, bit), value, reach, len(base.loads[bit])))
+        candidates.append((("old", base_reference(bit)), ("b", base, bit), value, reach, len(base.loads[bit]),
+                           depth.get(bit, 0)))
     new_flop_output = {}
     for name in sorted(added_flops):
         qn_bit = new.cells[name]["connections"]["QN"][0]
         new_flop_output[name] = qn_bit
-        candidates.append((("flop", name), ("n", new, qn_bit), new_signature[qn_bit], 0.0, 0))
+        candidates.append((("flop", name), ("n", new, qn_bit), new_signature[qn_bit], 0.0, 0, 0))
     matrix = np.stack([c[2] for c in candidates])
 
     def literal_term(index, positive):
@@ -173,8 +175,9 @@ def main():
             sys.exit(f"FAIL the solver answered {answer!r}")
         return answer == "unsat"
 
-    def product_search(target, excluded):
-        """At most MAX_LITERALS literals whose product has the target's signature"""
+    def product_search(target, excluded, depth_limit):
+        """At most MAX_LITERALS literals, none deeper than depth_limit gates behind a register, whose
+        product has the target's signature"""
         current = np.full_like(target, np.uint64(0xFFFFFFFFFFFFFFFF))
         chosen = []
         for _ in range(MAX_LITERALS):
@@ -186,6 +189,8 @@ def main():
                 covers = ((values & target) == target).all(axis=1)
                 for index in np.nonzero(covers)[0]:
                     if (index, positive) in excluded or any(index == c[0] for c in chosen):
+                        continue
+                    if candidates[index][5] > depth_limit:
                         continue
                     remaining = popcount(current & values[index])
                     rank = (remaining, candidates[index][3], candidates[index][4])
@@ -215,7 +220,7 @@ def main():
         base_signature, new_signature = resimulate(base, new, prover, samples)
         matrix = np.stack([base_signature[c[1][2]] if c[1][0] == "b" else new_signature[c[1][2]]
                            for c in candidates])
-        candidates = [(c[0], c[1], matrix[i], c[3], c[4]) for i, c in enumerate(candidates)]
+        candidates = [(c[0], c[1], matrix[i], *c[3:]) for i, c in enumerate(candidates)]
 
     # Differences of the changed endpoints. A product that the solver refutes gives it states that
     # tell the product from the change, which join the simulated ones before the next search.
@@ -230,7 +235,11 @@ def main():
             target = new_signature[bit] ^ base_signature[old_bit]
             if not target.any():
                 sys.exit(f"FAIL {key}: no simulated state shows the change")
-            chosen = product_search(target, set())
+            # the shallowest product first, so that the change adds little to the endpoint's path
+            for limit in sorted({c[5] for c in candidates}):
+                chosen = product_search(target, set(), limit)
+                if chosen is not None:
+                    break
             if chosen is None:
                 sys.exit(f"FAIL {key}: no product of {MAX_LITERALS} nets gives the change")
             product = "(and " + " ".join(literal_term(i, p) for i, p in chosen) + ")"
@@ -243,7 +252,7 @@ def main():
             base_signature, new_signature = resimulate(base, new, prover, samples)
             matrix = np.stack([base_signature[c[1][2]] if c[1][0] == "b" else new_signature[c[1][2]]
                                for c in candidates])
-            candidates[:] = [(c[0], c[1], matrix[i], c[3], c[4]) for i, c in enumerate(candidates)]
+            candidates[:] = [(c[0], c[1], matrix[i], *c[3:]) for i, c in enumerate(candidates)]
         else:
             sys.exit(f"FAIL {key}: no product of nets was proved to give the change")
         if proved(f"(and {product} {old_term})"):
@@ -532,6 +541,19 @@ def resimulate(base, new, prover, samples):
         return np.array(words, dtype=np.uint64)
 
     return base.simulate(values), new.simulate(values)
+
+
+def logic_depth(netlist):
+    """{net: gates between it and the nearest register, port or macro behind it}, buffers counted"""
+    depth = {}
+    for name in netlist.order:
+        cell = netlist.cells[name]
+        inputs = [bits[0] for pin, bits in cell["connections"].items() if cell["port_directions"][pin] == "input"]
+        level = 1 + max((depth.get(bit, 0) for bit in inputs), default=0)
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"][pin] == "output":
+                depth[bits[0]] = level
+    return depth
 
 
 def read_places(path):
