@@ -45,3 +45,19 @@ nrt_top_eco1,setup_slack_ns,0.012528
 nrt_top_eco1,synth_cells,5256
 nrt_top_eco1,timed_endpoints,10748
 nrt_top_eco1,wire_length_um,283624
+nrt_top_eco2,bench_latency_cycles,11
+nrt_top_eco2,bench_lookup_rate_gps,1.0604
+nrt_top_eco2,cell_area_um2,1550.82
+nrt_top_eco2,core_area_um2,119290
+nrt_top_eco2,die_area_um2,119290
+nrt_top_eco2,die_aspect,1.38235
+nrt_top_eco2,excepted_endpoints,1684
+nrt_top_eco2,exceptions,24
+nrt_top_eco2,hold_slack_ns,0.0103
+nrt_top_eco2,max_delays_ns,5.943
+nrt_top_eco2,period_ns,0.943
+nrt_top_eco2,power_mw,217.018
+nrt_top_eco2,setup_slack_ns,0.012628
+nrt_top_eco2,synth_cells,5158
+nrt_top_eco2,timed_endpoints,10752
+nrt_top_eco2,wire_length_um,283868
