@@ -39,7 +39,7 @@ puts "before the change:"
 report_worst_slack -max
 report_worst_slack -min
 proc report_read_back {} {
-  foreach bit {0 30} {
+  foreach bit {0 1 7 30} {
     report_checks -to [get_pins "u_bridge.read_hold\\\[$bit\\\]\$_SDFF_PP0_/D"] -path_delay max -format full
   }
 }
