@@ -83,3 +83,15 @@ $(ECO2)/nrt_top_eco2.png: $(ECO2)/gds.done flow/nrt_top_eco2/picture.py
 	python3 flow/nrt_top_eco2/picture.py --def $(ECO2_RESULTS)/6_final.def --before $(ECO1_RESULTS)/6_final.def \
 	  --lefs $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  --spares $(ECO2_RESULTS)/6_0_eco2_spares.csv --out $@
+
+# The read data register's paths and the new register's, in flat timing of release 1.1 and release 1.2.
+# Release 1.1's flat timing is made with make check-flat-timing TOP_SIGNOFF_RUN=<its run> CHECKS_OUT=<folder>.
+ECO2_PATHS_BEFORE ?= $(BUILD)/checks_1.1/flat_timing
+.PHONY: paths-eco2
+paths-eco2:
+	python3 flow/nrt_top_eco2/paths.py --before $(ECO2_PATHS_BEFORE) --after $(CHECKS_OUT)/flat_timing \
+	  --path "read data register, bit 0" "*" "u_bridge.read_hold[[]0]*/D" \
+	  --path "read data register, bit 30" "*" "u_bridge.read_hold[[]30]*/D" \
+	  --path "read data register, every bit" "*" "u_bridge.read_hold[[]*/D" \
+	  --path "overrun register, input" "*" "eco1_spare_registers_0_3/D" \
+	  --path "overrun register, output" "eco1_spare_registers_0_3/QN" "*" --out $(ECO2)/paths.rst
