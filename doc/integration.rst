@@ -10,11 +10,12 @@ how the views were made, and what the chip must provide around the block. The po
 specified in the Ucluelet-NRT interface specification, and the readable pin positions are in the
 pipe pin orders.
 
-This page describes release 1.1. Its top is release 1.0's routed top with one functional ECO, which
-adds the ``IF_CAPTURE`` register and a new ``ID`` (section Changes from release 1.0). The figures on
+This page describes release 1.2. Its top is release 1.1's routed top with a metal-only ECO, which
+adds ``IF_CAPTURE.overrun`` and a new ``ID`` (section Changes from release 1.1). Release 1.1 was
+release 1.0's routed top with one functional ECO (section Changes from release 1.0). The figures on
 this page come from the final layouts, as a clean checkout builds them, and their whole sign-off runs
-(the shard's run 10 and the ECO's first run), and from ``make handoff-arcs`` and the project's own
-checks on those layouts, all run on 2026-12-26.
+(the shard's run 10 and release 1.2's first run), and from ``make handoff-arcs`` and the project's
+own checks on those layouts, all run on 2026-12-26.
 
 
 Views
@@ -117,16 +118,16 @@ of how much later sign-off's register arrives than that one. Early and late arri
 separately, because ``-max`` delays count from the reference's late arrival and ``-min`` delays
 from its early one. An input delay grows by the shift and an output delay shrinks by it, written
 to 0.01 ps. The reference is the register of the clock that leaves the least over the three
-corners. At the top, for example, the late arrival of the ``clk_core`` reference lies 3.72 ps
-before sign-off's registers on the mid-point, so the pipe inputs' 615 ps is written as 618.72 ps
-and the pipe outputs' 615 ps as 611.28 ps.
+corners. At the top, for example, the late arrival of the ``clk_core`` reference lies 6.13 ps
+before sign-off's registers on the mid-point, so the pipe inputs' 615 ps is written as 621.13 ps
+and the pipe outputs' 615 ps as 608.87 ps.
 
 =========  ============  ==============================================  ===========  ================================
-Level      Clock         Reference clock pin (release 1.1)               Shift,       Left after the shift,
+Level      Clock         Reference clock pin (release 1.2)               Shift,       Left after the shift,
                                                                          early/late   early/late
 =========  ============  ==============================================  ===========  ================================
-nrt_top    ``clk_core``  ``u_registers.if_smac_low[27]$_SDFF_PP0_/CLK``  +3.65/+3.72  SS +0.08/+0.24, TT +0.27/-0.25,
-                                                                         ps           FF -0.26/-0.01 ps
+nrt_top    ``clk_core``  ``u_command_issue.cmd_entry[60]$_SDFF_PP0_/CLK``  +4.91/+6.13  SS -0.14/-0.29, TT +0.30/-0.23,
+                                                                         ps           FF -0.30/+0.29 ps
 nrt_top    ``clk_mgmt``  ``u_bridge.access_wdata[2]$_DFF_P_/CLK``        none         none, sign-off's own register at
                                                                                       every corner
 nrt_shard  ``clk_core``  ``u_command.command_entry[4]$_SDFF_PP0_/CLK``   +0.77/+1.52  SS -0.24/+0.13, TT +0.25/-0.13,
@@ -140,8 +141,9 @@ corner could follow sign-off exactly. A positive figure means that the hand-off'
 later than sign-off's, so the chip sees that much less setup slack at the inputs (late) or hold
 slack at the outputs (early), and that much more at the other side.
 
-Release 1.0's hand-off, written before the budgets were moved, took
-``u_command_issue.if_command_row[18]`` for ``clk_core``. A new layout of either level has other
+Release 1.1's hand-off took ``u_registers.if_smac_low[27]`` for ``clk_core``, moved by
++3.65/+3.72 ps, and release 1.0's, written before the budgets were moved,
+``u_command_issue.if_command_row[18]``. A new layout of either level has other
 arrivals, so its hand-off SDC must be made again from that layout and its own sign-off run, as
 ``make handoff`` does.
 
@@ -172,32 +174,33 @@ reference is sign-off's own register at every corner, agree to 0.001 ps. Its sel
 check fail on an SDC with the budgets placed against another register, on one that sources
 sign-off's procedures and on one with a port pattern that matches nothing.
 
-On release 1.1 (shard run 10, the ECO's run 1) the bounds came out as follows, the same in both
-modes:
+On release 1.2 (shard run 10, release 1.2's run 1) the bounds came out as follows, the same in
+both modes:
 
 =========  ==========  =========  ==========  =========
 Level      Setup SS    Hold SS    Setup FF    Hold FF
 =========  ==========  =========  ==========  =========
-nrt_top    0.251 ps    0.085 ps   0.018 ps    0.270 ps
+nrt_top    0.297 ps    0.147 ps   0.297 ps    0.303 ps
 nrt_shard  0.133 ps    0.250 ps   0.055 ps    0.008 ps
 =========  ==========  =========  ==========  =========
 
-Every port group lies within its bound: at most 0.263 ps from sign-off at the top and 0.242 ps in
-the shard, in both modes. Before the budgets were moved, the top lay 1.00 ps and the shard 0.27 ps
-from sign-off. In the functional mode:
+Every port group lies within its bound: at most 0.298 ps from sign-off at the top and 0.242 ps in
+the shard, in both modes. On release 1.1 the top lay at most 0.263 ps from sign-off. Before the
+budgets were moved, the top lay 1.00 ps and the shard 0.27 ps from sign-off. In the functional
+mode:
 
 =========  ==================  ===========  ===========  ===========  ===========  ==========
 Level      Ports               Setup SS,    Setup SS,    Hold FF,     Hold FF,     Largest
                                hand-off     sign-off     hand-off     sign-off     difference
 =========  ==================  ===========  ===========  ===========  ===========  ==========
-nrt_top    pipe inputs         +16.36 ps    +16.60 ps    +31.32 ps    +31.58 ps    0.263 ps
-nrt_top    pipe outputs        +55.83 ps    +55.59 ps    +44.52 ps    +44.26 ps    0.263 ps
+nrt_top    pipe inputs         +16.84 ps    +16.54 ps    +31.23 ps    +31.52 ps    0.298 ps
+nrt_top    pipe outputs        +55.34 ps    +55.64 ps    +44.51 ps    +44.22 ps    0.297 ps
 nrt_top    management inputs   +2,657.61    +2,657.61    +18.28 ps    +18.28 ps    0.000 ps
                                ps           ps
-nrt_top    management outputs  +2,744.59    +2,744.59    +77.58 ps    +77.58 ps    0.000 ps
+nrt_top    management outputs  +2,744.59    +2,744.59    +77.69 ps    +77.69 ps    0.001 ps
                                ps           ps
-nrt_top    scan inputs         +133.81 ps   +134.06 ps   +21.54 ps    +21.54 ps    0.245 ps
-nrt_top    scan outputs        +102.45 ps   +102.21 ps   +40.06 ps    +40.06 ps    0.244 ps
+nrt_top    scan inputs         +134.26 ps   +133.97 ps   +21.54 ps    +21.54 ps    0.295 ps
+nrt_top    scan outputs        +102.03 ps   +102.33 ps   +40.06 ps    +40.06 ps    0.295 ps
 nrt_top    reset inputs        +746.52 ps   +746.52 ps   no check     no check     0.000 ps
 nrt_shard  ring inputs         +67.21 ps    +67.34 ps    +24.47 ps    +24.46 ps    0.242 ps
 nrt_shard  ring outputs        +110.37 ps   +110.24 ps   +42.09 ps    +42.10 ps    0.242 ps
@@ -212,6 +215,77 @@ nrt_shard  scan outputs        +244.02 ps   +243.89 ps   +53.36 ps    +53.36 ps 
 
 The shard's largest differences lie in hold at SS, where its reference's early arrival lies
 0.24 ps before sign-off's register.
+
+Changes from release 1.1
+========================
+
+Release 1.2 is release 1.1's routed top with a metal-only ECO. Every cell of release 1.1, fill and
+spares included, keeps its master and its place, and only wires and vias change. The shard, the
+outline, the ports and every pin position are release 1.1's.
+
+* ``IF_CAPTURE`` bit 30 is ``overrun``: a failing lookup that finds ``valid`` already 1 sets it,
+  and the write of 1 to ``valid`` clears both. It tells software that more failures were lost
+  behind the captured one. The interface specification, section IF_CAPTURE, gives its outcomes
+  against a clear, a counter clear, a read and each reset.
+* ``ID`` reads 0x4E52_5403 (release 1.1: 0x4E52_5402). ``PARAMS`` is unchanged.
+* The new register is a spare scan flop by the register block. It joined the nearest leaf of the
+  ungated ``clk_core`` tree and chain 0, which grows from 490 to 491 flops (table under Test).
+* Its logic takes twelve spare gates. Bit 0's old last gate of the read data register, which the
+  change bypasses, had its inputs moved to a spare tie net and is a spare now.
+
+Spares used and left, by group and kind (release 1.2's ECO log, ``6_0_eco2_spares.csv``):
+
+=====================  ======  =====  =======  ======  ======  =======  ======  =====
+Groups                 SDFHx1  INVx2  NAND2x1  NOR2x1  AO22x1  OAI21x1  XOR2x1  BUFx4
+=====================  ======  =====  =======  ======  ======  =======  ======  =====
+register block, used   1       4      3        1       0       4        0       0
+register block, left   7       0      1        3       4       0        2       2
+header assembly, left  8       4      4        4       4       4        2       2
+edge strips, left      16      8      8        8       8       8        4       4
+=====================  ======  =====  =======  ======  ======  =======  ======  =====
+
+Of 128 spare cells, 13 are used and 115 are left, with the freed ``NOR2x1`` of bit 0 beside them.
+The register block has no free ``INVx2`` or ``OAI21x1`` any more, so the next change there takes
+those kinds from the header assembly's groups, about 32 um away.
+
+========================  ======================================================================
+View                      Release 1.2 against release 1.1
+========================  ======================================================================
+GDS                       M1 to M7 and V1 to V6 change, no layer below M1 and none of V7, M8,
+                          V8 and M9 (table below); the shard's layout is unchanged
+Flat netlist, SPEF        the connections of 31 nets change; no cell is added or removed
+LEF                       unchanged, byte for byte (``make check-release-views``)
+Pin orders                unchanged, byte for byte (``make check-release-views``)
+Liberty                   written again from release 1.2's layout (table below)
+SDC                       written again from release 1.2's layout (section Hand-off constraints)
+Partition abstract        unchanged
+========================  ======================================================================
+
+The masks that the change touches, against release 1.1's GDS (``make check-mask-layers``, which
+counts a shape once for each placement in the top cell):
+
+==========  =======================  ==========  =======================
+Layer       Changed shapes           Layer       Changed shapes
+==========  =======================  ==========  =======================
+M1          240                      V1          240
+M2          1,432                    V2          810
+M3          1,874                    V3          602
+M4          878                      V4          76
+M5          184                      V5          50
+M6          76                       V6          8
+M7          12                       V7 to M9    0
+==========  =======================  ==========  =======================
+
+Every layer below M1 (wells, fins, gate, active, local interconnect, V0, implants and threshold
+layers) and the cell boundary are unchanged. The new wires lie on M2 to M4. The shapes on M5 to M7
+that change are removed ones: segments of release 1.1 nets that the change routed again on M2 to M4.
+
+The block model's worst arc of each port group moved by at most 0.2 ps at SS and FF, and every
+budget slack stays within 0.2 ps of release 1.1's (``make handoff-release-arcs`` on both
+releases' final layouts, with the instance derated as under Clocks). The largest change is the
+management outputs' early clock to output at SS, 223.3 ps in release 1.1 and 223.1 ps now. At the
+pipes, for example, pipe 1's outputs keep their late clock to output of 734.9 ps, whose budget
+slack is the block's thinnest at 23.5 ps (release 1.1: 23.4 ps).
 
 Changes from release 1.0
 ========================
@@ -301,7 +375,7 @@ own clock edge at the block's pin, and the 615 ps are met when the model's arcs 
 placed at the mean arrival below. The management port has 2.0 ns outside in each direction, counted
 in the same way from the mean over the top's ``clk_mgmt`` registers.
 
-.. list-table:: Clock arrival from the block's pins in release 1.1 (``make handoff-arcs``, 2026-12-26)
+.. list-table:: Clock arrival from the block's pins in release 1.2 (``make handoff-arcs``, 2026-12-26)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -309,30 +383,30 @@ in the same way from the mean over the top's ``clk_mgmt`` registers.
      - SS (ps)
      - FF (ps)
    * - the top's ``clk_core`` registers, mean (where the budgets count from)
-     - 458.3
-     - 263.2
+     - 458.4
+     - 263.3
    * - every ``clk_core`` register, the shards' included, mean
      - 469.3
      - 267.9
    * - pipe port registers, mean of each group of a pipe
-     - 447.7 to 494.1
+     - 447.6 to 494.1
      - 257.4 to 275.0
    * - earliest and latest clock pin (the model's clock tree paths)
-     - 432.8 to 638.6
-     - 248.9 to 366.1
+     - 432.8 to 638.5
+     - 248.9 to 366.0
    * - the top's ``clk_mgmt`` registers, mean
      - 88.6
      - 52.9
 
 Sign-off drives the clock pin through the constraints' driving cell, which adds about 10 ps at SS:
-with it the mean of the top's registers is 469.2 ps. The table gives the arrival from the pin, which
+with it the mean of the top's registers is 469.3 ps. The table gives the arrival from the pin, which
 is what the chip adds its own tree to.
 
 As an example, take pipe 0's inputs at SS. Their worst setup arc is -219.6 ps, so a request may
 reach the pin up to 943 + 219.6 - 28 = 1,134.6 ps after the clock edge at the pin, with the 28 ps
-setup uncertainty. The budget places it at 458.3 + 615 = 1,073.3 ps, which leaves 61.3 ps. At the
-outputs the worst late clock to output is 696.1 ps, against 943 + 458.3 - 28 - 615 = 758.3 ps, which
-leaves 62.2 ps.
+setup uncertainty. The budget places it at 458.4 + 615 = 1,073.4 ps, which leaves 61.2 ps. At the
+outputs the worst late clock to output is 696.1 ps, against 943 + 458.4 - 28 - 615 = 758.4 ps, which
+leaves 62.3 ps.
 
 The model's clock to output arcs are written without on-chip variation, while its setup and hold
 arcs already include it. The chip must therefore derate the block's instance like its own cells, by
@@ -413,14 +487,14 @@ Test
 
 The block has full scan with nine chains, and no chain mixes clocks. Chain k enters at ``scan_in[k]``
 and leaves at ``scan_out[k]``. The chains were stitched by location after placement, and their
-lengths below were traced from the routed netlists of release 1.1, whose 33 new registers joined
-chain 3. The scan flops have an inverting output, so a
-chain marked as inverting returns its pattern inverted.
+lengths below were traced from the routed netlists of release 1.2. Release 1.1's 33 new registers
+joined chain 3, and release 1.2's register joined chain 0. The scan flops have an inverting output,
+so a chain marked as inverting returns its pattern inverted.
 
 ======  ============  ======  =========  ================================================
 Chain   Clock         Flops   Inverts    Path
 ======  ============  ======  =========  ================================================
-0       ``clk_core``  490     no         ``u_shard0`` chain 0 (302 flops), then top flops
+0       ``clk_core``  491     no         ``u_shard0`` chain 0 (302 flops), then top flops
 1       ``clk_core``  489     yes        ``u_shard0`` chain 1 (302 flops), then top flops
 2       ``clk_core``  489     yes        ``u_shard1`` chain 0, then top flops
 3       ``clk_core``  522     no         ``u_shard1`` chain 1, then top flops
@@ -449,7 +523,7 @@ Threshold voltages and layers
 =============================
 
 Cells are LVT by default, and SLVT is used where timing needs it. ``make check-slvt`` on the
-signed-off layouts of release 1.1 counted 177 of 6,522 cells SLVT in a shard (2.7%), 2,330 of
+signed-off layouts of release 1.2 counted 177 of 6,522 cells SLVT in a shard (2.7%), 2,330 of
 11,766 at the top (19.8%) and 3,038 of 37,854 in the whole block (8.0%), against at most 32%.
 
 ========  =================================  ==========================  ======================
@@ -482,15 +556,17 @@ wait, states the rule.
 Open items
 ==========
 
-None. The shard, release 1.0's top and release 1.1's ECO gave SIGNOFF PASS in their whole runs,
-and the project's own checks pass on release 1.1's layouts:
+None. The shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 gave SIGNOFF PASS in their
+whole runs, and the project's own checks pass on release 1.2's layouts:
 
 * flat timing of the whole block at +4.9 ps setup (SS) and +11.5 ps hold (FF) in ``func``, and
-  +150.3 ps and +11.5 ps in ``shift`` (``make check-flat-timing``)
+  +121.2 ps and +11.5 ps in ``shift`` (``make check-flat-timing``)
 * the block's Liberty arcs within 1.2 ps of flat timing (``make handoff-arcs``, with the instance
   derated)
-* the hand-off SDC within 1.00 ps of sign-off (``make handoff-sdc-check``)
+* the hand-off SDC within each port group's bound of sign-off, at most 0.298 ps apart
+  (``make handoff-sdc-check``)
 * LEF and pin orders equal to release 1.0's (``make check-release-views``)
+* no mask below M1 and none of V7 to M9 changed against release 1.1 (``make check-mask-layers``)
 * the summed drop, SLVT share, scan shift and four-state reset runs as above.
 
 The shard's pin budgets against flat timing in all four positions are in the shard pin budgets

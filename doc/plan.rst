@@ -864,18 +864,19 @@ Size
 
 The requirements estimated the cells. Synthesis and layout measured them, and the table gives
 both. Synthesized cells are sign-off's ``size`` figure of each level's final whole run (shard run
-10, and for the top release 1.1's ECO run 1, 2026-12-26). Placed cells are those of the routed
-layouts without taps and fill, as ``make check-slvt`` counts them on the same layouts. Release 1.0's
-top had 5,129 synthesized and 11,562 placed cells. The ECO added 182 cells and 136 spares to it and
-took out 114.
+10, and for the top release 1.2's run 1, 2026-12-26), which for an ECO counts the patched RTL
+synthesized again. Placed cells are those of the routed layouts without taps and fill, as
+``make check-slvt`` counts them on the same layouts. Release 1.0's top had 5,129 synthesized and
+11,562 placed cells. Release 1.1's ECO added 182 cells and 136 spares to it and took out 114
+(5,256 synthesized), and release 1.2 changed no cell.
 
 ===============  ===========  ===========  ===========  =================  ======================
 Level            Estimate     Synthesized  Placed       Memories           Utilization
 ===============  ===========  ===========  ===========  =================  ======================
 shard            18,000       2,915        6,522        8 x 256x128        51.8% placed, 52.8%
                                                                            routed, macros in
-top, own logic   10,000       5,256        11,766       4 x 256x64
-whole block      82,000       16,916       37,854       36
+top, own logic   10,000       5,158        11,766       4 x 256x64
+whole block      82,000       16,818       37,854       36
 ===============  ===========  ===========  ===========  =================  ======================
 
 The function is complete at 2,048 entries per shard, the largest size that the requirements

@@ -420,6 +420,91 @@ timing's as in the rows above. Nets is the number of nets routed again.
      - 37,854 in all
      - ``top/10_eco1.rst``, ``top/10_eco1_classes.rst``
 
+Release 1.2 metal-only ECO on the top
+-------------------------------------
+
+The rows of release 1.2's ECO count nets whose wiring differs from release 1.1's. WNS and hold are
+the ECO session's own timing on extracted wires (func at SS and FF), or sign-off's and flat timing's
+where the row says so. No row adds, removes or moves a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Nets
+     - DRC
+     - Cells
+     - Record
+   * - differences added at the endpoints, every other net free
+     - ECO, routed
+     - -40.9
+     - -40.9
+     - +15.1
+     - 137
+     - 0
+     - 11,766
+     - ``top/12_eco2.rst``: bit 0's read path through its old gate 37 um beyond, dropped
+   * - bit 0's last gate made again on the spares
+     - ECO, routed
+     - +10.3
+     - 0
+     - +15.1
+     - 137
+     - 0
+     - 11,766
+     - ``top/12_eco2.rst``: 108 untouched nets moved, dropped
+   * - every other net held as special wiring
+     - ECO, routed
+     - +10.2
+     - 0
+     - +15.1
+     - 29
+     - 0
+     - 11,766
+     - sign-off's ``electrical`` failed on two spare inputs (0.3202 ns slew, 0.32 allowed), fed from a
+       register 126 um away, dropped
+   * - nearest copy of each literal, shallowest product, bypassed gate freed
+     - ECO, routed
+     - +10.2
+     - 0
+     - +15.1
+     - 31
+     - 0
+     - 11,766
+     - ``top/12_eco2.rst``
+   * - touched nets on the layers of their old wires, up to M7
+     - ECO, routed
+     - +10.3
+     - 0
+     - +15.1
+     - 31
+     -
+     - 11,766
+     - ``top/12_eco2.rst``: read paths no better, dropped
+   * - release 1.2 run 1 (final), whole sign-off
+     - GDS
+     - +12.6
+     - 0
+     - +10.3
+     - 31
+     - 0
+     - 11,766
+     - ``top/13_signoff_eco2_run1.txt``
+   * - flat timing of release 1.2 run 1 and shard run 10
+     - flat, both levels
+     - +4.9
+     - 0
+     - +11.5
+     -
+     -
+     - 37,854 in all
+     - ``top/12_eco2.rst``, ``top/12_eco2_classes.rst``
+
+
 The top's global route ended with overflow up to run 6 (1,046 tracks in run 4), which the
 detailed router cleared with no violation; ``top/05_global_route.rst`` finds where it lay and
 removes it.

@@ -95,3 +95,10 @@ paths-eco2:
 	  --path "read data register, every bit" "*" "u_bridge.read_hold[[]*/D" \
 	  --path "overrun register, input" "*" "eco1_spare_registers_0_3/D" \
 	  --path "overrun register, output" "eco1_spare_registers_0_3/QN" "*" --out $(ECO2)/paths.rst
+
+# picture of the routed top of release 1.2, about 800 pixels wide, as for the earlier releases
+.PHONY: picture-final-eco2
+picture-final-eco2: $(ECO2)/nrt_top.png
+$(ECO2)/nrt_top.png: $(ECO2)/gds.done flow/nrt_top/picture.tcl
+	cd $(ECO2) && QT_QPA_PLATFORM=offscreen NRT_DEF=$(ECO2_RESULTS)/6_final.def NRT_IMAGE=$@ NRT_RESOLUTION=0.51 \
+	NRT_LEFS='$(TOP_PICTURE_LEFS)' openroad -no_init -exit $(NRT_ROOT)/flow/nrt_top/picture.tcl > $(ECO2)/picture_final.log 2>&1
