@@ -122,17 +122,17 @@ corners. At the top, for example, the late arrival of the ``clk_core`` reference
 before sign-off's registers on the mid-point, so the pipe inputs' 615 ps is written as 621.13 ps
 and the pipe outputs' 615 ps as 608.87 ps.
 
-=========  ============  ==============================================  ===========  ================================
-Level      Clock         Reference clock pin (release 1.2)               Shift,       Left after the shift,
-                                                                         early/late   early/late
-=========  ============  ==============================================  ===========  ================================
+=========  ============  ================================================  ===========  ================================
+Level      Clock         Reference clock pin (release 1.2)                 Shift,       Left after the shift,
+                                                                           early/late   early/late
+=========  ============  ================================================  ===========  ================================
 nrt_top    ``clk_core``  ``u_command_issue.cmd_entry[60]$_SDFF_PP0_/CLK``  +4.91/+6.13  SS -0.14/-0.29, TT +0.30/-0.23,
-                                                                         ps           FF -0.30/+0.29 ps
-nrt_top    ``clk_mgmt``  ``u_bridge.access_wdata[2]$_DFF_P_/CLK``        none         none, sign-off's own register at
-                                                                                      every corner
-nrt_shard  ``clk_core``  ``u_command.command_entry[4]$_SDFF_PP0_/CLK``   +0.77/+1.52  SS -0.24/+0.13, TT +0.25/-0.13,
-                                                                         ps           FF +0.00/-0.05 ps
-=========  ============  ==============================================  ===========  ================================
+                                                                           ps           FF -0.30/+0.29 ps
+nrt_top    ``clk_mgmt``  ``u_bridge.access_wdata[2]$_DFF_P_/CLK``          none         none, sign-off's own register at
+                                                                                        every corner
+nrt_shard  ``clk_core``  ``u_command.command_entry[4]$_SDFF_PP0_/CLK``     +0.77/+1.52  SS -0.24/+0.13, TT +0.25/-0.13,
+                                                                           ps           FF +0.00/-0.05 ps
+=========  ============  ================================================  ===========  ================================
 
 What is left cannot be removed with one SDC for each mode. No register keeps the same distance
 from sign-off's three registers at every corner, because the tree's branches scale differently

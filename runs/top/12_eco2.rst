@@ -72,16 +72,15 @@ The ECO stage
 
 Spares by group and kind, from the ECO's list (``6_0_eco2_spares.csv``):
 
-=====================  ======  =====  =======  ======  ======  =======  ======  =====
-Group                  SDFHx1  INVx2  NAND2x1  NOR2x1  AO22x1  OAI21x1  XOR2x1  BUFx4
-=====================  ======  =====  =======  ======  ======  =======  ======  =====
-registers_0, used      1       2      2        0       0       2        0       0
-registers_1, used      0       2      1        1       0       2        0       0
-registers_0 and _1,    7       0      1        3       4       0        2       2
-left
-header_0 and _1, left  8       4      4        4       4       4        2       2
-strip0 to strip3, left 16      8      8        8       8       8        4       4
-=====================  ======  =====  =======  ======  ======  =======  ======  =====
+===========================  ======  =====  =======  ======  ======  =======  ======  =====
+Group                        SDFHx1  INVx2  NAND2x1  NOR2x1  AO22x1  OAI21x1  XOR2x1  BUFx4
+===========================  ======  =====  =======  ======  ======  =======  ======  =====
+registers_0, used            1       2      2        0       0       2        0       0
+registers_1, used            0       2      1        1       0       2        0       0
+registers_0 and _1, left     7       0      1        3       4       0        2       2
+header_0 and _1, left        8       4      4        4       4       4        2       2
+strip0 to strip3, left       16      8      8        8       8       8        4       4
+===========================  ======  =====  =======  ======  ======  =======  ======  =====
 
 13 of 128 spares are used and 115 left, with the freed ``NOR2x1`` (``eco1_07882``) on the tie net of
 ``registers_1``.
@@ -156,7 +155,7 @@ placed cells of the top (no taps or fill)       11,766                 11,766
 IR drop, VDD and VSS, top                       1.31%, 1.16%           1.31%, 1.16%
 power on the workload run, TT (estimate)        217.0 mW               217.0 mW
 DRC beyond the stock rules, LVS                 clean, clean           clean, clean
-block model arcs (``make handoff-release-arcs``)                       within 0.2 ps of 1.1's
+block model, change of a worst port arc                                at most 0.2 ps
 ==============================================  =====================  ======================
 
 The four thinnest figures hold within 0.1 ps. The figure that fell is again the read data register's
