@@ -519,3 +519,7 @@ rebuilt shard run 10 and top run 10 exactly and passed at both levels (``release
 The release run of release 1.1, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
 commit ab09eb7, rebuilt the shard, release 1.0's top and the ECO exactly (the ECO's final DEF equals
 the one of its run 1) and passed all three levels and every own check (``release_1.1.rst``).
+
+The release run of release 1.2, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit de6b4ff, rebuilt the shard, release 1.0's top and both ECOs exactly (release 1.2's final DEF
+equals the one of its run 1) and passed all four levels and every own check (``release_1.2.rst``).
