@@ -11,6 +11,13 @@ SHELL := /bin/bash
 
 NRT_ROOT := $(CURDIR)
 BUILD := $(NRT_ROOT)/build
+
+# A speed grade builds its levels with the same rules into a folder of its own: make NRT_GRADE=1150 ...
+# takes the settings of flow/grade_1150.mk, and the 1.06 GHz block is the default.
+NRT_GRADE ?=
+ifneq ($(NRT_GRADE),)
+include flow/grade_$(NRT_GRADE).mk
+endif
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
@@ -52,7 +59,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) 
 SHARD := $(BUILD)/shard
 SHARD_RTL := rtl/nrt_pkg.sv rtl/nrt_clock_gate.sv rtl/nrt_ram_256x128.sv rtl/nrt_station.sv \
              rtl/nrt_shard_lookup.sv rtl/nrt_shard_command.sv rtl/nrt_shard.sv
-SHARD_SDC := constraints/nrt_shard.func.sdc
+SHARD_SDC ?= constraints/nrt_shard.func.sdc
 SHARD_MACRO_LIBS := $(KIT_LIB_DIR)/fakeram_256x128.lib
 SHARD_MACRO_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef
 SHARD_NETLIST := $(SHARD)/synth/nrt_shard.v
@@ -72,7 +79,7 @@ SHARD_HOLD_MARGIN ?= 20
 
 SHARD_ORFS_VARS = SHARD_NETLIST=$(SHARD_NETLIST) SHARD_WIDTH=$(SHARD_WIDTH) SHARD_HEIGHT=$(SHARD_HEIGHT) \
                   CTS_ARGS='$(SHARD_CTS_ARGS)' SETUP_SLACK_MARGIN=$(SHARD_SETUP_MARGIN) \
-                  HOLD_SLACK_MARGIN=$(SHARD_HOLD_MARGIN)
+                  HOLD_SLACK_MARGIN=$(SHARD_HOLD_MARGIN) $(SHARD_GRADE_VARS)
 ORFS_SHARD = $(call orfs,$(SHARD_CONFIG),$(SHARD_ORFS),$(SHARD_ORFS_VARS))
 
 SHARD_FLOORPLAN_SCRIPTS := $(addprefix flow/nrt_shard/,macro_place.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
@@ -199,9 +206,10 @@ $(SHARD)/gplace.figures $(SHARD)/gplace.v &: $(SHARD)/gplace.done flow/nrt_shard
 	NRT_GLOBAL=1 NRT_EQ_VERILOG=$(SHARD)/gplace.v $(call SHARD_CHECK,$(SHARD_RESULTS)/3_3_place_gp.odb,$(SHARD)/gplace)
 
 # early sign-off of the constraints and taps on the globally placed shard
+SHARD_SIGNOFF_CONFIG ?= signoff/nrt_shard.toml
 .PHONY: early-shard
 early-shard: $(SHARD)/gplace.figures
-	signoff run signoff/nrt_shard.toml --early $(SHARD)/gplace.def
+	signoff run $(SHARD_SIGNOFF_CONFIG) --early $(SHARD)/gplace.def
 
 SHARD_EQUIV = $(EQUIV_RUN) nrt_shard '$(SHARD_RTL)' $(1) $(2) '$(SYNTH_VT_LIBS) $(SHARD_MACRO_LIBS)' \
               '$(SHARD)/synth/stages' 'clk_core' $(3)
@@ -245,5 +253,6 @@ CI_TARGETS := ci-shard early-shard
 
 -include checks/rules.mk
 -include checks/mask_layers.mk
+include flow/budgets/rules.mk
 include scripts/ci.mk
 include scripts/release.mk

@@ -112,12 +112,25 @@ bench-1024-selftest: $(ECO2)/src.done
 	grep -m1 -E 'read of 0012 returned' $(SMALL_TABLE_FAULTS)/commands.log
 	@echo "the 1,024-entry runs fail without the range check, as they must"
 
+# The 1.15 GHz grade: the lock and the design of both levels, and its shard through global placement with
+# the early sign-off and the equivalence check. Its function runs are release 1.2's bench at 870 ps, which
+# CI runs above at 943 ps; at 870 ps they run in the grade's whole sign-off (make signoff-1150), since a
+# second set would take CI past 20 minutes.
+.PHONY: signoff-design-1150 ci-shard-1150
+signoff-design-1150:
+	$(MAKE) NRT_GRADE=1150 eco2-src
+	signoff run signoff/nrt_shard_1150.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_shard_1150
+	signoff run signoff/nrt_top_1150.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_top_1150
+ci-shard-1150:
+	$(MAKE) NRT_GRADE=1150 ci-shard early-shard
+
 # Release 1.1's sources are locked, and its function groups run in its whole sign-off (make signoff), so
 # CI runs those of release 1.2 in their place.
 CI_TARGETS += signoff-function-top signoff-function-shard signoff-function-eco2 early-top \
               check-floorplan-shard \
               check-floorplan-selftest \
-              bench-1024 bench-1024-selftest
+              bench-1024 bench-1024-selftest \
+              signoff-design-1150 ci-shard-1150
 
 ci:
 	scripts/ci.sh $(CI_TARGETS)

@@ -148,7 +148,11 @@ foreach inst [$block getInsts] {
   }
 }
 set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set delay_cell BUFx4f_ASAP7_75t_L
+if { [info exists ::env(TOP_SHARD_DELAY_CELL)] } {
+  set delay_cell $::env(TOP_SHARD_DELAY_CELL)
+}
+set delay_master [[ord::get_db] findMaster $delay_cell]
 foreach shard [$block getInsts] {
   if { [[$shard getMaster] getName] ne "nrt_shard" } {
     continue
@@ -242,6 +246,36 @@ foreach net [$block getNets] {
   incr groups
 }
 utl::info FLW 966 "early leaf nets: $groups, with $added delay buffers"
+
+# The tree builder's wire repair buffers long clock nets with small cells, and one BUFx3 behind a pipe's
+# response gate drove 66 um of strip to a clock slew of 61 ps at the typical corner, over the limit of
+# 60. Where TOP_CLOCK_BUFFER names a cell, every weaker such buffer on a clock net takes it.
+proc drive_strength {master} {
+  if { [regexp {^BUFx(\d+)} $master -> strength] } {
+    return $strength
+  }
+  return 0
+}
+if { [info exists ::env(TOP_CLOCK_BUFFER)] } {
+  set clock_buffer [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
+  set least [drive_strength $::env(TOP_CLOCK_BUFFER)]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { ![string match BUF* $master] || [drive_strength $master] >= $least || [string match clkbuf* $name] || \
+         [string match clkdelay* $name] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if { $net == "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    $inst swapMaster $clock_buffer
+    incr swapped
+  }
+  utl::info FLW 969 "$swapped repair buffers on clock nets resized to $::env(TOP_CLOCK_BUFFER)"
+}
 
 detailed_placement
 global_connect

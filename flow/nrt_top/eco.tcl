@@ -56,7 +56,12 @@ set insertion [string trim [read $stream]]
 close $stream
 
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set delay_cell BUFx4f_ASAP7_75t_L
+if { [info exists ::env(TOP_SHARD_DELAY_CELL)] } {
+  set delay_cell $::env(TOP_SHARD_DELAY_CELL)
+}
+set delay_master [[ord::get_db] findMaster $delay_cell]
+source [file join [file dirname [info script]] shard_clock.tcl]
 extract_for_timing eco_clock_before
 set mean [register_mean]
 global_route -start_incremental
@@ -71,7 +76,7 @@ foreach shard $shards {
   set name [$shard getName]
   set pin [$shard findITerm clk_core]
   set arrival [slow_arrival $name/clk_core]
-  set target [expr { $mean - $insertion }]
+  set target [expr { $mean - $insertion + [shard_clock_offset $name] }]
 
   # The chain's buffers, from the pin back towards the tree
   set chain {}
@@ -84,6 +89,12 @@ foreach shard $shards {
     utl::error FLW 970 "$name has no delay chain on its clock pin"
   }
   set step [expr { $arrival - [slow_arrival "[[lindex $chain 0] getName]/A"] }]
+
+  # A buffer in or out of the chain changes it by the delay of an inner buffer, which drives the next
+  # buffer; the last one drives the shard's clock pin, and its delay is the larger.
+  if { [info exists ::env(TOP_SHARD_CLOCK)] && $::env(TOP_SHARD_CLOCK) eq "paths" && [llength $chain] > 1 } {
+    set step [expr { [slow_arrival "[[lindex $chain 0] getName]/A"] - [slow_arrival "[[lindex $chain 1] getName]/A"] }]
+  }
   set change [expr { round(($arrival - $target) / $step) }]
 
   # Late: buffers come out next to the pin. Early: buffers go in next to it.

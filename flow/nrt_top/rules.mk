@@ -3,7 +3,7 @@
 
 TOP := $(BUILD)/top
 TOP_RTL := rtl/nrt_pkg.sv $(filter-out rtl/nrt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_SDC := constraints/nrt_top.func.sdc
+TOP_SDC ?= constraints/nrt_top.func.sdc
 TOP_NETLIST := $(TOP)/synth/nrt_top.v
 TOP_CONFIG := $(NRT_ROOT)/flow/nrt_top/config.mk
 TOP_ORFS := $(TOP)/orfs
@@ -29,7 +29,7 @@ include tools/top.mk
 
 ORFS_TOP = $(call orfs,$(TOP_CONFIG),$(TOP_ORFS),TOP_NETLIST=$(TOP_NETLIST) SHARD_VIEWS=$(abspath $(SHARD_VIEWS)) \
            TOP_SHARD_LEF=$(TOP_SHARD_LEF) \
-           TOP_FLOW_SDC=$(TOP)/flow.sdc SHARD_GDS=$(abspath $(SHARD_GDS)) CTS_ARGS='$(TOP_CTS_ARGS)')
+           TOP_FLOW_SDC=$(TOP)/flow.sdc SHARD_GDS=$(abspath $(SHARD_GDS)) CTS_ARGS='$(TOP_CTS_ARGS)' $(TOP_GRADE_VARS))
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/nrt_top/,plan.tcl floorplan.tcl pin_order.tcl pins.tcl \
                          scan_swap.tcl place_instances.tcl port_regions.tcl pdn.tcl)
@@ -37,11 +37,14 @@ TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/nrt_top/,plan.tcl floorplan.tcl pin_or
 .PHONY: synth-top floorplan-top place-top cts-top route-top eco-top gds-top picture-top pin-order-top \
         report-top clean-top
 
-# synthesis, with the shard a black box timed by its abstract
-$(eval $(call content_stamp,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+# Synthesis, with the shard a black box timed by its abstract. A grade synthesizes the patched copy of
+# the RTL (TOP_SOURCES), made by TOP_SOURCES_DONE from rtl/ and TOP_RTL_PATCHES.
+TOP_SOURCES ?= $(TOP_RTL)
+$(eval $(call content_stamp,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_RTL_PATCHES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
   $(SHARD_VIEWS)/nrt_shard_slow.lib,'$(SYNTH_VT_LIBS)' '$(SYNTH_DONT_USE)' '$(SYNTH_EFFORT)' '$(SYNTH_LEAK_PRICE)'))
+$(TOP)/stamps/synth: $(TOP_SOURCES_DONE)
 $(TOP_NETLIST): $(TOP)/stamps/synth | $(TOP_SHARD_LEF)
-	$(call synthesize,nrt_top,$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,nrt_shard,$(TOP_MACRO_LIBS),$(KIT_TECH_LEF) $(TOP_MACRO_LEFS))
+	$(call synthesize,nrt_top,$(TOP_SOURCES),$(TOP_SDC),$(TOP)/synth,nrt_shard,$(TOP_MACRO_LIBS),$(KIT_TECH_LEF) $(TOP_MACRO_LEFS))
 $(TOP)/synth.done: $(TOP_NETLIST) $(TOP)/flow.sdc $(TOP_SHARD_LEF)
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -66,7 +69,7 @@ TOP_SHARD_TIMING := $(SHARD_VIEWS)/nrt_shard_slow.lib $(SHARD_VIEWS)/nrt_shard_f
 
 # floorplan: outline from the shard abstract, pins, shards and memories, port regions, taps, grid
 $(eval $(call content_stamp,$(TOP)/stamps/floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
-  flow/nrt_top/config.mk $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SHARD_LEF) $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)'))
+  flow/nrt_top/config.mk $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SHARD_LEF) $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)' $(if $(TOP_GRADE_VARS),'$(TOP_GRADE_VARS)')))
 $(TOP)/stamps/floorplan: $(TOP)/synth.done $(TOP_SHARD_LEF) $(TOP_SHARD_TIMING)
 $(TOP)/floorplan.done: $(TOP)/stamps/floorplan
 	$(ORFS_TOP) do-floorplan
@@ -75,7 +78,7 @@ floorplan-top: $(TOP)/floorplan.done
 
 # placement: global, port buffers and repair, detailed
 $(eval $(call content_stamp,$(TOP)/stamps/place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-  flow/nrt_top/config.mk flow/nrt_top/scan_stitch.tcl flow/nrt_top/place_repair.tcl $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)'))
+  flow/nrt_top/config.mk flow/nrt_top/scan_stitch.tcl flow/nrt_top/place_repair.tcl flow/nrt_top/spares.tcl $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)' $(if $(TOP_GRADE_VARS),'$(TOP_GRADE_VARS)')))
 $(TOP)/stamps/place: $(TOP)/floorplan.done
 $(TOP)/place.done: $(TOP)/stamps/place
 	$(ORFS_TOP) do-place
@@ -85,7 +88,7 @@ place-top: $(TOP)/place.done picture-top report-top
 # clock tree: the memories hung on the register tree, and repair at both corners against it
 TOP_CTS_SCRIPTS := $(addprefix flow/nrt_top/,cts_prepare.tcl cts_repair.tcl)
 $(eval $(call content_stamp,$(TOP)/stamps/cts,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP)/flow.sdc \
-  flow/nrt_top/config.mk $(TOP_CTS_SCRIPTS) $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)' '$(TOP_CTS_ARGS)'))
+  flow/nrt_top/config.mk $(TOP_CTS_SCRIPTS) $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)' '$(TOP_CTS_ARGS)' $(if $(TOP_GRADE_VARS),'$(TOP_GRADE_VARS)')))
 $(TOP)/stamps/cts: $(TOP)/place.done
 $(TOP)/cts.done: $(TOP)/stamps/cts
 	$(ORFS_TOP) do-cts
@@ -100,7 +103,7 @@ $(TOP)/cts.clock: $(TOP)/cts.done flow/nrt_top/clock_report.tcl
 
 # global and detailed routing, M2 to M7, and fillers
 $(eval $(call content_stamp,$(TOP)/stamps/route,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/nrt_top/config.mk flow/nrt_top/route_settings.tcl $(TOP_SHARD_TIMING),\
-  '$(FLOW_DONT_USE)'))
+  '$(FLOW_DONT_USE)' $(if $(TOP_GRADE_VARS),'$(TOP_GRADE_VARS)')))
 $(TOP)/stamps/route: $(TOP)/cts.done
 $(TOP)/route.done: $(TOP)/stamps/route
 	$(ORFS_TOP) do-route
@@ -109,7 +112,7 @@ route-top: $(TOP)/route.done
 
 # ECO on the routed database: repair on extracted parasitics, routed again, into the final stage's input
 $(eval $(call content_stamp,$(TOP)/stamps/eco,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP)/flow.sdc \
-  flow/nrt_top/config.mk flow/nrt_top/eco.tcl $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)'))
+  flow/nrt_top/config.mk flow/nrt_top/eco.tcl flow/nrt_top/shard_clock.tcl $(TOP_SHARD_TIMING),'$(FLOW_DONT_USE)' $(if $(TOP_GRADE_VARS),'$(TOP_GRADE_VARS)')))
 $(TOP)/stamps/eco: $(TOP)/route.done
 $(TOP)/eco.done: $(TOP)/stamps/eco
 	$(ORFS_TOP) run RUN_SCRIPT=$(NRT_ROOT)/flow/nrt_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

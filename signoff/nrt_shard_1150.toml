@@ -1,0 +1,98 @@
+# Shard partition of the 1.15 GHz speed grade, built from the same sources at clk_core 870 ps
+include = "signoff/nrt_shard_1150.limits.toml"
+design = "designs/nrt_shard_1150.json"
+
+# The grade's build. -D build=build re-times the 1.06 GHz block's shard against the grade's limits.
+[vars]
+build = "build/g1150"
+
+# The final stages run in the flow's variant eco, after the ECO round on the
+# routed database. Sign-off reads the DEF, written next to the database.
+[files]
+synth = "$build/shard/synth/nrt_shard.v"
+def = "$build/shard/orfs/results/asap7/nrt_shard/eco/6_final.def"
+gds = "$build/shard/orfs/results/asap7/nrt_shard/eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nrt_shard_1150.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nrt_shard.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# The chains are stitched after global placement, so the scan ports are
+# rewired and scan_en reaches every flop only in the layout.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Port budgets of the partition, as shares of the period. In func they are the 870 ps budgets derived in
+# the constraints from flat timing of the four instances; shift keeps the 1.06 GHz block's shares of its
+# 10 ns.
+[[timing.port]]
+name = ["x_req_a_*", "y_req_a_*", "y_req_b_*", "x_ans_a_*", "y_ans_a_*", "x_ans_b_*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["home_req_*"]
+modes = ["func"]
+input_pct = [0.0, 64.0]
+
+[[timing.port]]
+name = ["home_req_*"]
+modes = ["shift"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["home_ans_*"]
+modes = ["func"]
+output_pct = [0.0, 76.0]
+
+[[timing.port]]
+name = ["cmd_*", "clear_done"]
+modes = ["func"]
+input_pct = [0.0, 57.0]
+output_pct = [0.0, 58.0]
+
+[[timing.port]]
+name = ["home_ans_*", "cmd_*", "clear_done"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["rst_core_n", "scan_en"]
+modes = ["func"]
+input_pct = [0.0, 34.0]
+
+[[timing.port]]
+name = ["rst_core_n", "scan_en"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0.0, 74.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
