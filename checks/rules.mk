@@ -53,23 +53,27 @@ check-ir:
 CLOCK_SLEW_CHECK = python3 checks/clock_slew.py --level $(1) --sdc $(2) --def $(3)/layout/final.def \
                    --parasitics $(3)/parasitics --lefs '$(4)' --slow-libs '$(5)' --fast-libs '$(6)' \
                    --run '$(PNR_RUN)' --out $(CHECKS_OUT)/clock_slew
+SHARD_MODE_SDCS ?= $(wildcard constraints/nrt_shard.*.sdc)
+TOP_MODE_SDCS ?= $(wildcard constraints/nrt_top.*.sdc)
 check-clock-slew:
-	$(call CLOCK_SLEW_CHECK,nrt_shard,$(wildcard constraints/nrt_shard.*.sdc),$(SHARD_SIGNOFF_RUN),\
+	$(call CLOCK_SLEW_CHECK,nrt_shard,$(SHARD_MODE_SDCS),$(SHARD_SIGNOFF_RUN),\
 	  $(CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef,$(call cell_libs,SS) $(RAM_LIBS),$(call cell_libs,FF) $(RAM_LIBS))
-	$(call CLOCK_SLEW_CHECK,nrt_top,$(wildcard constraints/nrt_top.*.sdc),$(TOP_SIGNOFF_RUN),\
+	$(call CLOCK_SLEW_CHECK,nrt_top,$(TOP_MODE_SDCS),$(TOP_SIGNOFF_RUN),\
 	  $(CELL_LEFS) $(RAM_LEFS) $(SHARD_ABSTRACT_LEF),\
 	  $(call cell_libs,SS) $(RAM_LIBS) $(SHARD_ABSTRACT)/nrt_shard_slow.lib,\
 	  $(call cell_libs,FF) $(RAM_LIBS) $(SHARD_ABSTRACT)/nrt_shard_fast.lib)
 
 # flat timing of the top with its four shards, each mode at the slow and the fast corner
 FLAT_TIMING = python3 checks/flat_timing.py
+FLAT_SDC_PREFIX ?= constraints/nrt_top
+FLAT_OUT ?= $(CHECKS_OUT)/flat_timing
 check-flat-timing:
 	$(FLAT_TIMING) --top-netlist $(TOP_SIGNOFF_RUN)/layout/final.v --shard-netlist $(SHARD_SIGNOFF_RUN)/layout/final.v \
 	  --top-def $(TOP_SIGNOFF_RUN)/layout/final.def \
 	  --top-parasitics $(TOP_SIGNOFF_RUN)/parasitics --shard-parasitics $(SHARD_SIGNOFF_RUN)/parasitics \
-	  --sdc-prefix constraints/nrt_top --lefs '$(CELL_LEFS) $(RAM_LEFS)' \
+	  --sdc-prefix $(FLAT_SDC_PREFIX) --lefs '$(CELL_LEFS) $(RAM_LEFS)' \
 	  --slow-libs '$(call cell_libs,SS) $(RAM_LIBS)' --fast-libs '$(call cell_libs,FF) $(RAM_LIBS)' \
-	  --run '$(PNR_RUN)' --out $(CHECKS_OUT)/flat_timing
+	  --run '$(PNR_RUN)' --out $(FLAT_OUT)
 
 # Four-state simulation of the current release's RTL through each reset. The RTL's own assertions
 # are left out: they fire on the unknown start state before any reset.
@@ -116,6 +120,27 @@ scan-shift-shard: $(SCAN_CELL_MODELS)
 scan-shift-top: $(SCAN_CELL_MODELS)
 	$(call SCAN_SHIFT,nrt_top,$(SCAN_TOP_NETLIST) $(SCAN_SHARD_NETLIST),--netlist $(SCAN_TOP_NETLIST) --module nrt_top \
 	  --chains 9 --partition $(SCAN_SHARD_NETLIST) nrt_shard 2 $(SCAN_SPARES),$(SIM_DEFINE) SCAN_TOP)
+
+# Lengths of the top's clk_core chains against each other, as traced from the final netlists. Chain 8
+# holds the clk_mgmt flops alone, since no chain mixes clocks, so it is left out.
+SCAN_BALANCE = python3 checks/scan_balance.py --chains 0-7 --limit-pct 1
+SCAN_TOP_TRACE = python3 checks/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --module nrt_top --chains 9 \
+                 --partition $(SCAN_SHARD_NETLIST) nrt_shard 2 $(SCAN_SPARES)
+.PHONY: check-scan-balance check-scan-balance-selftest
+check-scan-balance:
+	@mkdir -p $(SCAN_OUT)
+	$(SCAN_TOP_TRACE) --plusargs $(SCAN_OUT)/balance.args > $(SCAN_OUT)/balance.log || { cat $(SCAN_OUT)/balance.log; exit 1; }
+	$(SCAN_BALANCE) --plusargs $(SCAN_OUT)/balance.args
+
+# The balance check on the traced chains with chain 3 made 2% longer
+check-scan-balance-selftest: SELFTEST = $(CHECKS_OUT)/scan_balance_selftest
+check-scan-balance-selftest:
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	$(SCAN_TOP_TRACE) --plusargs $(SELFTEST)/balanced.args > $(SELFTEST)/trace.log || { cat $(SELFTEST)/trace.log; exit 1; }
+	awk -F= '/^\+length3=/ { print $$1 "=" int($$2 * 1.02) + 1; next } { print }' $(SELFTEST)/balanced.args \
+	  > $(SELFTEST)/unbalanced.args
+	! cmp -s $(SELFTEST)/balanced.args $(SELFTEST)/unbalanced.args
+	$(call EXPECT_FAIL,scan_balance,$(SCAN_BALANCE) --plusargs $(SELFTEST)/unbalanced.args,^FAIL +chains 0-7: .* apart)
 
 # Each check must fail once on a bad input, and for the right reason:
 # $(call EXPECT_FAIL,NAME,COMMAND,PATTERN)

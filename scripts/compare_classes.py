@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--before", type=pathlib.Path, required=True)
 parser.add_argument("--after", type=pathlib.Path, required=True)
 parser.add_argument("--names", nargs=2, default=["1.0", "1.1"])
+parser.add_argument("--what", default="release", help="the word before each name in the table's sentence")
 parser.add_argument("--title", required=True)
 parser.add_argument("--out", type=pathlib.Path, required=True)
 arguments = parser.parse_args()
@@ -42,7 +43,7 @@ before = read(arguments.before)
 after = read(arguments.after)
 first, second = arguments.names
 lines = [arguments.title, "=" * len(arguments.title), "",
-         f"Worst slack in ps of each class of flat timing, release {first} beside release {second}, as "
+         f"Worst slack in ps of each class of flat timing, {arguments.what} {first} beside {arguments.what} {second}, as "
          "make check-flat-timing wrote it for each (written by scripts/compare_classes.py).", "",
          ".. list-table::", "   :header-rows: 1", "", "   * - Class"]
 for column in COLUMNS:

@@ -1,7 +1,21 @@
 # Whole sign-off of the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 from the committed
-# sources, and the hand-off views of the current release.
+# sources, then of the 1.15 GHz grade (release 1.3), and the hand-off views of the current release.
 
 .PHONY: signoff signoff-shard signoff-top signoff-eco1 signoff-eco2 handoff handoff-1.0 handoff-1.1 check-release-views
+
+# The 1.15 GHz grade's hand-off and own checks: the same rules with the settings of scripts/grade.mk
+ifeq ($(NRT_GRADE),)
+.PHONY: handoff-1150 handoff-views-1150 own-checks-1150 signoff-1150
+handoff-1150 handoff-views-1150 own-checks-1150:
+	$(MAKE) NRT_GRADE=1150 $@
+
+# The grade's part of make signoff. Its views are held to release 1.0's LEF and pin orders.
+signoff-1150:
+	$(MAKE) $(HANDOFF_1.0_VARS) $(HANDOFF_1.0)/nrt_top.lef $(HANDOFF_1.0)/nrt_top_pin_order.csv
+	$(MAKE) NRT_GRADE=1150 signoff-grade
+else
+include scripts/grade.mk
+endif
 
 # Hand-off to chip integration, from the signed-off layouts into build/handoff/. The current release is
 # 1.2, whose top is the layout of its metal-only ECO. The views (LEF, Liberty, pin orders) come from the flow's own
@@ -57,6 +71,7 @@ signoff:
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-eco2
 	$(MAKE) own-checks
+	$(MAKE) signoff-1150
 
 signoff-shard: gds-shard abstract-shard $(addprefix $(HANDOFF)/,$(HANDOFF_SHARD_VIEWS_BUILT))
 	signoff run signoff/nrt_shard.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_shard
@@ -74,8 +89,9 @@ signoff-eco2: gds-eco2 $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
 
 # No pin moves in releases 1.1 and 1.2, so the LEF and pin orders must equal release 1.0's, byte for byte.
 # $(call RELEASE_VIEWS_CHECK,FOLDER): the views of FOLDER against release 1.0's
+RELEASE_VIEWS_REFERENCE ?= $(HANDOFF_1.0)
 RELEASE_VIEWS_CHECK = for view in nrt_top.lef nrt_top_pin_order.csv; do \
-                        if cmp -s $(1)/$$view $(HANDOFF_1.0)/$$view; then echo "pass  $$view equals release 1.0's"; \
+                        if cmp -s $(1)/$$view $(RELEASE_VIEWS_REFERENCE)/$$view; then echo "pass  $$view equals release 1.0's"; \
                         else echo "FAIL  $$view differs from release 1.0's"; failed=1; fi; done; [ -z "$$failed" ]
 check-release-views: $(HANDOFF)/nrt_top.lef $(HANDOFF)/nrt_top_pin_order.csv
 	$(MAKE) $(HANDOFF_1.0_VARS) $(HANDOFF_1.0)/nrt_top.lef $(HANDOFF_1.0)/nrt_top_pin_order.csv
@@ -158,16 +174,19 @@ $(HANDOFF_SDC_LIBERTY)/%.lib: $(KIT_LIB_DIR)/%.lib flow/handoff/sdc_liberty.py
 	python3 flow/handoff/sdc_liberty.py $< $@
 .SECONDARY: $(filter $(HANDOFF_SDC_LIBERTY)/%,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_cell_libs,$(corner))))
 
+# $(call handoff_constraints,LEVEL,MODE): the project's SDC of a level and mode
+handoff_constraints ?= constraints/$(1).$(2).sdc
+
 # $(call handoff_sdc_rules,LEVEL,MODE)
 define handoff_sdc_rules
-$(HANDOFF_SDC_WORK)/$(1).$(2).%.tsv: constraints/$(1).$(2).sdc flow/handoff/sdc_arrival.tcl $(HANDOFF)/signed.txt \
+$(HANDOFF_SDC_WORK)/$(1).$(2).%.tsv: $(call handoff_constraints,$(1),$(2)) flow/handoff/sdc_arrival.tcl $(HANDOFF)/signed.txt \
   $(if $(filter nrt_top,$(1)),$(HANDOFF_SHARD_LIBS)) $(call handoff_cell_libs,%)
 	@mkdir -p $$(@D)
 	NRT_CELL_LIBS='$$(call handoff_cell_libs,$$*)' NRT_BLOCK_LIBS='$$(call handoff_blocks_$(1),$$*)' \
 	NRT_NETLIST=$$(HANDOFF_NETLIST_$(1)) NRT_DESIGN=$(1) NRT_SPEF=$$(HANDOFF_PARASITICS_$(1))/$$*.spef \
-	NRT_SDC=constraints/$(1).$(2).sdc NRT_OUT=$$@ $$(OPENSTA_RUN) flow/handoff/sdc_arrival.tcl > $$(@:.tsv=.log) 2>&1 \
+	NRT_SDC=$(call handoff_constraints,$(1),$(2)) NRT_OUT=$$@ $$(OPENSTA_RUN) flow/handoff/sdc_arrival.tcl > $$(@:.tsv=.log) 2>&1 \
 	  || { tail -20 $$(@:.tsv=.log); exit 1; }
-$(HANDOFF)/$(1).$(2).sdc: constraints/$(1).$(2).sdc flow/handoff/sdc.tcl \
+$(HANDOFF)/$(1).$(2).sdc: $(call handoff_constraints,$(1),$(2)) flow/handoff/sdc.tcl \
   $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_WORK)/$(1).$(2).$(corner).tsv)
 	tclsh flow/handoff/sdc.tcl --constraints $$< \
 	  $(foreach corner,$(HANDOFF_SDC_CORNERS),--arrival $(corner)=$(HANDOFF_SDC_WORK)/$(1).$(2).$(corner).tsv) \
@@ -215,9 +234,11 @@ $(HANDOFF)/view.sdc: $(TOP_SDC)
 	grep -v '^set_driving_cell' $< > $@
 # Each level's netlist and parasitics as sign-off extracts them, from a run of that one check, so that
 # the model's arcs are those of the sign-off's flat timing. The kit has one set of extraction rules.
+HANDOFF_SHARD_CONFIG ?= signoff/nrt_shard.toml
 $(HANDOFF_EXTRACTED)/nrt_shard/parasitics/SS.spef: $(HANDOFF_LAYOUTS)
-	signoff run signoff/nrt_shard.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(HANDOFF_EXTRACTED)/nrt_shard
-$(HANDOFF_EXTRACTED)/nrt_top/parasitics/SS.spef: $(HANDOFF_LAYOUTS) $(SHARD_ABSTRACT_LEF) $(SHARD_ABSTRACT_LIBS)
+	signoff run $(HANDOFF_SHARD_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(HANDOFF_EXTRACTED)/nrt_shard
+$(HANDOFF_EXTRACTED)/nrt_top/parasitics/SS.spef: $(HANDOFF_LAYOUTS) $(HANDOFF_SHARD_VIEWS)/nrt_shard.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SHARD_VIEWS)/nrt_shard_$(corner).lib)
 	signoff run $(HANDOFF_TOP_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(HANDOFF_EXTRACTED)/nrt_top
 
 $(HANDOFF)/nrt_top_%.lib: $(HANDOFF_EXTRACTED)/nrt_top/parasitics/SS.spef $(HANDOFF_EXTRACTED)/nrt_shard/parasitics/SS.spef \
@@ -257,14 +278,16 @@ $(HANDOFF)/nrt_top_pin_order.csv: $(HANDOFF_LAYOUTS) flow/handoff/pin_order.tcl
 	@mkdir -p $(@D)
 	NRT_DB=$(HANDOFF_TOP_DB).odb NRT_CSV=$@ $(PNR_RUN) -log $(HANDOFF)/pin_order.log flow/handoff/pin_order.tcl
 
-# The committed copies in handoff/. Sign-off's rebuilt check holds them equal to the built ones.
+# The committed copies in handoff/, or handoff/GRADE/ for a speed grade. Sign-off's rebuilt check holds them
+# equal to the built ones.
+HANDOFF_COMMITTED ?= handoff
 handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	@mkdir -p handoff
-	cp $^ handoff/
+	@mkdir -p $(HANDOFF_COMMITTED)
+	cp $^ $(HANDOFF_COMMITTED)/
 
 # The pipe pin orders against the table that the floorplan places from, and the check on a bad copy
 # with two pins swapped
-PIN_ORDER_CSV ?= handoff/nrt_top_pin_order.csv
+PIN_ORDER_CSV ?= $(HANDOFF_COMMITTED)/nrt_top_pin_order.csv
 check-pin-order:
 	tclsh checks/pin_order.tcl $(PIN_ORDER_CSV)
 
@@ -304,15 +327,24 @@ endef
 
 # The block's Liberty arcs beside flat timing at the slow and fast corners, as an rst table. It fails
 # where an arc lies more than 3 ps from flat. $(call HANDOFF_ARCS,VIEWS,OUT)
+HANDOFF_LIMITS ?= signoff/nrt_top.limits.toml
 HANDOFF_ARCS = python3 flow/handoff/arcs.py --lefs '$(CELL_LEFS) $(RAM_LEFS)' \
   --slow-libs '$(call cell_libs,SS) $(RAM_LIBS)' --fast-libs '$(call cell_libs,FF) $(RAM_LIBS)' \
   --top-netlist $(HANDOFF_TOP_RUN)/layout/final.v --shard-netlist $(HANDOFF_SHARD_RUN)/layout/final.v \
   --top-parasitics $(HANDOFF_TOP_RUN)/parasitics --shard-parasitics $(HANDOFF_SHARD_RUN)/parasitics \
-  --sdc $(TOP_SDC) --views $(1) --limits signoff/nrt_top.limits.toml --run '$(PNR_RUN)' --out $(2)
+  --sdc $(TOP_SDC) --views $(1) --limits $(HANDOFF_LIMITS) --run '$(PNR_RUN)' --out $(2)
 handoff-arcs: $(HANDOFF)/nrt_top_slow.lib $(HANDOFF)/nrt_top_fast.lib
 	$(call HANDOFF_ARCS,$(HANDOFF),$(HANDOFF)/arcs)
 
 # The block model's worst port arcs of release 1.2 beside release 1.1's, for the integration notes
+# The block model of the 1.15 GHz grade beside release 1.2's
+.PHONY: handoff-grade-arcs
+handoff-grade-arcs:
+	$(MAKE) handoff-arcs
+	$(MAKE) NRT_GRADE=1150 handoff-arcs
+	python3 flow/handoff/releases.py --before $(HANDOFF)/arcs/arcs.rst --after $(BUILD)/g1150/handoff/arcs/arcs.rst \
+	  --names 1.2 1.3 --out $(BUILD)/g1150/handoff/grade_arcs.rst
+
 .PHONY: handoff-release-arcs
 handoff-release-arcs:
 	$(MAKE) handoff-arcs
