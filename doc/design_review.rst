@@ -377,3 +377,67 @@ and the specification now fixes each outcome.
      - ``ID`` reads 0x4E52_5403.
      - bench run test=if_overrun, and the ``ID`` reads of test=commands, test=mgmt_reset
        and test=cross_reset
+
+
+Release 1.3 review
+==================
+
+The 1.15 GHz grade's section of the specification was reviewed against its budgets by a
+reviewer who had only the requirements, the specification and the grade's limits. Five cases
+came out of it, and the specification carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The grade's workload run on the bench at its default period of 943 ps prints 1.060 G
+       lookups/s against the goal of 1.149, and gives power and IR 7.8% too little activity.
+       At 870 ps the goal leaves 0.04%, so one idle slot in 2,500 cycles fails it.
+     - serious
+     - The grade's bench runs at 870 ps through the bench's own period setting, with no
+       change of the bench, and the workload keeps one lookup in every cycle of its measured
+       window.
+     - the grade's ``bench`` with the workload run and the goal ``bench_lookup_rate_gps``
+       (1.1494 G lookups/s in the shard's and the top's runs)
+   * - 2
+     - The floorplan section gives the first estimate, a 406.08 x 328.32 um die and a 190.08
+       x 138.24 um shard, while the grade keeps the built 406.08 x 293.76 um die. Read against
+       the estimate, the grade either loses the drop-in or has no area for repeaters.
+     - serious
+     - The grade's section states the built outlines (die 406.08 x 293.76 um, shard 190.08 x
+       120.96 um) and how much room the shard's outline leaves for cells that timing adds.
+     - the floorplan check on the grade (``make own-checks-1150``) and the shard's
+       utilization beside release 1.2's
+   * - 3
+     - A shard of 207.36 x 103.68 um passes the area goal but does not fit two shards, two
+       strips and a channel in the 406.08 um die, and a side off the 8.64 um grid puts the
+       mirrored pins off the top's tracks.
+     - minor
+     - The grade keeps the shard's outline side for side.
+     - the floorplan check on the grade (outline, channels, pins on track in all four
+       orientations), and the block LEF and pin orders equal to release 1.0's
+   * - 4
+     - Static drop scales with current: memory power rises 8.7% and logic power 8.4%, so a
+       level within 9% of its share on release 1.2's grid fails at 870 ps.
+     - minor
+     - The drop is run first on release 1.2's layouts with the grade's power, and the grid
+       may change. Release 1.2's margins (0.14% of 0.5%, 1.31% of 2.0%) made a change
+       unlikely, and none was needed.
+     - ``make retime-1.2-1150``, the grade's ``ir`` at both levels and the summed drop of
+       ``make own-checks-1150``
+   * - 5
+     - Bringing each shard's delay chain to the top's mean in finer steps can cost the worst
+       path: a shard that launches early onto its answer path (-54.6 ps estimated at 870 ps)
+       loses up to 12.5 ps when brought to the mean.
+     - minor
+     - Each instance's chain is set from its own paths across the boundary (answers and
+       command results out, requests, commands and ring links in, hold at FF), not from the
+       mean.
+     - flat timing by class and instance at SS and FF before and after the chain step
+       (``runs/g1150/``)

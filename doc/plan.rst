@@ -852,6 +852,153 @@ do not, and no layer below M1 changes. A larger change than two groups of spares
 would be an all-layer ECO again.
 
 
+Release 1.3: the 1.15 GHz speed grade
+=====================================
+
+Release 1.3 adds a faster speed grade of the block: release 1.2's function, one lookup per
+cycle at ``clk_core`` 870 ps (1.149 G lookups/s). The grade is built beside the 1.06 GHz block
+from the same sources, release 1.0's RTL with the patches of releases 1.1 and 1.2, through its
+own synthesis, scan, floorplan, grid, placement, clock tree, routing and ECO stages, and is
+signed off as two levels of its own, ``nrt_shard_1150`` and ``nrt_top_1150`` (the modules are
+still ``nrt_shard`` and ``nrt_top``). ``make NRT_GRADE=1150`` runs the same rules and scripts
+as the base with the grade's settings (``flow/grade_1150.mk``) into ``build/g1150``. The
+1.06 GHz block and its releases are built and signed off as before, and rebuild the same
+databases.
+
+The grade drops into the 1.06 GHz block's place on the chip, so everything that the chip sees
+apart from timing and power stays:
+
+===================================  ====================================================
+Item                                 Both grades
+===================================  ====================================================
+die                                  406.08 x 293.76 um, the same block LEF
+shard outline                        190.08 x 120.96 um, four instances as in Placement
+channels, strips, spine              8.66 um channels, 8.64 um strips, 51.84 um spine
+ports and pipe pin orders            as in release 1.0, byte for byte
+register map, latency                release 1.2's, 11 cycles for every pipe and shard
+scan                                 the same ports, nine chains, eight in ``clk_core``
+management, scan and test timing     2.0 ns, 50% of 10 ns, the same modes
+uncertainty and OCV                  28 ps setup, 8 ps hold, 5%
+===================================  ====================================================
+
+Inside the outlines the shard's pin budgets, the placement, the trees, the sizing and the
+repairs may change. No timing exception is added: the grade's constraints hold release 1.2's
+exceptions, with the one-period crossing bounds at 870 ps.
+
+The pipe ports keep 65% of the period outside, 565.5 ps, which leaves 304.5 ps inside, 24 ps
+less than at 943 ps. A register-to-register path loses 73 ps.
+
+Shard budgets at 870 ps
+-----------------------
+
+The shard's budgets are derived again from flat timing of the four instances in the top's
+floorplan. ``make budgets-1150`` cuts the worst setup path through every shard pin of every
+instance at the pin and measures the part inside the shard (from the launching register's
+clock, or to the capturing register) and the part outside. Each group takes its worst
+instance, so the budgets hold in R0, MX, R180 and MY. On release 1.2's layouts timed at
+870 ps, a home answer spent at most 152 ps inside the shard but up to 768 ps outside it, in
+the merge, the copy's parity and the interface memory's address multiplexer. The shard's
+share of that path is therefore cut from 443 ps to 180 ps, and the top takes the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - Pins
+     - Outside (ps)
+     - Inside (ps)
+     - Measured on release 1.2 at 870 ps, worst instance (inside, outside)
+   * - ring lanes, in and out
+     - 522
+     - 320
+     - inputs 272 and 285, outputs 235 and 312
+   * - home request in
+     - 560
+     - 282
+     - 210 and 388
+   * - home answer out
+     - 662
+     - 180
+     - 152 and 768
+   * - command bus in
+     - 500
+     - 342
+     - 214 and 330
+   * - command result and ``clear_done`` out
+     - 510
+     - 332
+     - 311 and 490
+   * - ``rst_core_n`` and ``scan_en`` in
+     - 300
+     - 542
+     - 503 and 265
+   * - ``scan_in`` in
+     - 650
+     - 192
+     - 160 and 600
+   * - ``scan_out`` out
+     - 500
+     - 342
+     - not on a functional path
+
+The 842 ps after uncertainty split as 320 ps in each shard and 202 ps for the crossing of a
+ring link. In ``shift`` the shard keeps the 1.06 GHz block's budgets of its 10 ns period.
+
+The shard outline holds 10,737 um2 of rows outside the memories and their halos. Release
+1.2's shard cells take 799 um2 of it, and every 230 um2 of cells adds one point to the
+shard's utilization (51.8% placed in release 1.2, memories included). The placer's target
+density of 0.50 is reached at about 5,400 um2, so the outline leaves about 4,500 um2, some 20
+points of utilization, for cells that timing adds.
+
+Closing at 870 ps
+-----------------
+
+Flat timing of release 1.2's layouts at 870 ps missed by 54.6 ps on the home answers and by
+18.6 ps at the pipe inputs (``make retime-1.2-1150``). The grade closes these by their causes,
+in this order.
+
+Clock. In the 1.06 GHz block each shard's clock-pin delay chain steps in 25 ps buffers and
+brings the shard's registers to the top's mean arrival. The grade sets each instance's chain
+from its own paths across the boundary on the routed top (``flow/nrt_top/shard_clock.tcl``):
+an earlier shard clock gives the paths out of the shard (home answers, command results)
+what it takes from the paths into it (home requests, commands, ring links). The chain moves
+the worse side to 30 ps of slack where the other side can give it, and no further than
+evening the two, within 60 ps of the mean and bounded by hold at FF on both sides. Its
+buffers are SLVT ``BUFx2``, about 15 ps each at SS. A shard that launches early onto its
+worst answer path so keeps that skew. Every shard moves its own amount, and all four keep one
+abstract, since the chains are in the top's netlist.
+
+The answer path. At the top, repair keeps 25 ps of setup in hand instead of 10, so the merge,
+the parity tree and the memory address multiplexer are sized for 870 ps.
+
+Placement and sizing. Release 1.1's spare cells are placed with the logic. The tree builder's
+wire buffers on clock nets are sized to at least ``BUFx6f``, since a ``BUFx3`` in the strip of
+pipe 2 took the clock slew over its limit at the typical corner.
+
+No path needed a change of the RTL, so the grade has no patch of its own. The pipe port
+registers keep the tree's balanced arrival, since the port paths closed without the skew that
+sign-off's window would allow them.
+
+Spares and scan
+---------------
+
+The grade carries release 1.1's spare kinds and counts: eight groups of four ``SDFHx1`` and
+twelve gates, 128 cells. Two groups serve the register block, two header assembly and one
+each edge strip. They are placed after global placement, spread over their block's region
+rather than on one point: the box of the block's placed cells, shrunk by a tenth on each
+side, or the strip's placement region, is cut into a grid of as many points as its groups
+have cells, and the groups' cells are interleaved over it. Each spare has its own tie cell
+beside it, since one tie for a spread group gave its far pins a slew of 0.37 ns.
+
+The nine chains are stitched as in the 1.06 GHz block. Chains 0 to 7 hold 493 to 495 flops
+each, within 1% of each other. Chain 8 holds the 87 ``clk_mgmt`` flops alone, since no chain
+mixes clocks.
+
+The bench runs the grade at 870 ps through its own period setting (``+period_ns=0.87``), so
+the workload measures exactly one lookup per cycle and gives power and IR the activity of the
+faster clock.
+
+
 Threshold voltages
 ==================
 

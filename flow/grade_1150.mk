@@ -18,7 +18,9 @@ TOP_SOURCES_DONE := $(BUILD)/eco2/src.done
 # Top level. Release 1.1's spare cells are placed with the logic, spread over each group's region.
 # Repair keeps 25 ps of setup in hand, since flat timing counts the pipe budgets from the whole block's
 # mean arrival, which the shards' offsets move.
-# Each shard's clock-pin delay chain steps in SLVT BUFx2 (about 12 ps at the slow corner) and is set from
+# Each shard's clock-pin delay chain steps in SLVT BUFx2 (about 15 ps at the slow corner) and is set from
 # the shard's own paths across the boundary.
-TOP_GRADE_VARS = SDC_FILE=$(NRT_ROOT)/$(TOP_SDC) TOP_SPARES=1 TOP_SHARD_CLOCK=paths SETUP_SLACK_MARGIN=25 \
+# GRADE_SHARD_CLOCK=mean keeps the 1.06 GHz block's rule, each shard at the top's mean, for comparison.
+GRADE_SHARD_CLOCK ?= paths
+TOP_GRADE_VARS = SDC_FILE=$(NRT_ROOT)/$(TOP_SDC) TOP_SPARES=1 TOP_SHARD_CLOCK=$(GRADE_SHARD_CLOCK) SETUP_SLACK_MARGIN=25 \
                  TOP_SHARD_DELAY_CELL=BUFx2_ASAP7_75t_SL TOP_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L

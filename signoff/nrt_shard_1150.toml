@@ -96,3 +96,12 @@ output_pct = [0.0, 50.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# The grade's partition abstract, committed in handoff/1150/ by make handoff-views-1150
+[[rebuilt]]
+committed = "handoff/1150/nrt_shard.lef"
+built = "build/g1150/handoff/nrt_shard.lef"
+
+[[rebuilt]]
+committed = "handoff/1150/nrt_shard_*.lib"
+built = "build/g1150/handoff/nrt_shard_*.lib"
