@@ -7,12 +7,13 @@ design = "designs/nrt_top_1150.json"
 patience = 2
 
 # The grade's layout and shard views; the landing's early run points the views at those of the placed
-# shard, and -D top_layout=build/top/orfs/results/asap7/nrt_top/eco2 with the 1.06 GHz block's views
-# re-times release 1.2's top against the grade's limits.
+# shard, and -D top_layout=build/top/orfs/results/asap7/nrt_top/eco2 with the 1.06 GHz block's views and
+# a run of its shard re-times release 1.2's top against the grade's limits (make retime-1.2-1150).
 [vars]
 shard_views = "build/g1150/shard/abstract"
 shard_lef = "build/g1150/top/shard_lef/nrt_shard.lef"
 shard_gds = "build/g1150/shard/orfs/results/asap7/nrt_shard/eco/6_final.gds"
+shard_report = "build/signoff/nrt_shard_1150/report.json"
 top_layout = "build/g1150/top/orfs/results/asap7/nrt_top/base"
 
 [files]
@@ -58,7 +59,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "nrt_shard"
 lef = "$shard_lef"
 gds = "$shard_gds"
-report = "build/signoff/nrt_shard_1150/report.json"
+report = "$shard_report"
 lib = { slow = "$shard_views/nrt_shard_slow.lib", typical = "$shard_views/nrt_shard_typical.lib", fast = "$shard_views/nrt_shard_fast.lib" }
 
 # clock domain crossings

@@ -5,14 +5,14 @@
 
 # $(call BUDGET_SPLIT,TOP_RUN,SHARD_RUN,SDC,OUT): for each shard pin of each instance, the split of its worst
 # setup path at the slow corner between the shard and the top, one session an instance
-BUDGET_SPLIT = mkdir -p $(4) && for instance in u_shard0 u_shard1 u_shard2 u_shard3; do \
+BUDGET_SPLIT = mkdir -p $(strip $(4)) && for instance in u_shard0 u_shard1 u_shard2 u_shard3; do \
                  SPLIT_INSTANCE=$$instance SPLIT_LEFS='$(CELL_LEFS) $(RAM_LEFS)' SPLIT_LIBS='$(call cell_libs,SS) $(RAM_LIBS)' \
                  SPLIT_TOP_NETLIST=$(1)/layout/final.v SPLIT_SHARD_NETLIST=$(2)/layout/final.v \
                  SPLIT_TOP_SPEF=$(1)/parasitics/SS.spef SPLIT_SHARD_SPEF=$(2)/parasitics/SS.spef SPLIT_SDC=$(3) \
-                 SPLIT_OUT=$(4)/$$instance.tsv $(PNR_RUN) -log $(4)/$$instance.log flow/budgets/split.tcl || exit 1; \
-                 grep -q '^SPLIT written' $(4)/$$instance.log || exit 1; done && \
-               python3 flow/budgets/summary.py --constraints constraints/nrt_shard_1150.func.sdc $(4)/u_shard*.tsv \
-                 > $(4)/summary.txt && cat $(4)/summary.txt
+                 SPLIT_OUT=$(strip $(4))/$$instance.tsv $(PNR_RUN) -log $(strip $(4))/$$instance.log flow/budgets/split.tcl || exit 1; \
+                 grep -q '^SPLIT written' $(strip $(4))/$$instance.log || exit 1; done && \
+               python3 flow/budgets/summary.py --constraints constraints/nrt_shard_1150.func.sdc $(strip $(4))/u_shard*.tsv \
+                 > $(strip $(4))/summary.txt && cat $(strip $(4))/summary.txt
 
 # On release 1.2's layouts, from which the grade's budgets were derived
 budgets-1150:
@@ -25,14 +25,29 @@ budgets-1150-grade:
 	  $(BUILD)/budgets_1150/grade)
 
 # Release 1.2's shard and top timed, and their drop analysed, against the grade's limits, budgets and memory
-# power, and flat timing of release 1.2 at 870 ps. The flat timing is a measurement here: it misses at 870 ps,
-# and only a missing class table fails the target.
+# power, and flat timing of release 1.2 at 870 ps. These are measurements: the top's run and the flat timing
+# miss at 870 ps, so a verdict of FAIL is taken, but an error or a missing report or class table is not.
+# The top's drop counts each shard with the power that the shard's run measured on release 1.2's shard,
+# stated in a configuration written here, since sign-off takes a block's power from the block's run only
+# where that run read the same GDS as the top's shard views, and the grade's configuration names the
+# grade's shard run.
 RETIME_OUT := $(SIGNOFF_RUNS)/retime_1.2
 retime-1.2-1150:
-	signoff run signoff/nrt_shard_1150.toml --only timing,ir -D build=build -j $(SIGNOFF_JOBS) --out $(RETIME_OUT)_shard
-	signoff run signoff/nrt_top_1150.toml --only timing,ir -D top_layout=build/top/orfs/results/asap7/nrt_top/eco2 \
+	signoff run signoff/nrt_shard_1150.toml --only timing,power,ir -D build=build -j $(SIGNOFF_JOBS) \
+	  --out $(RETIME_OUT)_shard; test $$? -le 1
+	test -s $(RETIME_OUT)_shard/report.json
+	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(RETIME_OUT)_shard/report.json > $(RETIME_OUT)_shard.mw
+	{ echo '# written by make retime-1.2-1150: the grade'"'"'s top configuration, with the power that the shard'"'"'s run'; \
+	  echo '# measured on release 1.2'"'"'s shard at 870 ps in place of the grade'"'"'s shard run'; \
+	  echo 'include = "signoff/nrt_top_1150.toml"'; echo '[power]'; \
+	  echo "macro_mw.nrt_shard = $$(cat $(RETIME_OUT)_shard.mw)"; } > $(RETIME_OUT)_top.toml
+	signoff run $(patsubst $(NRT_ROOT)/%,%,$(RETIME_OUT))_top.toml --only timing,ir \
+	  -D top_layout=build/top/orfs/results/asap7/nrt_top/eco2 \
 	  -D shard_views=build/shard/abstract -D shard_lef=build/top/shard_lef/nrt_shard.lef \
-	  -D shard_gds=build/shard/orfs/results/asap7/nrt_shard/eco/6_final.gds -j $(SIGNOFF_JOBS) --out $(RETIME_OUT)_top
+	  -D shard_gds=build/shard/orfs/results/asap7/nrt_shard/eco/6_final.gds -j $(SIGNOFF_JOBS) \
+	  --out $(RETIME_OUT)_top; test $$? -le 1
+	test -s $(RETIME_OUT)_top/report.json
 	rm -f $(BUILD)/g1150_retime/flat_timing/classes.rst
 	$(MAKE) check-flat-timing FLAT_SDC_PREFIX=constraints/nrt_top_1150 FLAT_OUT=$(BUILD)/g1150_retime/flat_timing \
 	  || test -s $(BUILD)/g1150_retime/flat_timing/classes.rst
