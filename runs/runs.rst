@@ -523,3 +523,97 @@ the one of its run 1) and passed all three levels and every own check (``release
 The release run of release 1.2, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
 commit de6b4ff, rebuilt the shard, release 1.0's top and both ECOs exactly (release 1.2's final DEF
 equals the one of its run 1) and passed all four levels and every own check (``release_1.2.rst``).
+
+1.15 GHz speed grade
+--------------------
+
+The grade's rows are timed at ``clk_core`` 870 ps against its own limits. The first re-times release
+1.2's layouts without changing them, so its cells are release 1.2's, and its slack is flat timing's.
+The grade's global routes ended with one track of overflow on one gcell edge at each level, which
+detailed routing cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - release 1.2's shard and top at 870 ps
+     - flat, both levels
+     - -54.6
+     - -845.5
+     - +11.5
+     -
+     -
+     - 37,854 in all
+     - ``g1150/01_retime_release_1.2.rst``: shard's own sign-off +10.7, top's own -60.4, IR summed
+       1.567% VDD and 1.392% VSS
+   * - grade shard, run 1
+     - routed, sign-off timing
+     - +42.6
+     - 0
+     - +21.7
+     - 1
+     - 0
+     - 6,967 placed
+     - ``g1150/02_layout.rst``
+   * - grade top, run 3
+     - routed, sign-off timing
+     - -8.4
+     - -32.4
+     - +14.6
+     - 1
+     - 0
+     -
+     - ``g1150/02_layout.rst``: flat -14.9, spare tie slew
+   * - grade top, run 4
+     - routed, sign-off timing
+     - +23.5
+     - 0
+     - +14.4
+     - 1
+     - 0
+     -
+     - ``g1150/02_layout.rst``: clock slew 61.4 ps at TT, flat -19.4
+   * - grade top, run 5
+     - routed, sign-off timing
+     - +19.7
+     - 0
+     - +14.6
+     - 1
+     - 0
+     - 12,273 placed
+     - ``g1150/02_layout.rst``: flat +20.3 / +14.6
+   * - grade top, run 6 (1.06 GHz rule)
+     - routed, sign-off timing
+     - -10.8
+     -
+     - +14.8
+     - 1
+     -
+     -
+     - ``g1150/02_layout.rst``: flat -10.9
+   * - grade shard, whole sign-off
+     - signed off
+     - +42.6
+     - 0
+     - +21.7
+     - 1
+     - 0
+     - 6,967 placed, 2,897 synthesized
+     - ``g1150/03_signoff.rst``: SIGNOFF PASS, 28 passed
+   * - grade top, whole sign-off
+     - signed off
+     - +19.7
+     - 0
+     - +14.6
+     - 1
+     - 0
+     - 12,273 placed, 5,306 synthesized
+     - ``g1150/03_signoff.rst``: SIGNOFF PASS, 31 passed

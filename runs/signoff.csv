@@ -13,6 +13,20 @@ nrt_shard,setup_slack_ns,0.062368
 nrt_shard,synth_cells,2915
 nrt_shard,timed_endpoints,6094
 nrt_shard,wire_length_um,155671
+nrt_shard_1150,bench_latency_cycles,11
+nrt_shard_1150,bench_lookup_rate_gps,1.1494
+nrt_shard_1150,cell_area_um2,827.998
+nrt_shard_1150,core_area_um2,22992.1
+nrt_shard_1150,die_area_um2,22992.1
+nrt_shard_1150,excepted_endpoints,0
+nrt_shard_1150,exceptions,3
+nrt_shard_1150,hold_slack_ns,0.021719
+nrt_shard_1150,period_ns,0.87
+nrt_shard_1150,power_mw,52.7694
+nrt_shard_1150,setup_slack_ns,0.042623
+nrt_shard_1150,synth_cells,2897
+nrt_shard_1150,timed_endpoints,6094
+nrt_shard_1150,wire_length_um,159053
 nrt_top,bench_latency_cycles,11
 nrt_top,bench_lookup_rate_gps,1.0604
 nrt_top,cell_area_um2,1513.78
@@ -29,6 +43,22 @@ nrt_top,setup_slack_ns,0.013158
 nrt_top,synth_cells,5129
 nrt_top,timed_endpoints,10616
 nrt_top,wire_length_um,279865
+nrt_top_1150,bench_latency_cycles,11
+nrt_top_1150,bench_lookup_rate_gps,1.1494
+nrt_top_1150,cell_area_um2,1567.31
+nrt_top_1150,core_area_um2,119290
+nrt_top_1150,die_area_um2,119290
+nrt_top_1150,die_aspect,1.38235
+nrt_top_1150,excepted_endpoints,1684
+nrt_top_1150,exceptions,24
+nrt_top_1150,hold_slack_ns,0.014558
+nrt_top_1150,max_delays_ns,5.87
+nrt_top_1150,period_ns,0.87
+nrt_top_1150,power_mw,235.125
+nrt_top_1150,setup_slack_ns,0.019706
+nrt_top_1150,synth_cells,5306
+nrt_top_1150,timed_endpoints,10752
+nrt_top_1150,wire_length_um,290297
 nrt_top_eco1,bench_latency_cycles,11
 nrt_top_eco1,bench_lookup_rate_gps,1.0604
 nrt_top_eco1,cell_area_um2,1550.82
