@@ -10,8 +10,9 @@ how the views were made, and what the chip must provide around the block. The po
 specified in the Ucluelet-NRT interface specification, and the readable pin positions are in the
 pipe pin orders.
 
-This page describes release 1.2. Its top is release 1.1's routed top with a metal-only ECO, which
-adds ``IF_CAPTURE.overrun`` and a new ``ID`` (section Changes from release 1.1). Release 1.1 was
+This page describes release 1.2 and, in section The 1.15 GHz grade, release 1.3's faster grade of
+the same block. Release 1.2's top is release 1.1's routed top with a metal-only ECO, which adds
+``IF_CAPTURE.overrun`` and a new ``ID`` (section Changes from release 1.1). Release 1.1 was
 release 1.0's routed top with one functional ECO (section Changes from release 1.0). The figures on
 this page come from the final layouts, as a clean checkout builds them, and their whole sign-off runs
 (the shard's run 10 and release 1.2's first run), and from ``make handoff-arcs`` and the project's
@@ -215,6 +216,74 @@ nrt_shard  scan outputs        +244.02 ps   +243.89 ps   +53.36 ps    +53.36 ps 
 
 The shard's largest differences lie in hold at SS, where its reference's early arrival lies
 0.24 ps before sign-off's register.
+
+The 1.15 GHz grade
+==================
+
+Release 1.3 adds a second speed grade of the block, with release 1.2's function at ``clk_core``
+870 ps (1.149 G lookups/s). It is laid out on its own from release 1.2's sources and signed off as
+``nrt_shard_1150`` and ``nrt_top_1150`` (sign-off runs of 2026-12-26, recorded in
+``runs/signoff.csv``). ``make handoff-1150`` writes its views into ``build/g1150/handoff/``, and the
+LEF, Liberty and pin orders are committed in ``handoff/1150/``. The grade drops into the 1.06 GHz
+block's place, so the chip can take either grade without changing its floorplan.
+
+What the chip sees as the same:
+
+* the outline, 406.08 x 293.76 um, and the LEF, byte for byte (``make own-checks-1150`` compares it
+  with release 1.0's, and the grade's sign-off holds it equal to ``handoff/nrt_top.lef``);
+* the pipe pin orders, byte for byte, and every port and pin position;
+* the register map, ``ID`` included, the latency of 11 cycles and the management port's timing;
+* the supply pins on the M9 straps and the bump pattern that the drop analysis assumes;
+* the scan ports, the nine chains with their clocks, and the test modes.
+
+What differs:
+
+=========================  =================================  =================================
+Item                       Release 1.2                        1.15 GHz grade
+=========================  =================================  =================================
+``clk_core``               943 ps                             870 ps
+pipe budgets outside       615 ps each way                    565.5 ps each way
+top's register mean, SS    458.4 ps from the pin              474.7 ps from the pin
+top's register mean, FF    263.3 ps                           273.1 ps
+power at TT, workload      217.0 mW                           235.1 mW
+static drop, summed        1.45% VDD, 1.29% VSS               1.55% VDD, 1.39% VSS
+scan chains 0 to 7         489 to 522 flops                   493 to 495 flops
+spare cells                115 free of 128, in eight clusters 128 free, spread over their regions
+SLVT share of the block    8.0%                               11.3%
+views                      ``handoff/``                       ``handoff/1150/``
+=========================  =================================  =================================
+
+The shards' own layout differs too, and their clock pins are no longer all at the top's mean: the
+grade clocks each shard from its own paths across its boundary, up to 60 ps early. That is inside the
+block, and the chip sees it only through the model's arcs.
+
+The block model's worst arcs of each port group, release 1.2 beside the grade, at SS (``make
+handoff-grade-arcs``, on both grades' final layouts; budget slack against each grade's own budgets,
+with the instance derated as under Clocks):
+
+==================  ======================  ===========  ===========  ==============  ==============
+Ports               Check                   Arc 1.2      Arc grade    Slack 1.2       Slack grade
+==================  ======================  ===========  ===========  ==============  ==============
+pipe 0 inputs       setup                   -219.6       -263.6       61.2            65.4
+pipe 1 outputs      clock to output, late   734.9        716.7        23.5            34.4
+pipe 2 outputs      clock to output, late   711.1        722.0        47.2            29.2
+pipe 3 inputs       hold                    344.2        391.4        106.2           75.2
+management inputs   setup                   213.2        109.0        2670.2          2735.6
+==================  ======================  ===========  ===========  ==============  ==============
+
+The grade's thinnest budget slack is pipe 2's outputs at 29.2 ps (late clock to output 722.0 ps
+against 870 + 474.7 - 28 - 565.5 = 751.2 ps). At FF its thinnest hold slack is 29.5 ps, at pipe 3's
+outputs. Every port arc of the grade's model lies within 3 ps of flat timing of the grade
+(``make own-checks-1150``), with the instance derated 5%, as for release 1.2.
+
+To take the grade, the chip swaps the whole set of views: GDS, flat netlist, SPEF, Liberty and SDC
+from ``make handoff-1150``, with the LEF and pin orders unchanged. It clocks ``clk_core`` at 870 ps
+and times the pipe forwarding stages against the grade's Liberty with the 565.5 ps budgets. The
+memories' power for the grade's drop analysis is 3.26 mW for each 256x128 and 2.17 mW for each
+256x64, the same energy per access as release 1.2's powers at 943 ps. Scan patterns must be made on
+the grade's own netlist, since its chains hold other flops in another order. The grade was not
+timed at 943 ps, so a chip that runs it at the slower clock relies on its 870 ps sign-off alone.
+
 
 Changes from release 1.1
 ========================

@@ -1026,6 +1026,12 @@ top, own logic   10,000       5,158        11,766       4 x 256x64
 whole block      82,000       16,818       37,854       36
 ===============  ===========  ===========  ===========  =================  ======================
 
+The 1.15 GHz grade synthesized 2,897 cells in the shard and 5,306 at the top, and placed 6,967 and
+12,273, 40,141 in the block (sign-off run 1 of each of its levels, and ``make check-slvt``). Against
+release 1.2 that is 445 more placed cells in the shard and 507 more at the top, where the grade's
+128 spares have a tie cell each (release 1.2's eight groups had one tie each). The shard's
+utilization went from 52.8% to 52.9% routed.
+
 The function is complete at 2,048 entries per shard, the largest size that the requirements
 allow, and still comes to less than half the estimate. The top's synthesis times the paths into the
 shards by the shard's view, so its count moves a little with the shard's layout (5,084 cells

@@ -632,6 +632,33 @@ Not covered in release 1.2
   ``test=errors`` in the simulator outside make (2026-12-26).
 
 
+The 1.15 GHz grade
+==================
+
+The grade runs release 1.2's RTL and testbench unchanged. Its configurations take release 1.2's
+twelve bench runs at the shard level and at the top, and sign-off adds the first clock's period
+to every run (``+period_ns=0.87``), so the bench drives ``clk_core`` at 870 ps and the workload
+measures one lookup per cycle at that clock. The three faults of release 1.2's ``overrun`` logic
+are listed in the grade's top configuration too, and were caught at 870 ps.
+
+==============================  ================  ================
+Figure (sign-off run 1)         ``nrt_shard_1150``  ``nrt_top_1150``
+==============================  ================  ================
+bench runs passed               12 of 12          12 of 12
+lookup rate (test=workload)     1.1494 G/s        1.1494 G/s
+latency, every run              11 cycles         11 cycles
+lines and branches covered      100%, 100%        100%, 100%
+mutants caught, all modules     26 of 30          29 of 30
+mutants caught, control logic   18 of 20          19 of 20
+gate simulation                 passed            passed
+faults of release 1.2 caught    not listed        3 of 3
+==============================  ================  ================
+
+The grade's function runs are not in CI, which runs the same bench at 943 ps on release 1.2's
+sources; CI runs the grade's ``lock`` and ``design`` groups only. Scan shift through every chain
+and the four-state reset runs on the grade's routed netlists are in ``make own-checks-1150``.
+
+
 What is not covered
 ===================
 
