@@ -638,5 +638,12 @@ whole runs, and the project's own checks pass on release 1.2's layouts:
 * no mask below M1 and none of V7 to M9 changed against release 1.1 (``make check-mask-layers``)
 * the summed drop, SLVT share, scan shift and four-state reset runs as above.
 
+The 1.15 GHz grade's shard and top gave SIGNOFF PASS in their whole runs as well, and every own
+check passes on the grade's layouts (``make own-checks-1150``): flat timing at +20.3 ps setup (SS)
+and +14.6 ps hold (FF) in ``func`` and +137.1 ps and +14.6 ps in ``shift``, the block's Liberty
+arcs within 3 ps of flat timing, the hand-off SDC within its bounds, and LEF and pin orders equal to
+release 1.0's.
+
 The shard's pin budgets against flat timing in all four positions are in the shard pin budgets
-document.
+document (release 1.2's). The grade's shard budgets and their measured split are in the
+specification's section on release 1.3.
