@@ -42,8 +42,9 @@ def read(path):
 before = read(arguments.before)
 after = read(arguments.after)
 first, second = arguments.names
+prefix = f"{arguments.what} " if arguments.what else ""
 lines = [arguments.title, "=" * len(arguments.title), "",
-         f"Worst slack in ps of each class of flat timing, {arguments.what} {first} beside {arguments.what} {second}, as "
+         f"Worst slack in ps of each class of flat timing, {prefix}{first} beside {prefix}{second}, as "
          "make check-flat-timing wrote it for each (written by scripts/compare_classes.py).", "",
          ".. list-table::", "   :header-rows: 1", "", "   * - Class"]
 for column in COLUMNS:

@@ -27,6 +27,11 @@ synthesized, placed cells         2,897, 6,967      5,306, 12,273     2,915, 6,5
 utilization                       52.9% routed                        52.8% routed
 ================================  ================  ================  ================
 
+Flat timing by class and instance at SS and FF in both modes, release 1.2's layouts at 870 ps beside
+the grade's, is in ``03_signoff_classes.rst`` (``scripts/compare_classes.py`` on the two runs' class
+tables). The home answers from ``u_shard0`` went from -54.5 to +80.4 ps, the pipe inputs from -18.6
+to +29.9 ps, and the thinnest class is now the pipe outputs at +20.3 ps.
+
 Shard::
 
     signoff 1.6d: nrt_shard_1150 (block, asap7); logs in /var/cache/nrt/build/signoff/nrt_shard_1150
