@@ -76,15 +76,16 @@ check-floorplan-shard-placed:
 
 # Whole sign-off of the grade: the shard first, since the top's levels check needs its passing run on the
 # same GDS, then the top, then the own checks. The views that each configuration's rebuilt check holds
-# are built ahead of its run.
+# and the patched sources that the bench reads are prerequisites too, given in scripts/release.mk, whose
+# lists of views are read after this file.
 .PHONY: signoff-grade signoff-shard-grade signoff-top-grade
 signoff-grade:
 	$(MAKE) signoff-shard-grade
 	$(MAKE) signoff-top-grade
 	$(MAKE) own-checks-$(NRT_GRADE)
 
-signoff-shard-grade: gds-shard abstract-shard $(addprefix $(HANDOFF)/,$(HANDOFF_SHARD_VIEWS_BUILT))
+signoff-shard-grade: gds-shard abstract-shard
 	signoff run $(SHARD_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_shard_$(NRT_GRADE)
 
-signoff-top-grade: gds-top $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
+signoff-top-grade: gds-top
 	signoff run signoff/nrt_top_$(NRT_GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_top_$(NRT_GRADE)

@@ -46,6 +46,12 @@ HANDOFF_SHARD_VIEWS_BUILT := nrt_shard.lef $(foreach corner,$(HANDOFF_CORNERS),n
 HANDOFF_TOP_VIEWS_BUILT := nrt_top.lef $(foreach corner,$(HANDOFF_CORNERS),nrt_top_$(corner).lib) nrt_top_pin_order.csv
 HANDOFF_VIEWS := $(HANDOFF_TOP_VIEWS_BUILT) $(HANDOFF_SHARD_VIEWS_BUILT)
 
+# A grade's sign-off runs (scripts/grade.mk) read the patched sources in the bench and hold these views
+ifneq ($(NRT_GRADE),)
+signoff-shard-grade: $(ECO2)/src.done $(addprefix $(HANDOFF)/,$(HANDOFF_SHARD_VIEWS_BUILT))
+signoff-top-grade: $(ECO2)/src.done $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
+endif
+
 # Release 1.0's views, from its routed top and its own sign-off run
 HANDOFF_1.0 := $(BUILD)/handoff_1.0
 HANDOFF_1.0_VARS = HANDOFF=$(HANDOFF_1.0) HANDOFF_LAYOUTS='$(TOP)/gds.done $(SHARD)/gds.done' \
