@@ -45,7 +45,8 @@ $(eval $(call content_stamp,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_RTL_PATCHES) $(
 $(TOP)/stamps/synth: $(TOP_SOURCES_DONE)
 $(TOP_NETLIST): $(TOP)/stamps/synth | $(TOP_SHARD_LEF)
 	$(call synthesize,nrt_top,$(TOP_SOURCES),$(TOP_SDC),$(TOP)/synth,nrt_shard,$(TOP_MACRO_LIBS),$(KIT_TECH_LEF) $(TOP_MACRO_LEFS))
-$(TOP)/synth.done: $(TOP_NETLIST) $(TOP)/flow.sdc $(TOP_SHARD_LEF)
+# The stock synthesis step reads the shard's views of both corners of the flow.
+$(TOP)/synth.done: $(TOP_NETLIST) $(TOP)/flow.sdc $(TOP_SHARD_LEF) $(SHARD_VIEWS)/nrt_shard_slow.lib $(SHARD_VIEWS)/nrt_shard_fast.lib
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP)/flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
