@@ -617,3 +617,9 @@ detailed routing cleared.
      - 0
      - 12,273 placed, 5,306 synthesized
      - ``g1150/03_signoff.rst``: SIGNOFF PASS, 31 passed
+
+The release of 1.3 was checked in two runs on clean checkouts: ``make signoff SIGNOFF_FLAGS=--release``
+on commit 4d44805 passed the 1.06 GHz block's four configurations and their own checks and stopped at
+the grade's shard run, whose prerequisites were missing; ``make signoff-1150 SIGNOFF_FLAGS=--release``
+on commit 5e683be passed both of the grade's levels and every own check on the grade, with the grade's
+final DEFs equal to those of its run 1 (``release_1.3.rst``).

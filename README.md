@@ -1,7 +1,7 @@
 # Ucluelet-NRT
 
 Ucluelet-NRT is the cross-pipe neighbor rewrite table of a four-pipe router, built in ASAP7
-at 1.06 GHz. Each of four packet pipes sends a 13-bit next-hop index in its own slot, and
+at 1.06 GHz, with a 1.15 GHz speed grade of the same block. Each of four packet pipes sends a 13-bit next-hop index in its own slot, and
 11 cycles later gets back a 128-bit rewrite header (destination MAC, source MAC, 802.1Q
 tag) and a miss flag, so the block resolves one lookup per cycle. The neighbor table
 (2,048 entries per shard, 8,192 in all) is split over four instances of one shard
@@ -17,6 +17,58 @@ centre), the spine with the interface memories and header assembly, and the edge
 the pipe port registers. The routed shard is in [doc/images/nrt_shard.png](doc/images/nrt_shard.png),
 the cells of release 1.1's ECO in [doc/images/nrt_top_eco1.png](doc/images/nrt_top_eco1.png), and
 the spares that release 1.2 used in [doc/images/nrt_top_eco2.png](doc/images/nrt_top_eco2.png).
+
+## Release 1.3: the 1.15 GHz speed grade
+
+Release 1.3 adds a faster speed grade of the block: release 1.2's function, one lookup per cycle at
+`clk_core` 870 ps (1.149 G lookups/s), built from the same sources as two levels of its own,
+`nrt_shard_1150` and `nrt_top_1150`, beside the 1.06 GHz block, which is built and signed off as
+before. `make NRT_GRADE=1150 ...` runs the same rules and scripts with the grade's settings
+(`flow/grade_1150.mk`). The grade drops into the 1.06 GHz block's place on the chip: the same outline,
+block LEF and pipe pin orders (byte for byte), ports, register map, latency and scan ports. Its shard
+budgets were derived again at 870 ps from flat timing, each shard's clock is set from its own paths
+across the boundary, and no RTL change or timing exception was needed
+([runs/g1150/02_layout.rst](runs/g1150/02_layout.rst)). The routed grade is in
+[doc/images/nrt_top_1150.png](doc/images/nrt_top_1150.png) and
+[doc/images/nrt_shard_1150.png](doc/images/nrt_shard_1150.png); the integration notes, section
+The 1.15 GHz grade, say what the chip sees as the same and what differs.
+
+Both levels of the grade are signed off, and flat timing across both closes at SS and FF. Its
+release was checked from clean checkouts with an empty home folder in two runs
+([runs/release_1.3.rst](runs/release_1.3.rst)): `make signoff SIGNOFF_FLAGS=--release` on commit
+4d44805 gave SIGNOFF PASS for `nrt_shard`, `nrt_top`, `nrt_top_eco1` and `nrt_top_eco2` with every
+own check on release 1.2, then stopped at the grade, whose sign-off targets lacked two
+prerequisites; with those fixed, `make signoff-1150 SIGNOFF_FLAGS=--release` on commit 5e683be gave
+SIGNOFF PASS for `nrt_shard_1150` and `nrt_top_1150` with every own check on the grade, in 52
+minutes. Every final DEF of both runs equals the one signed off in the working tree. One
+`make signoff` over all six configurations from one clean checkout has not run since the fixes.
+
+| target (grade's limits) | release 1.2 (943 ps) | 1.15 GHz grade (870 ps) | run |
+| --- | --- | --- | --- |
+| lookup rate, one per cycle | 1.0604 G/s | 1.1494 G/s (goal 1.149) | bench run `test=workload` at the grade's period |
+| fixed latency, at most 14 cycles | 11 | 11 | bench run `test=latency` |
+| setup at SS with OCV | shard +62.4 ps, top +12.6 ps, flat +4.9 ps | shard +42.6 ps, top +19.7 ps, flat +20.3 ps | whole sign-off of each level; `make own-checks-1150` |
+| hold at SS and FF | shard +20.5 ps, top +10.3 ps, flat +11.5 ps | shard +21.7 ps, top +14.6 ps, flat +14.6 ps | as above |
+| scan shift at 100 MHz | flat +121.2 ps setup, +11.5 ps hold | flat +137.1 ps, +14.6 ps; all nine chains shifted | as above; `make scan-shift` |
+| pipe budgets, 65% of the period | 615 ps; thinnest model slack 23.5 ps | 565.5 ps; thinnest model slack 29.2 ps | `make handoff-grade-arcs` |
+| static IR drop 2.5% per rail (0.5% shard, 2.0% top) | 1.45% VDD, 1.29% VSS summed | 1.55% VDD, 1.39% VSS summed, memories at 3.26 and 2.17 mW | sign-off `ir`, `make check-ir` |
+| SLVT at most 32% of cells | 8.0% of the block | 11.3% (shard 8.3%, top 18.0%) | `make check-slvt` |
+| outline, drop-in | 406.08 x 293.76 um | the same; LEF and pin orders equal release 1.0's | `make own-checks-1150`, sign-off `rebuilt` |
+| shard outline and utilization 52% | 22,992 um2, 52.8% routed | the same outline, 52.9% routed | shard sign-off, `make own-checks-1150` |
+| chains balanced within 1% | 489 to 522 flops (chains 0 to 7) | 493 to 495 flops; chain 8 holds the 87 `clk_mgmt` flops alone | `make check-scan-balance` |
+| cells (estimate 18,000 a shard, 10,000 top) | 2,915 and 5,158 synthesized; 6,522 and 11,766 placed | 2,897 and 5,306 synthesized; 6,967 and 12,273 placed | sign-off `size`, `make check-slvt` |
+| coverage, mutants | 100%; top 29/30, 19/20, shard 26/30, 18/20 | 100%; top 29/30, 19/20, shard 26/30, 18/20 | sign-off `coverage`, `mutants` |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
+
+The figures come from the whole sign-off runs of the grade (shard run 1 and top run 1, recorded in
+`runs/signoff.csv` at commit 4d44805) and from `make own-checks-1150` on the same layouts
+([runs/g1150/03_signoff.rst](runs/g1150/03_signoff.rst)). Release 1.2's layouts timed at 870 ps had
+missed by 54.6 ps in flat timing ([runs/g1150/01_retime_release_1.2.rst](runs/g1150/01_retime_release_1.2.rst)).
+Figures that rest on the memories' typical-only timing view or on their stated power are estimates.
+
+What the grade leaves open: chain 8 holds the 87 `clk_mgmt` flops alone, since no chain mixes
+clocks, so only the eight `clk_core` chains are balanced; the grade was not timed at 943 ps; and the
+release 1.2 items below (mutant survivors, counter saturation, memory abstracts) hold for the grade too.
 
 ## Release 1.2
 
@@ -114,7 +166,7 @@ levels ([runs/release_1.0.rst](runs/release_1.0.rst)). Its top is still built an
 | [doc/integration.rst](doc/integration.rst) | what chip integration needs: views, clocks, resets, power, test |
 | [doc/shard_pins.rst](doc/shard_pins.rst) | every shard pin's budget beside its flat slack in the four positions |
 | [doc/pin_order.rst](doc/pin_order.rst) | the pipe pin orders, written from the floorplan |
-| [handoff/](handoff/) | the committed views of release 1.2: block LEF and Liberty, shard abstract, pipe pin orders |
+| [handoff/](handoff/), [handoff/1150/](handoff/1150/) | the committed views of release 1.2 and of the 1.15 GHz grade: block LEF and Liberty, shard abstract, pipe pin orders |
 | [eco/nrt_top_eco1/](eco/nrt_top_eco1/), [eco/nrt_top_eco2/](eco/nrt_top_eco2/) | the RTL and testbench changes of releases 1.1 and 1.2, as patches to the released sources, applied in that order |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
@@ -127,8 +179,11 @@ one runs each step.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: functional sign-off (bench, mutants, coverage) of the shard, the top and release 1.2's ECO, the 1,024-entry bench runs of release 1.2's sources with their self-test, the shard through placement with its equivalence check, the early sign-off of both levels, and the floorplan check with its self-test; release 1.1's sources are locked, and its function groups run in its whole sign-off under `make signoff` |
-| `make signoff` | rebuilds the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 to GDS, runs the whole sign-off of `nrt_shard`, `nrt_top`, `nrt_top_eco1` and `nrt_top_eco2`, and the project's own checks on release 1.2; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make ci` | the test command: functional sign-off (bench, mutants, coverage) of the shard, the top and release 1.2's ECO, the 1,024-entry bench runs of release 1.2's sources with their self-test, the shard through placement with its equivalence check, the early sign-off of both levels, the floorplan check with its self-test, and for the 1.15 GHz grade the lock and design groups of both levels and its shard through global placement with the early sign-off and equivalence; release 1.1's sources are locked, and its function groups run in its whole sign-off under `make signoff`; the grade's function runs are release 1.2's bench at 870 ps, which would take CI past 20 minutes, so they run in `make signoff-1150` |
+| `make signoff` | rebuilds the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 to GDS, runs the whole sign-off of `nrt_shard`, `nrt_top`, `nrt_top_eco1` and `nrt_top_eco2`, and the project's own checks on release 1.2, then `make signoff-1150`; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-1150` | the 1.15 GHz grade alone: its shard and top built to GDS from release 1.2's sources, their whole sign-off (`nrt_shard_1150`, `nrt_top_1150`) and every own check on the grade (`make own-checks-1150`) |
+| `make handoff-1150`, `make handoff-views-1150` | the grade's hand-off views in `build/g1150/handoff/`, and its LEF, Liberty and pin orders copied into `handoff/1150/` |
+| `make retime-1.2-1150`, `make budgets-1150`, `make handoff-grade-arcs` | release 1.2's layouts timed at 870 ps; the split of every cross-level path between shard and top, from which the grade's shard budgets come; the grade's block model beside release 1.2's |
 | `make gds-eco1`, `make gds-eco2`, `make picture-eco2` | the ECO of release 1.1 on release 1.0's routed top, the metal-only ECO of release 1.2 on release 1.1's, and the picture of the spares it used |
 | `make own-checks` | SLVT share, summed IR drop, clock-path slew, flat timing, four-state reset runs, scan shift, the block model against flat timing, the pipe pin orders, the views against release 1.0's, the hand-off SDC against sign-off, and release 1.2's masks against release 1.1's |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.2 in `build/handoff/` (GDS, flat netlist, LEF, Liberty per corner, SPEF, SDC, pin orders), or release 1.1's and 1.0's in `build/handoff_1.1/` and `build/handoff_1.0/` |
