@@ -281,8 +281,10 @@ from ``make handoff-1150``, with the LEF and pin orders unchanged. It clocks ``c
 and times the pipe forwarding stages against the grade's Liberty with the 565.5 ps budgets. The
 memories' power for the grade's drop analysis is 3.26 mW for each 256x128 and 2.17 mW for each
 256x64, the same energy per access as release 1.2's powers at 943 ps. Scan patterns must be made on
-the grade's own netlist, since its chains hold other flops in another order. The grade was not
-timed at 943 ps, so a chip that runs it at the slower clock relies on its 870 ps sign-off alone.
+the grade's own netlist, since its chains hold other flops in another order. A chip may also clock the
+grade at 943 ps with the 1.06 GHz block's SDC and budgets: timed so (``make retime-1150-943``,
+sign-off's timing group and flat timing), the grade's shard has +63.2 ps of setup, its top +43.2 ps,
+flat timing +43.8 ps, and hold is as at 870 ps. Its power, drop and bench were not run at 943 ps.
 
 
 Changes from release 1.1

@@ -617,6 +617,15 @@ detailed routing cleared.
      - 0
      - 12,273 placed, 5,306 synthesized
      - ``g1150/03_signoff.rst``: SIGNOFF PASS, 31 passed
+   * - grade at 943 ps, both levels and flat
+     - routed, sign-off timing
+     - +43.2
+     - 0
+     - +14.6
+     -
+     -
+     -
+     - ``g1150/04_timing_at_943.rst``: shard +63.2 / +21.7, flat +43.8 / +14.6
 
 The release of 1.3 was checked in two runs on clean checkouts: ``make signoff SIGNOFF_FLAGS=--release``
 on commit 4d44805 passed the 1.06 GHz block's four configurations and their own checks and stopped at

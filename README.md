@@ -67,7 +67,9 @@ missed by 54.6 ps in flat timing ([runs/g1150/01_retime_release_1.2.rst](runs/g1
 Figures that rest on the memories' typical-only timing view or on their stated power are estimates.
 
 What the grade leaves open: chain 8 holds the 87 `clk_mgmt` flops alone, since no chain mixes
-clocks, so only the eight `clk_core` chains are balanced; the grade was not timed at 943 ps; and the
+clocks, so only the eight `clk_core` chains are balanced; at 943 ps only the grade's timing was run
+(`make retime-1150-943`: shard +63.2 ps, top +43.2 ps, flat +43.8 ps setup, hold unchanged,
+[runs/g1150/04_timing_at_943.rst](runs/g1150/04_timing_at_943.rst)), not its power, drop or bench; and the
 release 1.2 items below (mutant survivors, counter saturation, memory abstracts) hold for the grade too.
 
 ## Release 1.2
@@ -183,7 +185,7 @@ one runs each step.
 | `make signoff` | rebuilds the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 to GDS, runs the whole sign-off of `nrt_shard`, `nrt_top`, `nrt_top_eco1` and `nrt_top_eco2`, and the project's own checks on release 1.2, then `make signoff-1150`; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make signoff-1150` | the 1.15 GHz grade alone: its shard and top built to GDS from release 1.2's sources, their whole sign-off (`nrt_shard_1150`, `nrt_top_1150`) and every own check on the grade (`make own-checks-1150`) |
 | `make handoff-1150`, `make handoff-views-1150` | the grade's hand-off views in `build/g1150/handoff/`, and its LEF, Liberty and pin orders copied into `handoff/1150/` |
-| `make retime-1.2-1150`, `make budgets-1150`, `make handoff-grade-arcs` | release 1.2's layouts timed at 870 ps; the split of every cross-level path between shard and top, from which the grade's shard budgets come; the grade's block model beside release 1.2's |
+| `make retime-1.2-1150`, `make retime-1150-943`, `make budgets-1150`, `make handoff-grade-arcs` | release 1.2's layouts timed at 870 ps; the grade's layouts timed at 943 ps against the 1.06 GHz block's constraints; the split of every cross-level path between shard and top, from which the grade's shard budgets come; the grade's block model beside release 1.2's |
 | `make gds-eco1`, `make gds-eco2`, `make picture-eco2` | the ECO of release 1.1 on release 1.0's routed top, the metal-only ECO of release 1.2 on release 1.1's, and the picture of the spares it used |
 | `make own-checks` | SLVT share, summed IR drop, clock-path slew, flat timing, four-state reset runs, scan shift, the block model against flat timing, the pipe pin orders, the views against release 1.0's, the hand-off SDC against sign-off, and release 1.2's masks against release 1.1's |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.2 in `build/handoff/` (GDS, flat netlist, LEF, Liberty per corner, SPEF, SDC, pin orders), or release 1.1's and 1.0's in `build/handoff_1.1/` and `build/handoff_1.0/` |
