@@ -594,14 +594,15 @@ cycle after ``valid`` without a second failure, never set, without a reset, read
 Results of release 1.2
 ----------------------
 
-The figures come from ``signoff run signoff/nrt_top_eco2.toml --only
-lock,design,bench,mutants,coverage -j 4`` on 2026-12-26, on ``build/eco2/src`` made by
-``make eco2-src`` with the patches above.
+The figures come from the ECO's whole sign-off run 1 (``make signoff-eco2``, recorded in
+``runs/top/13_signoff_eco2_run1.txt``), which also ran the three faults and caught all three,
+and ran every run on the synthesized and the final netlist (gate
+simulation, 24 of 24 items).
 
 ==============================  ============
 Figure                          Release 1.2
 ==============================  ============
-bench runs passed               13 of 13
+bench runs passed               12 of 12
 lookup rate (test=workload)     1.0604 G/s
 latency, every run              11 cycles
 lines covered                   541 of 541
@@ -609,24 +610,29 @@ branches covered                213 of 213
 mutants caught, all modules     29 of 30
 mutants caught, control logic   19 of 20
 survivors                       20, 103
+gate simulation                 24 of 24
+faults caught                   3 of 3
 ==============================  ============
 
-``test=if_overrun`` ran 122,238 cycles with 98,851 lookups in 0.96 s, and the thirteen
-runs took 4.9 s of simulation together. The two survivors are release 1.0's mutants top 20
+Before the configuration left out the second random seed, the function checks (``signoff
+run signoff/nrt_top_eco2.toml --only lock,design,bench,mutants,coverage -j 4`` on
+2026-12-26, on ``build/eco2/src`` made by ``make eco2-src``) ran all thirteen runs: they
+passed, with the same coverage and mutant figures, and ``test=if_overrun`` ran 122,238
+cycles with 98,851 lookups in 0.96 s. That run's ``design`` check failed, because sign-off
+takes at most twelve runs of one bench. The two survivors are release 1.0's mutants top 20
 and top 103. None of the 50 drawn mutants falls in the ``overrun`` logic or its read-back,
-so the faults above stand in for them. The run's ``design`` check failed, because
-``designs/nrt_top_eco2.json`` lists 13 runs and sign-off takes at most 12.
+so the faults above stand in for them.
 
 Not covered in release 1.2
 --------------------------
 
-* The faults above were run by hand in the simulator, not by sign-off.
+* Sign-off's mutants do not reach the new logic. The three faults in ``tests/faults/``
+  are repeated by every whole sign-off run of release 1.2; the eight other faulty copies
+  were run once in the simulator and are not repeated.
 * As in release 1.1, each run places the timed cases at one phase between the clocks, no
   run lets a management reset cut off a write of 1 to ``valid``, and the random runs never
-  clear ``IF_CAPTURE``. With seeds 1 and 2 no interface row fails, so they read
-  ``overrun`` 0 only.
-* Gate simulation of release 1.2 has not run. It needs the synthesized and final netlists
-  of the ECO.
+  clear ``IF_CAPTURE``. With seed 1 no interface row fails, so it reads ``overrun`` 0
+  only.
 * The patched bench and RTL at 1,024 entries passed ``test=beyond_table``,
   ``test=random,seed=3``, ``test=if_capture``, ``test=if_overrun``, ``test=commands`` and
   ``test=errors`` in the simulator outside make (2026-12-26).
@@ -760,5 +766,6 @@ and 68,263 lookups, 8,192 of them in the sweep after the reset, and
 ``test=wait_saturation`` the next, with 76,157 cycles. On the same tree ``make
 bench-1024`` passed both of its runs (38,405 and 39,296 cycles) and ``make
 bench-1024-selftest`` saw both faulty copies fail. Gate simulation needs the synthesized
-and final netlists and was not part of these runs, so ``test=wait_saturation`` has not yet
-run on a netlist.
+and final netlists and was not part of these runs. It runs in every whole sign-off run of
+the top: in run 10 (``runs/top/09_signoff_run10.txt``) all eleven runs, ``test=wait_saturation``
+included, passed on both netlists (22 of 22 items).
