@@ -283,8 +283,9 @@ memories' power for the grade's drop analysis is 3.26 mW for each 256x128 and 2.
 256x64, the same energy per access as release 1.2's powers at 943 ps. Scan patterns must be made on
 the grade's own netlist, since its chains hold other flops in another order. A chip may also clock the
 grade at 943 ps with the 1.06 GHz block's SDC and budgets: timed so (``make retime-1150-943``,
-sign-off's timing group and flat timing), the grade's shard has +63.2 ps of setup, its top +43.2 ps,
-flat timing +43.8 ps, and hold is as at 870 ps. Its power, drop and bench were not run at 943 ps.
+sign-off's timing, power and ir groups, flat timing and the summed drop), the grade's shard has
++63.2 ps of setup, its top +43.2 ps, flat timing +43.8 ps, hold is as at 870 ps, the block draws
+217.1 mW and the summed drop is 1.431% (VDD) and 1.282% (VSS). Its bench was not run at 943 ps.
 
 
 Changes from release 1.1

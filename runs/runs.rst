@@ -625,7 +625,7 @@ detailed routing cleared.
      -
      -
      -
-     - ``g1150/04_timing_at_943.rst``: shard +63.2 / +21.7, flat +43.8 / +14.6
+     - ``g1150/04_timing_at_943.rst``: shard +63.2 / +21.7, flat +43.8 / +14.6, summed drop 1.431%
 
 The release of 1.3 was checked in two runs on clean checkouts: ``make signoff SIGNOFF_FLAGS=--release``
 on commit 4d44805 passed the 1.06 GHz block's four configurations and their own checks and stopped at

@@ -52,12 +52,14 @@ retime-1.2-1150:
 	$(MAKE) check-flat-timing FLAT_SDC_PREFIX=constraints/nrt_top_1150 FLAT_OUT=$(BUILD)/g1150_retime/flat_timing \
 	  || test -s $(BUILD)/g1150_retime/flat_timing/classes.rst
 
-# The grade's layouts timed against the 1.06 GHz block's limits and constraints at 943 ps, so that the
-# grade is shown to serve in the 1.06 GHz block's place at its clock as well. Sign-off's timing group runs
-# on configurations written here from the 1.06 GHz block's (release 1.2's top, the shard), with every path
-# changed to the grade's build, and flat timing of the grade's two levels runs with the 1.06 GHz block's
-# top constraints. These are measurements: a verdict of FAIL is taken, but an error or a missing report is
-# not, and the flat check's verdict stands as it is.
+# The grade's layouts timed, and their drop analysed, against the 1.06 GHz block's limits, constraints and
+# memory power at 943 ps, so that the grade is shown to serve in the 1.06 GHz block's place at its clock as
+# well. Sign-off's timing, power and ir groups run on configurations written here from the 1.06 GHz block's
+# (release 1.2's top, the shard), with every path changed to the grade's build; the top counts each shard
+# with the power that the shard's run measured, stated in a configuration of its own as for
+# retime-1.2-1150. Flat timing of the grade's two levels and the summed drop follow. These are
+# measurements: a verdict of FAIL is taken, but an error or a missing report is not, and the own checks'
+# verdicts stand as they are.
 RETIME_943 := $(SIGNOFF_RUNS)/retime_1150_943
 RETIME_943_PATHS := -e 's|build/shard/|build/g1150/shard/|g' -e 's|build/top/shard_lef/|build/g1150/top/shard_lef/|g' \
                     -e 's|build/eco2/synth/|build/g1150/top/synth/|g' \
@@ -68,13 +70,18 @@ retime-1150-943:
 	{ echo '# written by make retime-1150-943 from signoff/nrt_shard.toml: the grade'"'"'s shard'; \
 	  sed $(RETIME_943_PATHS) signoff/nrt_shard.toml; } > $(RETIME_943)_shard.toml
 	{ echo '# written by make retime-1150-943 from signoff/nrt_top_eco2.toml: the grade'"'"'s top'; \
-	  sed $(RETIME_943_PATHS) signoff/nrt_top_eco2.toml; } > $(RETIME_943)_top.toml
-	! grep -n '"build/\(shard\|top\|eco2\)/' $(RETIME_943)_shard.toml $(RETIME_943)_top.toml | grep -v '^[^:]*:[0-9]*:start ='
-	signoff run $(patsubst $(NRT_ROOT)/%,%,$(RETIME_943))_shard.toml --only timing -j $(SIGNOFF_JOBS) \
+	  sed $(RETIME_943_PATHS) signoff/nrt_top_eco2.toml; } > $(RETIME_943)_top_paths.toml
+	! grep -n '"build/\(shard\|top\|eco2\)/' $(RETIME_943)_shard.toml $(RETIME_943)_top_paths.toml | grep -v '^[^:]*:[0-9]*:start ='
+	signoff run $(patsubst $(NRT_ROOT)/%,%,$(RETIME_943))_shard.toml --only timing,power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(RETIME_943)_shard; test $$? -le 1
 	test -s $(RETIME_943)_shard/report.json
-	signoff run $(patsubst $(NRT_ROOT)/%,%,$(RETIME_943))_top.toml --only timing -j $(SIGNOFF_JOBS) \
+	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(RETIME_943)_shard/report.json > $(RETIME_943)_shard.mw
+	{ echo '# written by make retime-1150-943: the top with the power that the shard'"'"'s run measured'; \
+	  echo 'include = "$(patsubst $(NRT_ROOT)/%,%,$(RETIME_943))_top_paths.toml"'; echo '[power]'; \
+	  echo "macro_mw.nrt_shard = $$(cat $(RETIME_943)_shard.mw)"; } > $(RETIME_943)_top.toml
+	signoff run $(patsubst $(NRT_ROOT)/%,%,$(RETIME_943))_top.toml --only timing,power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(RETIME_943)_top; test $$? -le 1
 	test -s $(RETIME_943)_top/report.json
-	$(MAKE) check-flat-timing TOP_SIGNOFF_RUN=$(RETIME_943)_top SHARD_SIGNOFF_RUN=$(RETIME_943)_shard \
+	$(MAKE) check-flat-timing check-ir TOP_SIGNOFF_RUN=$(RETIME_943)_top SHARD_SIGNOFF_RUN=$(RETIME_943)_shard \
 	  FLAT_SDC_PREFIX=constraints/nrt_top FLAT_OUT=$(BUILD)/g1150_943/flat_timing

@@ -67,9 +67,9 @@ missed by 54.6 ps in flat timing ([runs/g1150/01_retime_release_1.2.rst](runs/g1
 Figures that rest on the memories' typical-only timing view or on their stated power are estimates.
 
 What the grade leaves open: chain 8 holds the 87 `clk_mgmt` flops alone, since no chain mixes
-clocks, so only the eight `clk_core` chains are balanced; at 943 ps only the grade's timing was run
-(`make retime-1150-943`: shard +63.2 ps, top +43.2 ps, flat +43.8 ps setup, hold unchanged,
-[runs/g1150/04_timing_at_943.rst](runs/g1150/04_timing_at_943.rst)), not its power, drop or bench; and the
+clocks, so only the eight `clk_core` chains are balanced; at 943 ps the grade's timing and drop were run
+(`make retime-1150-943`: shard +63.2 ps, top +43.2 ps, flat +43.8 ps setup, hold unchanged, summed
+drop 1.431% VDD, [runs/g1150/04_timing_at_943.rst](runs/g1150/04_timing_at_943.rst)), not its bench; and the
 release 1.2 items below (mutant survivors, counter saturation, memory abstracts) hold for the grade too.
 
 ## Release 1.2
