@@ -627,8 +627,10 @@ detailed routing cleared.
      -
      - ``g1150/04_timing_at_943.rst``: shard +63.2 / +21.7, flat +43.8 / +14.6, summed drop 1.431%
 
-The release of 1.3 was checked in two runs on clean checkouts: ``make signoff SIGNOFF_FLAGS=--release``
+The release of 1.3 was checked in three runs on clean checkouts: ``make signoff SIGNOFF_FLAGS=--release``
 on commit 4d44805 passed the 1.06 GHz block's four configurations and their own checks and stopped at
 the grade's shard run, whose prerequisites were missing; ``make signoff-1150 SIGNOFF_FLAGS=--release``
-on commit 5e683be passed both of the grade's levels and every own check on the grade, with the grade's
-final DEFs equal to those of its run 1 (``release_1.3.rst``).
+on commit 5e683be passed both of the grade's levels and every own check on the grade; and the release
+run, ``make signoff SIGNOFF_FLAGS=--release`` on commit 50371e8, gave SIGNOFF PASS for all six
+configurations with every own check on both blocks in 135 minutes, its six final DEFs equal to the
+signed-off ones (``release_1.3.rst``).

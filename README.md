@@ -33,15 +33,16 @@ across the boundary, and no RTL change or timing exception was needed
 [doc/images/nrt_shard_1150.png](doc/images/nrt_shard_1150.png); the integration notes, section
 The 1.15 GHz grade, say what the chip sees as the same and what differs.
 
-Both levels of the grade are signed off, and flat timing across both closes at SS and FF. Its
-release was checked from clean checkouts with an empty home folder in two runs
-([runs/release_1.3.rst](runs/release_1.3.rst)): `make signoff SIGNOFF_FLAGS=--release` on commit
-4d44805 gave SIGNOFF PASS for `nrt_shard`, `nrt_top`, `nrt_top_eco1` and `nrt_top_eco2` with every
-own check on release 1.2, then stopped at the grade, whose sign-off targets lacked two
-prerequisites; with those fixed, `make signoff-1150 SIGNOFF_FLAGS=--release` on commit 5e683be gave
-SIGNOFF PASS for `nrt_shard_1150` and `nrt_top_1150` with every own check on the grade, in 52
-minutes. Every final DEF of both runs equals the one signed off in the working tree. One
-`make signoff` over all six configurations from one clean checkout has not run since the fixes.
+Both levels of the grade are signed off, and flat timing across both closes at SS and FF. One
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10` on a clean checkout of commit 50371e8, with an
+empty home folder, built the shard, release 1.0's top, both ECOs and the grade's two levels to GDS
+and gave SIGNOFF PASS for
+`nrt_shard` (30 passed), `nrt_top` (31), `nrt_top_eco1` (33), `nrt_top_eco2` (33), `nrt_shard_1150`
+(30) and `nrt_top_1150` (32), with `rebuilt`, `record` and `lock` passing for all six and every own
+check passing on release 1.2's block and on the grade's, in 135 minutes
+([runs/release_1.3.rst](runs/release_1.3.rst), run 3). Every final DEF it built equals the one signed
+off in the working tree. Two earlier clean runs, which found two missing prerequisites of the grade's
+targets, are in the same record.
 
 | target (grade's limits) | release 1.2 (943 ps) | 1.15 GHz grade (870 ps) | run |
 | --- | --- | --- | --- |
