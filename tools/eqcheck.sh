@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of a netlist with the RTL: eqcheck.sh TOP RTL NETLIST OUT LIBS STAGES CLOCKS [HELD_INPUTS] [REMOVED_PORTS]
-# HELD_INPUTS are words NAME=VALUE.
+# HELD_INPUTS are words NAME=VALUE, and so are the RTL's DEFINES (environment).
 # A netlist with scan comes without the removed ports already.
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder of OUT with its inputs in OUT/in.
@@ -16,9 +16,11 @@ work=$(realpath "$out")
 
 lib_args=()
 for lib in $libs; do lib_args+=(--lib "$lib"); done
+define_args=()
+for define in ${DEFINES:-}; do define_args+=(-D "$define"); done
 remove_args=()
 for port in $removed; do remove_args+=(--remove-port "$port"); done
-${GATESYN:-gatesyn} ref --top "$top" "${lib_args[@]}" "${remove_args[@]}" --threads "$threads" \
+${GATESYN:-gatesyn} ref --top "$top" "${lib_args[@]}" "${remove_args[@]}" "${define_args[@]}" --threads "$threads" \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1
 
 cp "$netlist" "$work/in/net.v"

@@ -1,5 +1,5 @@
 # Synthesis of one level with gatesyn; the Makefile passes the level's inputs in the environment.
-#   NRT_TOP NRT_RTL NRT_SDC NRT_OUT NRT_LIBS NRT_MACRO_LIBS NRT_LEFS NRT_BLACKBOXES
+#   NRT_TOP NRT_RTL NRT_SDC NRT_OUT NRT_LIBS NRT_MACRO_LIBS NRT_LEFS NRT_BLACKBOXES NRT_DEFINES
 #   NRT_DONT_USE NRT_EFFORT NRT_LEAK_PRICE NRT_THREADS
 
 proc setting {name {default ""}} {
@@ -35,7 +35,11 @@ set blackboxes {}
 foreach box [setting NRT_BLACKBOXES] {
     lappend blackboxes -blackbox $box
 }
-read_rtl -top $top {*}$blackboxes {*}[setting NRT_RTL]
+set defines {}
+foreach define [setting NRT_DEFINES] {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$blackboxes {*}$defines {*}[setting NRT_RTL]
 read_sdc -read_dir /opt/signoff [setting NRT_SDC]
 
 synthesize -effort [setting NRT_EFFORT high] -stages $out/stages

@@ -21,13 +21,16 @@ SYNTH_DONT_USE = DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 # The leakiest twin costs this share more area, which holds SLVT under a third of the cells.
 SYNTH_LEAK_PRICE ?= 0.12
 
+# Defines of the RTL (NAME=VALUE words), which a derivative sets
+RTL_DEFINES ?=
+
 # $(call synthesize,TOP,RTL,SDC,OUT,BLACKBOXES,MACRO_LIBS,LEFS): recipe lines that
 # synthesize one level into OUT/TOP.v and print the run's timing note
 define synthesize
 	@mkdir -p $(4)
 	NRT_TOP='$(1)' NRT_RTL='$(2)' NRT_SDC='$(3)' NRT_OUT='$(4)' NRT_BLACKBOXES='$(5)' \
 	NRT_MACRO_LIBS='$(6)' NRT_LEFS='$(7)' NRT_LIBS='$(SYNTH_VT_LIBS)' NRT_DONT_USE='$(SYNTH_DONT_USE)' \
-	NRT_EFFORT='$(SYNTH_EFFORT)' NRT_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' NRT_THREADS='$(THREADS)' \
+	NRT_EFFORT='$(SYNTH_EFFORT)' NRT_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' NRT_THREADS='$(THREADS)' NRT_DEFINES='$(RTL_DEFINES)' \
 	$(GATESYN) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -40 $(4)/synth.log; exit 1; }
 	@grep -h -E 'FLOW-04[0-2]' $(4)/synth.log || true
 endef
@@ -53,7 +56,7 @@ PNR_RUN = $(LAYPNR) -threads $(THREADS) -exit -no_init
 
 # equivalence: EQUIV_RUN TOP RTL NETLIST OUT LIBS STAGES CLOCKS [HELD_INPUTS] [REMOVED_PORTS]
 EQCHECK ?= eqcheck
-EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) tools/eqcheck.sh
+EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) DEFINES='$(RTL_DEFINES)' tools/eqcheck.sh
 
 # simulation
 POPPY ?= poppy
