@@ -13,6 +13,7 @@ GRID_UM = 8.64
 HALF_TRACK = 0.024
 SHARD_UTILIZATION_MAX = 52.0
 SHARD_UTILIZATION_MIN = 48.0
+SHARD_MEMORIES = 8
 CHANNEL_MAX_UM = 12.0
 ASPECT_MIN = 1.2
 ASPECT_MAX = 1.6
@@ -211,7 +212,7 @@ def check_scan(report, level, components, nets):
     report.rule("scan chains", not loose, f"{chains} chains, {len(loose)} loose ends " + ", ".join(loose[:4]))
 
 
-def check_shard(report, box, components, pins, settings, sizes, classes):
+def check_shard(report, box, components, pins, settings, sizes, classes, memories, utilization_range):
     x0, y0, x1, y1 = box
     width, height = x1 - x0, y1 - y0
     area = width * height
@@ -221,12 +222,13 @@ def check_shard(report, box, components, pins, settings, sizes, classes):
     cell_area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in cells
                     if not re.match(r"(FILLER|DECAP)", item["master"]))
     utilization = 100.0 * (macro_area + cell_area) / area
-    report.rule("utilization", SHARD_UTILIZATION_MIN <= utilization <= SHARD_UTILIZATION_MAX,
+    lowest, highest = utilization_range
+    report.rule("utilization", lowest <= utilization <= highest,
                 f"{utilization:.1f}% of {area:.0f} um2 ({len(macros)} macros {macro_area:.0f} um2, "
-                f"{len(cells)} cells {cell_area:.0f} um2), wanted {SHARD_UTILIZATION_MIN} to {SHARD_UTILIZATION_MAX}%")
+                f"{len(cells)} cells {cell_area:.0f} um2), wanted {lowest} to {highest}%")
 
     # memories: mirrored pairs along the north edge, pins facing a shared channel
-    report.rule("memory count", len(macros) == 8, f"{len(macros)} memories")
+    report.rule("memory count", len(macros) == memories, f"{len(macros)} memories")
     rows = sorted(macros, key=lambda item: item["x"])
     pairs_ok = True
     details = []
@@ -237,7 +239,7 @@ def check_shard(report, box, components, pins, settings, sizes, classes):
         north = abs(left["y"] + left_height - y1) < 0.5 and abs(right["y"] + left_height - y1) < 0.5
         pairs_ok &= facing and north and 12.0 <= channel <= 14.5
         details.append(f"{left['orient']}/{right['orient']} channel {channel:.2f}")
-    report.rule("memory pairs", pairs_ok and len(rows) == 8,
+    report.rule("memory pairs", pairs_ok and len(rows) == memories,
                 "; ".join(details) + " (wanted FN/N, pins facing, flush north, channel 12 to 14.5 um)")
 
     # keep-outs: no cell inside a memory's halo
@@ -349,7 +351,17 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--memories", type=int, default=SHARD_MEMORIES,
+                        help=f"256x128 memories in the shard, in mirrored pairs (default {SHARD_MEMORIES})")
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("MIN", "MAX"),
+                        default=[SHARD_UTILIZATION_MIN, SHARD_UTILIZATION_MAX],
+                        help=f"placed shard utilization range in percent, memories included "
+                             f"(default {SHARD_UTILIZATION_MIN} {SHARD_UTILIZATION_MAX})")
     args = parser.parse_args()
+    if args.memories < 2 or args.memories % 2:
+        parser.error("--memories must be a positive even number, since the memories stand in pairs")
+    if args.utilization[0] > args.utilization[1]:
+        parser.error("--utilization takes the lower bound first")
     report = Report()
     try:
         sizes, classes = read_lef_sizes(args.lef)
@@ -358,7 +370,7 @@ def main():
         common(report, args.level, box, components, pins, settings, sizes, classes)
         check_scan(report, args.level, components, nets)
         if args.level == "nrt_shard":
-            check_shard(report, box, components, pins, settings, sizes, classes)
+            check_shard(report, box, components, pins, settings, sizes, classes, args.memories, args.utilization)
         else:
             check_top(report, box, components, pins, settings, sizes, classes)
             shard_lef = next((path for path in args.lef if "nrt_shard" in open(path, errors="replace").read()), None)
