@@ -12,11 +12,12 @@ SHELL := /bin/bash
 NRT_ROOT := $(CURDIR)
 BUILD := $(NRT_ROOT)/build
 
-# A speed grade builds its levels with the same rules into a folder of its own: make NRT_GRADE=1150 ...
-# takes the settings of flow/grade_1150.mk, and the 1.06 GHz block is the default.
+# A speed grade or a derivative builds its levels with the same rules into a folder of its own: make
+# NRT_GRADE=1150 ... takes the settings of flow/grade_1150.mk, make NRT_GRADE=4k ... those of
+# flow/derivative_4k.mk, and the 1.06 GHz block is the default.
 NRT_GRADE ?=
 ifneq ($(NRT_GRADE),)
-include flow/grade_$(NRT_GRADE).mk
+include $(firstword $(wildcard flow/grade_$(NRT_GRADE).mk flow/derivative_$(NRT_GRADE).mk) flow/grade_$(NRT_GRADE).mk)
 endif
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -90,7 +91,7 @@ SHARD_PLACE_SCRIPTS := $(addprefix flow/nrt_shard/,place_settings.tcl scan_stitc
 
 # synthesis
 $(eval $(call content_stamp,$(SHARD)/stamps/synth,$(SHARD_RTL) $(SHARD_SDC) $(SYNTH_SCRIPT) tools/tools.mk,\
-  '$(SYNTH_VT_LIBS)' '$(SYNTH_DONT_USE)' '$(SYNTH_EFFORT)' '$(SYNTH_LEAK_PRICE)'))
+  '$(SYNTH_VT_LIBS)' '$(SYNTH_DONT_USE)' '$(SYNTH_EFFORT)' '$(SYNTH_LEAK_PRICE)' $(if $(RTL_DEFINES),'defines $(RTL_DEFINES)')))
 $(SHARD_NETLIST): $(SHARD)/stamps/synth
 	$(call synthesize,nrt_shard,$(SHARD_RTL),$(SHARD_SDC),$(SHARD)/synth,,$(SHARD_MACRO_LIBS),$(KIT_TECH_LEF) $(SHARD_MACRO_LEFS))
 synth-shard: $(SHARD_NETLIST)

@@ -79,7 +79,8 @@ check-flat-timing:
 # are left out: they fire on the unknown start state before any reset.
 CHECK_SIM = $(SIM_RUN)
 XCHECK_RTL ?= $(ECO2_RTL)
-XCHECK_RUN = $(CHECK_SIM) $(SIM_NO_ASSERT) $(1) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+XCHECK_RUN = $(CHECK_SIM) $(SIM_NO_ASSERT) $(foreach define,$(RTL_DEFINES),$(SIM_DEFINE) $(define)) $(1) \
+             tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
              checks/icg_model.sv checks/ao22_model.sv checks/xcheck_tb.sv $(SIM_TOP) xcheck_tb
 xcheck: $(ECO2)/src.done
 	@mkdir -p $(CHECKS_OUT)

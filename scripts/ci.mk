@@ -51,9 +51,10 @@ early-top: $(CI_TOP_SYNTH)/nrt_top.v $(foreach corner,slow typical fast,$(CI_SHA
 # Floorplan targets of the placed shard and of the placed top. The shard is taken after detailed
 # placement, since global placement still lets cells overlap the memories.
 FLOORPLAN_CHECK = python3 checks/floorplan.py
+FLOORPLAN_SHARD_ARGS ?=
 check-floorplan-shard: $(SHARD)/place.figures
 	$(FLOORPLAN_CHECK) --level nrt_shard --def $(SHARD)/place.def --settings flow/nrt_shard/config.mk \
-	  --lef $(KIT_CELL_LEFS) $(SHARD_MACRO_LEFS)
+	  --lef $(KIT_CELL_LEFS) $(SHARD_MACRO_LEFS) $(FLOORPLAN_SHARD_ARGS)
 
 TOP_PLACED_DEF ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.def) $(BUILD)/top/nrt_top_place.def)
 check-floorplan-top:
@@ -65,7 +66,7 @@ check-floorplan-selftest: $(SHARD)/place.figures
 	@mkdir -p $(CI_OUT)
 	python3 scripts/bad_floorplan.py $(SHARD)/place.def $(CI_OUT)/bad_shard.def
 	if $(FLOORPLAN_CHECK) --level nrt_shard --def $(CI_OUT)/bad_shard.def --settings flow/nrt_shard/config.mk \
-	  --lef $(KIT_CELL_LEFS) $(SHARD_MACRO_LEFS) > $(CI_OUT)/bad_shard.txt; then \
+	  --lef $(KIT_CELL_LEFS) $(SHARD_MACRO_LEFS) $(FLOORPLAN_SHARD_ARGS) > $(CI_OUT)/bad_shard.txt; then \
 	  cat $(CI_OUT)/bad_shard.txt; echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	grep -q "FAIL  memory pairs" $(CI_OUT)/bad_shard.txt
 	grep -q "FAIL  pin sides" $(CI_OUT)/bad_shard.txt
@@ -73,11 +74,13 @@ check-floorplan-selftest: $(SHARD)/place.figures
 	@echo "the floorplan check fails on a turned memory, a pin on the wrong side and a cut chain, as it must"
 
 # The 1,024-entry build of the current release (release 1.2's patched sources), in simulation only.
-# Sign-off's mutants take the RTL at the size that design.json builds, so a bench of another size cannot
-# stand in its configuration, and these runs stand here instead.
+# The 4K derivative's sign-off bench runs beyond_table in place of release 1.2's random run at seed 1,
+# because sign-off takes at most twelve runs, so that run is made here at 1,024 entries. The landing runs
+# only the derivative's lock and design, so beyond_table and seed 3 stay here too.
 SMALL_TABLE_OUT := $(CI_OUT)/bench_1024
-SMALL_TABLE_RUNS := beyond_table random_seed3
+SMALL_TABLE_RUNS := beyond_table random_seed1 random_seed3
 small_table_args_beyond_table := +test=beyond_table
+small_table_args_random_seed1 := +test=random +seed=1
 small_table_args_random_seed3 := +test=random +seed=3
 
 # $(call SMALL_TABLE_RUN,RTL,RUN,LOG): one run, which passes on a clean exit with BENCH PASS and no BENCH FAIL
@@ -94,7 +97,8 @@ bench-1024: $(ECO2)/src.done
 	  else tail -20 $(SMALL_TABLE_OUT)/$(run).log; echo "FAIL  $(run)"; failed=1; fi;) [ -z "$$failed" ]
 
 # The runs must fail on the RTL without its range check, once with the answers of lookups beyond the table
-# passed on and once with commands beyond it issued.
+# passed on and once with commands beyond it issued. The derivative's top configuration plants the same two
+# faults from tests/faults/4k_beyond_*.patch.
 SMALL_TABLE_FAULTS := $(SMALL_TABLE_OUT)/faults
 bench-1024-selftest: $(ECO2)/src.done
 	@rm -rf $(SMALL_TABLE_FAULTS) && mkdir -p $(SMALL_TABLE_FAULTS)/lookups $(SMALL_TABLE_FAULTS)/commands
@@ -124,13 +128,24 @@ signoff-design-1150:
 ci-shard-1150:
 	$(MAKE) NRT_GRADE=1150 ci-shard early-shard
 
+# The 4K derivative: the lock and the design of both levels, and its shard through global placement with the
+# early sign-off and the equivalence check at 1,024 entries.
+.PHONY: signoff-design-4k ci-shard-4k
+signoff-design-4k:
+	$(MAKE) NRT_GRADE=4k eco2-src
+	signoff run signoff/nrt_shard_4k.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_shard_4k
+	signoff run signoff/nrt_top_4k.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/signoff_top_4k
+ci-shard-4k:
+	$(MAKE) NRT_GRADE=4k ci-shard early-shard
+
 # Release 1.1's sources are locked, and its function groups run in its whole sign-off (make signoff), so
 # CI runs those of release 1.2 in their place.
 CI_TARGETS += signoff-function-top signoff-function-shard signoff-function-eco2 early-top \
               check-floorplan-shard \
               check-floorplan-selftest \
               bench-1024 bench-1024-selftest \
-              signoff-design-1150 ci-shard-1150
+              signoff-design-1150 ci-shard-1150 \
+              signoff-design-4k ci-shard-4k
 
 ci:
 	scripts/ci.sh $(CI_TARGETS)

@@ -1,13 +1,21 @@
 # Whole sign-off of the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 from the committed
-# sources, then of the 1.15 GHz grade (release 1.3), and the hand-off views of the current release.
+# sources, then of the 1.15 GHz grade (release 1.3) and the 4K derivative (release 1.4), and the hand-off
+# views of the current release.
 
 .PHONY: signoff signoff-shard signoff-top signoff-eco1 signoff-eco2 handoff handoff-1.0 handoff-1.1 check-release-views
 
-# The 1.15 GHz grade's hand-off and own checks: the same rules with the settings of scripts/grade.mk
+# The 1.15 GHz grade's and the 4K derivative's hand-off and own checks: the same rules with the settings
+# of scripts/grade.mk
 ifeq ($(NRT_GRADE),)
-.PHONY: handoff-1150 handoff-views-1150 own-checks-1150 signoff-1150
+.PHONY: handoff-1150 handoff-views-1150 own-checks-1150 signoff-1150 handoff-4k handoff-views-4k own-checks-4k signoff-4k
 handoff-1150 handoff-views-1150 own-checks-1150:
 	$(MAKE) NRT_GRADE=1150 $@
+handoff-4k handoff-views-4k own-checks-4k:
+	$(MAKE) NRT_GRADE=4k $@
+
+# The derivative's part of make signoff
+signoff-4k:
+	$(MAKE) NRT_GRADE=4k signoff-grade
 
 # The grade's part of make signoff. Its views are held to release 1.0's LEF and pin orders.
 signoff-1150:
@@ -78,6 +86,7 @@ signoff:
 	$(MAKE) signoff-eco2
 	$(MAKE) own-checks
 	$(MAKE) signoff-1150
+	$(MAKE) signoff-4k
 
 signoff-shard: gds-shard abstract-shard $(addprefix $(HANDOFF)/,$(HANDOFF_SHARD_VIEWS_BUILT))
 	signoff run signoff/nrt_shard.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_shard

@@ -3,21 +3,28 @@
 
 .PHONY: budgets-1150 retime-1.2-1150
 
-# $(call BUDGET_SPLIT,TOP_RUN,SHARD_RUN,SDC,OUT): for each shard pin of each instance, the split of its worst
-# setup path at the slow corner between the shard and the top, one session an instance
+# $(call BUDGET_SPLIT,TOP_RUN,SHARD_RUN,SDC,OUT[,SHARD_SDC]): for each shard pin of each instance, the split of its
+# worst setup path at the slow corner between the shard and the top, one session an instance, beside the
+# budgets of SHARD_SDC (the grade's by default)
 BUDGET_SPLIT = mkdir -p $(strip $(4)) && for instance in u_shard0 u_shard1 u_shard2 u_shard3; do \
                  SPLIT_INSTANCE=$$instance SPLIT_LEFS='$(CELL_LEFS) $(RAM_LEFS)' SPLIT_LIBS='$(call cell_libs,SS) $(RAM_LIBS)' \
                  SPLIT_TOP_NETLIST=$(1)/layout/final.v SPLIT_SHARD_NETLIST=$(2)/layout/final.v \
                  SPLIT_TOP_SPEF=$(1)/parasitics/SS.spef SPLIT_SHARD_SPEF=$(2)/parasitics/SS.spef SPLIT_SDC=$(3) \
                  SPLIT_OUT=$(strip $(4))/$$instance.tsv $(PNR_RUN) -log $(strip $(4))/$$instance.log flow/budgets/split.tcl || exit 1; \
                  grep -q '^SPLIT written' $(strip $(4))/$$instance.log || exit 1; done && \
-               python3 flow/budgets/summary.py --constraints constraints/nrt_shard_1150.func.sdc $(strip $(4))/u_shard*.tsv \
+               python3 flow/budgets/summary.py --constraints $(or $(strip $(5)),constraints/nrt_shard_1150.func.sdc) $(strip $(4))/u_shard*.tsv \
                  > $(strip $(4))/summary.txt && cat $(strip $(4))/summary.txt
 
 # On release 1.2's layouts, from which the grade's budgets were derived
 budgets-1150:
 	$(call BUDGET_SPLIT,$(SIGNOFF_RUNS)/nrt_top_eco2,$(SIGNOFF_RUNS)/nrt_shard,constraints/nrt_top_1150.func.sdc,\
 	  $(BUILD)/budgets_1150/release_1.2)
+
+# On the 4K derivative's layouts and sign-off runs, against its shard's budgets
+.PHONY: budgets-4k
+budgets-4k:
+	$(call BUDGET_SPLIT,$(SIGNOFF_RUNS)/nrt_top_4k,$(SIGNOFF_RUNS)/nrt_shard_4k,constraints/nrt_top.func.sdc,\
+	  $(BUILD)/budgets_4k,constraints/nrt_shard_4k.func.sdc)
 
 # On the grade's own layouts and sign-off runs
 budgets-1150-grade:

@@ -247,6 +247,94 @@ foreach net [$block getNets] {
 }
 utl::info FLW 966 "early leaf nets: $groups, with $added delay buffers"
 
+# A derivative may clock its pipe input registers later than the mean by TOP_PORT_INPUT_LATE ps, set from
+# the port paths' setup and hold and kept inside sign-off's window for registers on port paths. Each leaf
+# net whose registers all start at a pipe input gains delay buffers until they reach that arrival.
+if { [info exists ::env(TOP_PORT_INPUT_LATE)] && $::env(TOP_PORT_INPUT_LATE) ne "" } {
+  # registers whose data input a pipe request pin reaches through at most three cells
+  set input_registers {}
+  foreach term [$block getBTerms] {
+    if { ![string match pipe*_req_* [$term getName]] } {
+      continue
+    }
+    set nets [list [$term getNet]]
+    for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          if { [string match SDFH* [[$inst getMaster] getName]] } {
+            if { [[$iterm getMTerm] getName] eq "D" } {
+              dict set input_registers [$inst getName] 1
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if { [$other isOutputSignal] && [$other getNet] != "NULL" } {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set target [expr { $mean + $::env(TOP_PORT_INPUT_LATE) }]
+  set leaves 0
+  set added 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK" } {
+        if { [dict exists $input_registers [$inst getName]] } {
+          lappend sinks "[$inst getName]/CLK"
+        } else {
+          incr others
+        }
+      }
+    }
+    if { ![llength $sinks] || $others } {
+      continue
+    }
+    set leaf_buffer [$driver getInst]
+    set input [$leaf_buffer findITerm A]
+    set count 0
+    while { $count < 6 } {
+      set arrivals [lmap sink $sinks { slow_arrival $sink }]
+      set arrival [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+      if { $arrival >= $target - 7.0 } {
+        break
+      }
+      set source [$input getNet]
+      set buffer [odb::dbInst_create $block $delay_master clkdelay_[$leaf_buffer getName]_late$count]
+      set output [odb::dbNet_create $block clkdelay_[$leaf_buffer getName]_late${count}_net]
+      $output setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $output
+      $input connect $output
+      $buffer setLocation {*}[$leaf_buffer getLocation]
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      incr count
+      incr added
+    }
+    incr leaves
+    utl::info FLW 975 [format "%s: %d pipe input registers at %.1f ps, %d delay buffers, against %.1f ps" \
+      [$net getName] [llength $sinks] $arrival $count $target]
+  }
+  utl::info FLW 976 "pipe input leaf nets: $leaves, with $added delay buffers, for an arrival of $target ps"
+}
+
 # The tree builder's wire repair buffers long clock nets with small cells, and one BUFx3 behind a pipe's
 # response gate drove 66 um of strip to a clock slew of 61 ps at the typical corner, over the limit of
 # 60. Where TOP_CLOCK_BUFFER names a cell, every weaker such buffer on a clock net takes it.

@@ -153,7 +153,38 @@ foreach shard $shards {
 # timer and repair never sees its slew, which sign-off measures all the same (0.38 ns against 0.32).
 # Repair the limits once with the test controls released, then hold them again.
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if { [info exists ::env(TOP_ECO_ROUTE_REPAIRS)] && $::env(TOP_ECO_ROUTE_REPAIRS) } {
+  # A repair of many nets can leave some with their old wires, which no longer reach their pins, and
+  # extraction then stops. Here every net whose pins the repair changed is routed again at once.
+  proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+    }
+    return $pins
+  }
+  set before [net_pins]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  detailed_placement
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_repair_drc.rpt -verbose 1
+  global_connect
+  utl::info FLW 977 "$changed nets changed by the limits' repair, routed again"
+} else {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 set_case_analysis 0 [get_ports scan_mode]
 
 # Each round extracts, repairs setup, hold and limits, and routes the changed nets again.

@@ -8,7 +8,11 @@ set ::plan::grid 8.64
 
 # The pipe port registers of each pipe sit in an edge strip beside their home shard. One strip column of
 # 8.64 um holds the 145 port registers of a pipe (about 45 um2) in a tenth of its height beside a shard.
+# The 1,024-entry derivative's shorter die takes two columns (TOP_STRIP).
 set ::plan::strip 8.64
+if { [info exists ::env(TOP_STRIP)] && $::env(TOP_STRIP) ne "" } {
+  set ::plan::strip $::env(TOP_STRIP)
+}
 
 # Plain channel between the two shards of a pair, for the ring X links and the wires from the north and
 # south pins. The specification allows 12 um at most.
@@ -23,9 +27,15 @@ set ::plan::spine 51.84
 set ::plan::memory_channel 12.96
 set ::plan::memory_centre_gap 17.28
 
-# Pipe pins: one pin every 9 M4 tracks, starting 2.16 um from the spine.
+# Pipe pins: one pin every 9 M4 tracks, starting 2.16 um from the spine. The 1,024-entry derivative spreads
+# each edge's 290 pins over the whole edge from the die's middle, 17 tracks apart (TOP_PIPE_PIN_SPREAD), so
+# the first pins stand half a pitch from the middle, inside the spine's span.
 set ::plan::pipe_pin_pitch 0.432
 set ::plan::pipe_pin_start 2.16
+if { [info exists ::env(TOP_PIPE_PIN_SPREAD)] && $::env(TOP_PIPE_PIN_SPREAD) ne "" } {
+  set ::plan::pipe_pin_pitch $::env(TOP_PIPE_PIN_SPREAD)
+  set ::plan::pipe_pin_start [expr { $::plan::pipe_pin_pitch / 2.0 - $::plan::spine / 2.0 }]
+}
 
 # shard outline, read from its abstract
 proc ::plan::shard_size {} {

@@ -95,31 +95,85 @@ proc feeds_shard {register} {
   return 0
 }
 
+# A derivative whose pins spread over the whole edge places each pipe's registers in bands of the strip that
+# follow their pins (TOP_PORT_BAND_PINS pins a band), so that no register stands far from its pin. A region
+# keeps every other cell out, so the bands take the outer half of the strip and leave the inner half to the
+# inverters and port buffers between the registers and their pins.
+set band_pins 0
+if { [info exists ::env(TOP_PORT_BAND_PINS)] && $::env(TOP_PORT_BAND_PINS) ne "" } {
+  set band_pins $::env(TOP_PORT_BAND_PINS)
+}
+
+proc pin_y {term} {
+  set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
 dict for {pipe side} $::plan::pipe_side {
   lassign $side edge half
   set x1 [expr { $edge eq "west" ? 0.0 : $die_width - $::plan::strip }]
   set y1 [expr { $half eq "north" ? $spine_top : 0.0 }]
   set y2 [expr { $half eq "north" ? $die_height : $spine_bottom }]
 
-  set region [odb::dbRegion_create $block pipe${pipe}_ports]
-  odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
-    [ord::microns_to_dbu [expr { $x1 + $::plan::strip }]] [ord::microns_to_dbu $y2]
-  set group [odb::dbGroup_create $region pipe${pipe}_ports]
-
-  set registers {}
   # Input registers count when they start the path to the home shard. The drop flag, which only feeds
   # a counter at the centre, stays free to move towards it.
+  set registers {}
+  set bands {}
+  set band 0
+  set count 0
   foreach name [::plan::pipe_pins $pipe] {
     set term [$block findBTerm $name]
+    if { $band_pins > 0 } {
+      set band [expr { $count / $band_pins }]
+      dict lappend bands $band [pin_y $term]
+    }
+    incr count
     foreach inst [port_registers $term] {
       if { [$term getIoType] eq "INPUT" && ![feeds_shard $inst] } {
         continue
       }
-      dict set registers [$inst getName] $inst
+      if { ![dict exists $registers [$inst getName]] } {
+        dict set registers [$inst getName] [list $inst $band]
+      }
     }
   }
-  dict for {name inst} $registers {
-    $group addInst $inst
+
+  # One region for the pipe, or one a band, a pitch beyond its outer pins. Bands take the strip beside the
+  # spine too, on their own side of the die's middle.
+  set regions {}
+  if { $band_pins > 0 } {
+    set middle [expr { $die_height / 2.0 }]
+    set side_low [expr { $half eq "north" ? $middle : 0.0 }]
+    set side_high [expr { $half eq "north" ? $die_height : $middle }]
+    dict for {band ys} $bands {
+      set low [expr { max($side_low, [tcl::mathfunc::min {*}$ys] - $::plan::pipe_pin_pitch) }]
+      set high [expr { min($side_high, [tcl::mathfunc::max {*}$ys] + $::plan::pipe_pin_pitch) }]
+      dict set regions $band [list pipe${pipe}_ports_$band $low $high]
+    }
+  } else {
+    dict set regions 0 [list pipe${pipe}_ports $y1 $y2]
   }
-  utl::info FLW 930 "pipe $pipe: [dict size $registers] port registers in the strip region"
+  set region_x1 $x1
+  set region_x2 [expr { $x1 + $::plan::strip }]
+  if { $band_pins > 0 } {
+    set half_strip [expr { $::plan::strip / 2.0 }]
+    if { $edge eq "west" } {
+      set region_x2 [expr { $x1 + $half_strip }]
+    } else {
+      set region_x1 [expr { $x1 + $half_strip }]
+    }
+  }
+  set groups {}
+  dict for {band region} $regions {
+    lassign $region name low high
+    set db_region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $db_region [ord::microns_to_dbu $region_x1] [ord::microns_to_dbu $low] \
+      [ord::microns_to_dbu $region_x2] [ord::microns_to_dbu $high]
+    dict set groups $band [odb::dbGroup_create $db_region $name]
+  }
+  dict for {name entry} $registers {
+    lassign $entry inst band
+    [dict get $groups $band] addInst $inst
+  }
+  utl::info FLW 930 "pipe $pipe: [dict size $registers] port registers in [dict size $regions] strip regions"
 }

@@ -41,7 +41,7 @@ TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/nrt_top/,plan.tcl floorplan.tcl pin_or
 # the RTL (TOP_SOURCES), made by TOP_SOURCES_DONE from rtl/ and TOP_RTL_PATCHES.
 TOP_SOURCES ?= $(TOP_RTL)
 $(eval $(call content_stamp,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_RTL_PATCHES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
-  $(SHARD_VIEWS)/nrt_shard_slow.lib,'$(SYNTH_VT_LIBS)' '$(SYNTH_DONT_USE)' '$(SYNTH_EFFORT)' '$(SYNTH_LEAK_PRICE)'))
+  $(SHARD_VIEWS)/nrt_shard_slow.lib,'$(SYNTH_VT_LIBS)' '$(SYNTH_DONT_USE)' '$(SYNTH_EFFORT)' '$(SYNTH_LEAK_PRICE)' $(if $(RTL_DEFINES),'defines $(RTL_DEFINES)')))
 $(TOP)/stamps/synth: $(TOP_SOURCES_DONE)
 $(TOP_NETLIST): $(TOP)/stamps/synth | $(TOP_SHARD_LEF)
 	$(call synthesize,nrt_top,$(TOP_SOURCES),$(TOP_SDC),$(TOP)/synth,nrt_shard,$(TOP_MACRO_LIBS),$(KIT_TECH_LEF) $(TOP_MACRO_LEFS))
@@ -152,10 +152,11 @@ pin-order-top: $(TOP)/floorplan.done
 	NRT_ODB=$(TOP_RESULTS)/2_floorplan.odb NRT_DOC=$(NRT_ROOT)/doc/pin_order.rst \
 	$(PNR_RUN) -log $(TOP)/pin_order.log flow/nrt_top/write_pin_order.tcl
 
-# bump points of sign-off's drop analysis, from the grid of the floorplan
+# bump points of sign-off's drop analysis, from the grid of the floorplan, into the level's configuration
+TOP_POWER_CONFIG ?= signoff/nrt_top.toml
 .PHONY: power-sources-top
 power-sources-top: $(TOP)/floorplan.done
-	NRT_DB=$(TOP_RESULTS)/2_floorplan.odb NRT_TOML=$(NRT_ROOT)/signoff/nrt_top.toml NRT_KIT=$(KIT_DIR) \
+	NRT_DB=$(TOP_RESULTS)/2_floorplan.odb NRT_TOML=$(NRT_ROOT)/$(TOP_POWER_CONFIG) NRT_KIT=$(KIT_DIR) \
 	NRT_LEFS='$(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_MACRO_LEFS)' \
 	$(PNR_RUN) -log $(TOP)/power_sources.log flow/nrt_top/power_sources.tcl
 
