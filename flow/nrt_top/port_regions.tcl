@@ -138,16 +138,26 @@ dict for {pipe side} $::plan::pipe_side {
     }
   }
 
-  # One region for the pipe, or one a band, a pitch beyond its outer pins. Bands take the strip beside the
-  # spine too, on their own side of the die's middle.
+  # One region for the pipe, or one a band. Bands take the strip beside the spine too, on their own side of
+  # the die's middle, and meet on a row edge midway between their outer pins, since overlapping regions
+  # leave the cells in the overlap outside their own.
   set regions {}
   if { $band_pins > 0 } {
     set middle [expr { $die_height / 2.0 }]
-    set side_low [expr { $half eq "north" ? $middle : 0.0 }]
-    set side_high [expr { $half eq "north" ? $die_height : $middle }]
-    dict for {band ys} $bands {
-      set low [expr { max($side_low, [tcl::mathfunc::min {*}$ys] - $::plan::pipe_pin_pitch) }]
-      set high [expr { min($side_high, [tcl::mathfunc::max {*}$ys] + $::plan::pipe_pin_pitch) }]
+    set edges [list [expr { $half eq "north" ? $middle : 0.0 }] [expr { $half eq "north" ? $die_height : $middle }]]
+    set spans [lsort -real -index 0 [lmap {band ys} $bands { list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $band }]]
+    for {set index 0} {$index < [llength $spans]} {incr index} {
+      lassign [lindex $spans $index] low high band
+      if { $index == 0 } {
+        set low [lindex $edges 0]
+      } else {
+        set low [expr { 0.27 * round(([lindex $spans $index-1 1] + $low) / 2.0 / 0.27) }]
+      }
+      if { $index == [llength $spans] - 1 } {
+        set high [lindex $edges 1]
+      } else {
+        set high [expr { 0.27 * round(($high + [lindex $spans $index+1 0]) / 2.0 / 0.27) }]
+      }
       dict set regions $band [list pipe${pipe}_ports_$band $low $high]
     }
   } else {
