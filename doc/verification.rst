@@ -769,3 +769,216 @@ bench-1024-selftest`` saw both faulty copies fail. Gate simulation needs the syn
 and final netlists and was not part of these runs. It runs in every whole sign-off run of
 the top: in run 10 (``runs/top/09_signoff_run10.txt``) all eleven runs, ``test=wait_saturation``
 included, passed on both netlists (22 of 22 items).
+
+
+The 4K derivative
+=================
+
+The derivative runs release 1.2's RTL, bench and model, as ``make NRT_GRADE=4k eco2-src``
+copies and patches them into ``build/g4k/eco2/src``, with ``NRT_ENTRIES_PER_SHARD=1024``
+defined. ``designs/nrt_top_4k.json`` and ``designs/nrt_shard_4k.json`` give the define to
+sign-off twice, under ``defines`` for the RTL and under the bench's ``defines``, so every
+function check builds the table at 1,024 entries. The shard's configuration runs the same
+bench on the same top and names ``dut.u_shard0`` as its instance.
+
+Runs
+----
+
+Sign-off takes at most twelve runs of one bench, and release 1.2 already lists twelve. Both
+levels of the derivative therefore list release 1.2's runs without ``test=random,seed=1``
+and add ``test=beyond_table``. The random run is the one left out because at 1,024 entries
+it adds nothing that the others miss. Two scratch configurations that differed only in it
+(both without ``test=hotspot``, see below) covered the same 555 of 555 lines and 223 of 223
+branches and caught the same mutants, 28 of 30 and 17 of 20. Every rule it checks is also
+checked by a directed run, and release 1.2 left out the second seed for the same reason. It
+still runs at 1,024 entries in ``make bench-1024``, on every landing, together with
+``test=beyond_table`` and seed 3. That target runs in the simulator, whose seeds pick other
+steps than sign-off's Verilator runs (seed 1 gave 36,104 cycles and 18,079 lookups there,
+against 36,406 and 14,958 in sign-off's bench).
+
+The figures are those of the top's bench in ``signoff run signoff/nrt_top_4k.toml --only
+lock,design,bench,faults -j 4`` (2026-12-27). Every run measured a latency of 11 cycles.
+
+========================  ========  ===========  ======
+Run                       Cycles    Lookups      Result
+========================  ========  ===========  ======
+``test=workload``         17,276    4,500        pass, 1.0604 G lookups/s
+``test=latency``          9,020     2,610        pass
+``test=commands``         20,982    11,036       pass
+``test=hotspot``          19,078    9,978        fail
+``test=errors``           12,806    2,672        pass
+``test=core_reset``       128,331   69,145       pass
+``test=mgmt_reset``       33,256    28,499       pass
+``test=cross_reset``      69,566    2,231        pass
+``test=wait_saturation``  76,157    71,350       pass
+``test=if_capture``       67,196    8,979        pass
+``test=if_overrun``       122,238   98,851       pass
+``test=beyond_table``     38,405    21,426       pass
+========================  ========  ===========  ======
+
+Before the list was set, all twelve runs of release 1.2 ran at 1,024 entries in one scratch
+configuration, and ``test=beyond_table`` with the random run at seeds 2 and 3 in another.
+Every run passed but ``test=hotspot``. The shard's bench
+(``signoff run signoff/nrt_shard_4k.toml --only lock,design,bench,mutants,coverage -j 4``,
+2026-12-27) gave the same result, 14 of 15 items.
+
+test=hotspot at 1,024 entries
+-----------------------------
+
+``test=hotspot`` fails in its last part, which checks that one free cycle of a memory lets a
+read command finish but not a write-shadow. That part puts its target row at index 0x0466
+(``(140 << 3) | 6``, row 140 of memory 6 at 2,048 entries). Bit 10 is set, so at 1,024
+entries the index is beyond the table. The block refuses every command to it with
+``index_error``, as the interface specification requires (section Indices beyond the
+table): the write-shadow and commit that fill the row, then the timed read and
+write-shadow. The run expects ``busy`` to be high for the timed ones::
+
+   ERROR cycle 17753 (16741337): read of 0003 returned 0006000e, expected 0000000f (bits 0000ffff)
+   ERROR cycle 18373 (17326337): read of 0003 returned 0006000e, expected 0000000f (bits 0000ffff)
+   ERROR cycle 18479 (17426337): read of 0003 returned 0006000e, expected 0000000f (bits 0000ffff)
+
+``STATUS`` reads 0x000E, with ``index_error`` set and ``busy`` low. The run's earlier parts
+pass: the hot entry of every shard, one interface row under every lookup, and a neighbor
+commit and an interface write each held off by two rows of their memory. The simulator gives
+the same three errors. The fault is in the bench, which chose its index for the 2,048-entry
+layout, and the bench is locked, so the run stays in both lists as a miss.
+
+Sign-off's ``coverage`` and ``mutants`` checks need every run to pass with no mutant on, and
+in both configurations they end in ERROR on this run::
+
+   error run: with no mutant on, run test=hotspot of nrt_tb does not pass on the RTL as Yosys reads it
+
+The coverage and mutant figures below come from scratch copies of the two configurations
+whose lists leave out ``test=hotspot`` (eleven runs). The same failure will stop gate
+simulation once the derivative's netlists exist.
+
+Faulty RTL at 1,024 entries
+---------------------------
+
+The top's configuration lists release 1.2's three faults and two of the range check, each
+planted before ``make NRT_GRADE=4k eco2-src``. The two new ones are patches of the committed
+RTL (``rtl/nrt_top.sv`` and ``rtl/nrt_registers.sv``), over which the patches of releases
+1.1 and 1.2 apply without offset. They make the same changes as the two faulty copies of
+``make bench-1024-selftest``. In ``signoff run signoff/nrt_top_4k.toml --only
+lock,design,bench,faults -j 4`` (2026-12-27) the clean copy failed only ``test=hotspot``,
+and each fault failed other runs too:
+
+==============================  ==========================================  ================================================
+Fault                           Change                                      Runs that failed, besides ``test=hotspot``
+==============================  ==========================================  ================================================
+``eco2_first_failure``          ``overrun`` set by the first failure        ``test=if_capture``, ``test=if_overrun``
+``eco2_clear_kept``             ``overrun`` kept by the clear of ``valid``  ``test=if_capture``, ``test=if_overrun``
+``eco2_bit30_clears``           ``overrun`` cleared by bit 30               ``test=if_capture``, ``test=if_overrun``
+``4k_beyond_lookups_passed``    answers beyond the table passed on          ``test=latency``, ``test=commands``,
+                                                                            ``test=core_reset``, ``test=mgmt_reset``,
+                                                                            ``test=beyond_table``
+``4k_beyond_commands_issued``   commands beyond the table issued            ``test=beyond_table``
+==============================  ==========================================  ================================================
+
+With commands beyond the table issued, ``test=hotspot`` fails on another message, a read
+of ``NB_ROW2`` at cycle 18,002, since the command to 0x0466 now reaches a shard. The first
+messages of the two new faults were these::
+
+   4k_beyond_lookups_passed   pipe 0 index 00000d80 (cycle 6590): header a9cc7ca8... miss 0, expected 00000000... miss 1
+   4k_beyond_commands_issued  read of 0012 returned 00000400, expected 00010900
+
+Mutants and coverage
+--------------------
+
+The figures come from ``signoff run --only lock,design,bench,mutants,coverage -j 4`` on
+the scratch copies of ``signoff/nrt_top_4k.toml`` and ``signoff/nrt_shard_4k.toml`` with
+eleven runs (2026-12-27). The draw is sign-off's own for the 1,024-entry RTL, so the mutants
+differ in number and place from release 1.2's. The top counts 555 lines against release
+1.2's 541, because the range check is built at 1,024 entries.
+
+==============================  ===============  =====================
+Figure                          Top              Shard partition
+==============================  ===============  =====================
+bench runs passed               11 of 11         11 of 11
+lines covered                   555 of 555       192 of 192
+branches covered                223 of 223       74 of 74
+mutants caught, all modules     28 of 30         24 of 30, below 26
+mutants caught, control logic   17 of 20         17 of 20
+survivors, all modules          20, 27           4, 5, 12, 22, 25, 27
+survivors, control logic        102, 109, 110    95, 97, 104
+==============================  ===============  =====================
+
+To see what ``test=hotspot`` would add, we ran each survivor again in sign-off's mutant
+bench with ``+test=hotspot``. Its earlier parts show top 27, 109 and 110, so with a passing
+``test=hotspot`` the top would keep only top 20 and 102, as release 1.2 keeps top 20 and
+103. It shows none of the shard's survivors. Shard 104 is the change that the run's last
+part is written for: made by hand in a copy of release 1.2's RTL, it fails
+``test=hotspot`` at 2,048 entries ("command still busy after 1 status reads") and passes its
+earlier parts at 1,024. The shard therefore misses the bar of 26 of 30 by two, and at
+1,024 entries no run of the locked bench reaches its three new survivors (5, 25 and 104).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - top 20
+     - ``target_return[0]`` of ``u_shard2``'s station stuck at 0
+     - Release 1.2's top 20: the answer reaches the home shard by the other way, with the
+       same copy in the same cycle.
+   * - top 102
+     - ``y_ans_a_out_last`` of ``u_shard1`` stuck at 1
+     - Release 1.2's top 103: the receiving station takes the answers as home answers and
+       delivers the same copy in the same cycle.
+   * - top 27
+     - ``tag_valid`` of the interface table inverted
+     - Shown only by ``test=hotspot``. With it on, every lookup of the one interface row
+       that the run's second part looks up reads the memory again, so the write of that
+       row never finds a free cycle ("command still busy after 40 status reads", cycle
+       14,259).
+   * - top 109, 110
+     - ``row_written`` of ``u_shard1`` and ``u_shard0`` never set (``state ==
+       STATE_WRITE`` stuck at 0)
+     - Shown only by ``test=hotspot``. With it on, the lookups of a hot entry keep
+       returning the held row after a command has written it (from cycles 7,595 and
+       6,343).
+   * - shard 4
+     - test input of the gate of ``cmd_row`` inverted
+     - Release 1.0's shard 5: the top copies ``cmd_row`` only with the done pulse.
+   * - shard 5
+     - chip enable of memory 2 stuck at 1
+     - The memory is read in every idle cycle, and no stage takes those reads. In a core
+       reset with ``scan_mode`` high it also lets the clear write row 0, as for shard 25.
+   * - shard 12
+     - enable of the gate of ``home_ans_copy`` stuck at 1
+     - Release 1.0's shard 13: the top takes an answer only with its valid.
+   * - shard 22
+     - reset of ``target_valid`` lost
+     - Release 1.0's shard 19: the register is clear one cycle into every reset.
+   * - shard 25
+     - memory 1 enabled in scan mode (``!scan_mode`` stuck at 1)
+     - The bench raises ``scan_mode`` only during a core reset. The clear then writes zero
+       to row 0, and after the reset it writes zero to every row, so the rows end the
+       same.
+   * - shard 27
+     - majority vote without the term of bits 124 and 125
+     - Release 1.0's shard 25: the pattern 011 in bits 126 to 124 is never stored.
+   * - shard 95
+     - bit 5 of the clear's row counter inverted
+     - Release 1.0's shard 96: the clear visits every row in another order.
+   * - shard 97
+     - held-row tag dropped at a command's read as well as at its write
+     - Release 1.0's shard 98: the next lookup reads the same row again.
+   * - shard 104
+     - a read command taken as a write (``command_reads_only`` never set), so it writes
+       its row back in a second free cycle
+     - A weakness of the bench at 1,024 entries. Only the last part of ``test=hotspot``
+       checks that a read needs a single free cycle, and at 1,024 entries its target is
+       beyond the table.
+
+Not covered in the derivative
+-----------------------------
+
+* Whether one free cycle lets a read command finish but not a write-shadow (part of review
+  rows R1-1 and R2-1) is not checked at 1,024 entries. ``test=hotspot`` checks it at 2,048.
+* Sign-off's ``coverage`` and ``mutants`` checks of both levels cannot run while
+  ``test=hotspot`` fails, so the figures above come from the eleven-run copies.
+* The shard's mutants fall two short of the bar, as above.
+* Gate simulation needs the derivative's netlists and was not run.
