@@ -69,6 +69,42 @@ foreach region [$block getRegions] {
   }
 }
 
+# A pipe whose port registers stand in bands (port_regions.tcl) spreads its strip's group over all of
+# its bands, each spare in the band under it.
+set bands {}
+foreach region [$block getRegions] {
+  if { [regexp {^pipe([0-9])_ports_[0-9]+$} [$region getName] -> pipe] } {
+    dict lappend bands $pipe [list [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]]
+  }
+}
+dict for {pipe entries} $bands {
+  set xs {}
+  set ys {}
+  foreach entry $entries {
+    set box [lindex $entry 0]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set margin [ord::microns_to_dbu 1.0]
+  lappend sites strip$pipe [list [expr { [tcl::mathfunc::min {*}$xs] + $margin }] [expr { [tcl::mathfunc::min {*}$ys] + $margin }] \
+    [expr { [tcl::mathfunc::max {*}$xs] - $margin }] [expr { [tcl::mathfunc::max {*}$ys] - $margin }]] 1 [list bands $entries]
+}
+
+# the placement group of a spare at a location: the site's own, or that of the band under it
+proc group_at {group location} {
+  if { [lindex $group 0] ne "bands" } {
+    return $group
+  }
+  lassign $location x y
+  foreach entry [lindex $group 1] {
+    lassign $entry box band_group
+    if { $y >= [$box yMin] && $y < [$box yMax] } {
+      return $band_group
+    }
+  }
+  return [lindex [lindex [lindex $group 1] 0] 1]
+}
+
 # Each spare has a tie cell of its own beside it: a group spread over a region on one tie net had
 # a slew of 0.37 ns at its far pins, over the limit of 0.32 ns.
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
@@ -95,7 +131,7 @@ foreach {site box groups group} $sites {
         $cell setPlacementStatus PLACED
         $cell setDoNotTouch 1
         if { $group ne "" } {
-          $group addInst $cell
+          [group_at $group $location] addInst $cell
         }
       }
       $tie_net setDoNotTouch 1
