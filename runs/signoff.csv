@@ -27,6 +27,20 @@ nrt_shard_1150,setup_slack_ns,0.042623
 nrt_shard_1150,synth_cells,2897
 nrt_shard_1150,timed_endpoints,6094
 nrt_shard_1150,wire_length_um,159053
+nrt_shard_4k,bench_latency_cycles,11
+nrt_shard_4k,bench_lookup_rate_gps,1.0604
+nrt_shard_4k,cell_area_um2,688.307
+nrt_shard_4k,core_area_um2,12317.2
+nrt_shard_4k,die_area_um2,12317.2
+nrt_shard_4k,excepted_endpoints,0
+nrt_shard_4k,exceptions,3
+nrt_shard_4k,hold_slack_ns,0.022277
+nrt_shard_4k,period_ns,0.943
+nrt_shard_4k,power_mw,24.5533
+nrt_shard_4k,setup_slack_ns,0.041016
+nrt_shard_4k,synth_cells,2330
+nrt_shard_4k,timed_endpoints,4989
+nrt_shard_4k,wire_length_um,87670.5
 nrt_top,bench_latency_cycles,11
 nrt_top,bench_lookup_rate_gps,1.0604
 nrt_top,cell_area_um2,1513.78
@@ -59,6 +73,22 @@ nrt_top_1150,setup_slack_ns,0.019706
 nrt_top_1150,synth_cells,5306
 nrt_top_1150,timed_endpoints,10752
 nrt_top_1150,wire_length_um,290297
+nrt_top_4k,bench_latency_cycles,11
+nrt_top_4k,bench_lookup_rate_gps,1.0604
+nrt_top_4k,cell_area_um2,1769.71
+nrt_top_4k,core_area_um2,73156.6
+nrt_top_4k,die_area_um2,73156.6
+nrt_top_4k,die_aspect,1.25
+nrt_top_4k,excepted_endpoints,1688
+nrt_top_4k,exceptions,24
+nrt_top_4k,hold_slack_ns,0.009425
+nrt_top_4k,max_delays_ns,5.943
+nrt_top_4k,period_ns,0.943
+nrt_top_4k,power_mw,120.982
+nrt_top_4k,setup_slack_ns,0.033064
+nrt_top_4k,synth_cells,5246
+nrt_top_4k,timed_endpoints,10784
+nrt_top_4k,wire_length_um,274547
 nrt_top_eco1,bench_latency_cycles,11
 nrt_top_eco1,bench_lookup_rate_gps,1.0604
 nrt_top_eco1,cell_area_um2,1550.82
