@@ -441,3 +441,65 @@ came out of it, and the specification carries the fixes.
        mean.
      - flat timing by class and instance at SS and FF before and after the chain step
        (``runs/g1150/``)
+
+
+Release 1.4 review
+==================
+
+The 4K derivative's section of the specification was reviewed against its budgets by a
+reviewer who had only the requirements, the specification and the derivative's limits. Three
+cases came out of it, and the specification carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Two pairs of standing memories with the logic band under them give a shard of
+       103.68 x 120.96 um and a die of 233.28 x 293.76 um, taller than wide (0.79:1), and
+       strips wide enough for 1.2:1 put the die at about 103,554 um2, over its 76,000 um2
+       goal. A shard of 138.24 x 95.04 um fits the area goals but places at about 47.6%
+       (46.9% with the first placement's cells), under the 48% floor, and would need
+       1,214 um2 of cells and taps to reach 52%.
+     - serious
+     - The logic band stands beside the memories on the channel side, where the station
+       sits. The shard is 129.6 x 95.04 um (50.0% placed) and the die 302.4 x 241.92 um
+       (1.25:1, 73,157 um2) with strips of 17.28 um, since one grid unit gives 1.18:1 and
+       three exceed the area goal. The 138.24 um width is dropped.
+     - the floorplan check on the derivative's placed shard and top (``make own-checks-4k``),
+       and sign-off's goals ``die_area_um2`` of both levels and ``die_aspect`` of the top
+   * - 2
+     - The outline was sized on routed cell area (904 um2 in release 1.2) while the
+       floorplan check counts the placed shard (674 um2), so 129.6 x 95.04 um places at
+       about 50.6%, not 52.5%. A width off the 8.64 um grid was ruled out, although only the
+       height must stay on it for the MX copies.
+     - minor
+     - Utilization is stated as the floorplan check counts it, on the placed shard, and the
+       check holds it between 48 and 52%, as for the 1.06 GHz block. The specification
+       states the grid: the height on 8.64 um, and the width could take 0.432 um steps in
+       the copies flipped about the vertical axis if the check held the mirrored pins on the
+       top's tracks. At 129.6 um the shard places at 50.0%, so no finer step was needed and
+       both sides stay on the 8.64 um grid.
+     - the floorplan check (``make own-checks-4k``): utilization of the placed shard,
+       outline multiple, and pins on the top's tracks in all four orientations
+   * - 3
+     - The smaller die was read as relief for the two classes that were tightest in release
+       1.2's flat timing at 943 ps, pipe inputs (+4.9 ps) and home answers from
+       ``u_shard0`` (+18.4 ps). Neither path gets shorter. The pipe input paths end in the
+       strips within 328 ps, and the home answers keep their length from the inner corner
+       to the spine's center, while the shorter spine trunks (134 against 194 um) and south
+       rise (121 against 147 um) clock the port registers earlier.
+     - minor
+     - The specification claims no relief. The first re-timing reports both classes
+       by instance, the port registers' clock arrival is set from the port paths inside
+       sign-off's window, and each shard instance's clock-pin chain is set from its own
+       paths across the boundary.
+     - flat timing by class of the first re-timing (pipe inputs +20.1 ps, home answers from
+       ``u_shard0`` +34.4 ps) and of the final layouts (+22.7 ps and +502.3 ps) at SS and FF
+       in both modes (``make own-checks-4k``), and the top's sign-off (pipe inputs +33.1 ps,
+       port registers within 28.1 ps of the mean)

@@ -11,7 +11,7 @@ specified in the Ucluelet-NRT interface specification, and the readable pin posi
 pipe pin orders.
 
 This page describes release 1.2 and, in section The 1.15 GHz grade, release 1.3's faster grade of
-the same block. Release 1.2's top is release 1.1's routed top with a metal-only ECO, which adds
+the same block, and in section The 4K derivative, release 1.4's smaller derivative. Release 1.2's top is release 1.1's routed top with a metal-only ECO, which adds
 ``IF_CAPTURE.overrun`` and a new ``ID`` (section Changes from release 1.1). Release 1.1 was
 release 1.0's routed top with one functional ECO (section Changes from release 1.0). The figures on
 this page come from the final layouts, as a clean checkout builds them, and their whole sign-off runs
@@ -238,20 +238,20 @@ What the chip sees as the same:
 
 What differs:
 
-=========================  =================================  =================================
-Item                       Release 1.2                        1.15 GHz grade
-=========================  =================================  =================================
-``clk_core``               943 ps                             870 ps
-pipe budgets outside       615 ps each way                    565.5 ps each way
-top's register mean, SS    458.4 ps from the pin              474.7 ps from the pin
-top's register mean, FF    263.3 ps                           273.1 ps
-power at TT, workload      217.0 mW                           235.1 mW
-static drop, summed        1.45% VDD, 1.29% VSS               1.55% VDD, 1.39% VSS
-scan chains 0 to 7         489 to 522 flops                   493 to 495 flops
-spare cells                115 free of 128, in eight clusters 128 free, spread over their regions
-SLVT share of the block    8.0%                               11.3%
-views                      ``handoff/``                       ``handoff/1150/``
-=========================  =================================  =================================
+=========================  ==================================  =================================
+Item                       Release 1.2                         1.15 GHz grade
+=========================  ==================================  =================================
+``clk_core``               943 ps                              870 ps
+pipe budgets outside       615 ps each way                     565.5 ps each way
+top's register mean, SS    458.4 ps from the pin               474.7 ps from the pin
+top's register mean, FF    263.3 ps                            273.1 ps
+power at TT, workload      217.0 mW                            235.1 mW
+static drop, summed        1.45% VDD, 1.29% VSS                1.55% VDD, 1.39% VSS
+scan chains 0 to 7         489 to 522 flops                    493 to 495 flops
+spare cells                115 free of 128, in eight clusters  128 free, spread over their regions
+SLVT share of the block    8.0%                                11.3%
+views                      ``handoff/``                        ``handoff/1150/``
+=========================  ==================================  =================================
 
 The shards' own layout differs too, and their clock pins are no longer all at the top's mean: the
 grade clocks each shard from its own paths across its boundary, up to 60 ps early. That is inside the
@@ -287,6 +287,68 @@ sign-off's timing, power and ir groups, flat timing and the summed drop), the gr
 +63.2 ps of setup, its top +43.2 ps, flat timing +43.8 ps, hold is as at 870 ps, the block draws
 217.1 mW and the summed drop is 1.431% (VDD) and 1.282% (VSS). Its bench was not run at 943 ps.
 
+
+The 4K derivative
+=================
+
+Release 1.4 adds a derivative of the block for a smaller chip: release 1.2's function with 1,024
+entries per shard (4,096 neighbors), four 256x128 memories in each shard and 20 memories in all,
+one lookup per cycle at ``clk_core`` 943 ps. It is laid out on its own from release 1.2's sources,
+built with ``NRT_ENTRIES_PER_SHARD=1024``, and signed off as ``nrt_shard_4k`` and ``nrt_top_4k``.
+``make handoff-4k`` writes its views into ``build/g4k/handoff/``, and the LEF, Liberty and pin
+orders are committed in ``handoff/4k/``. The derivative is not signed off: both levels end in
+SIGNOFF OPEN, because the locked testbench's ``test=hotspot`` fails at 1,024 entries and stops
+sign-off's coverage and mutant checks (verification document, section The 4K derivative).
+
+What the chip sees as the same:
+
+* the ports, their directions and widths, and each pipe's edge and half edge;
+* the pipe pins on each edge in release 1.0's order and on release 1.0's layer, at positions of the
+  derivative's own (``make own-checks-4k`` holds the pin, edge, order and layer columns of the pin
+  orders to release 1.0's);
+* the pipe, management and scan budgets, the uncertainty and the modes, so the chip uses the
+  1.06 GHz block's SDC for the derivative;
+* the latency of 11 cycles for every pipe and shard, and the register map, ``ID`` included;
+* the scan ports, the nine chains with their clocks, and the test modes;
+* the supply pins on the M9 straps and the bump pitch of 43.2 um for each rail.
+
+What differs:
+
+=========================  =================================  =================================
+Item                       Release 1.2                        4K derivative
+=========================  =================================  =================================
+outline                    406.08 x 293.76 um, 1.38:1         302.4 x 241.92 um, 1.25:1
+LEF                        ``handoff/``                       ``handoff/4k/``, its own
+pipe pins on an edge       from 2.16 um beside the spine,     spread over the whole edge from
+                           0.432 um apart                     its middle, 0.816 um apart
+neighbors, memories        8,192, 36                          4,096, 20
+``PARAMS.entries``         0x0800                             0x0400
+lookups beyond the table   none can occur                     miss at the same latency
+commands beyond the table  none can occur                     refused, sticky ``index_error``
+top's register mean, SS    458.4 ps from the pin              453.8 ps from the pin
+power at TT, workload      217.0 mW                           121.0 mW
+static drop, summed        1.45% VDD, 1.29% VSS               1.27% VDD, 1.14% VSS
+scan chains 0 to 7         489 to 522 flops                   493 to 495 flops
+SLVT share of the block    8.0%                               5.1%
+=========================  =================================  =================================
+
+The derivative's figures come from its whole sign-off runs (shard run 3 and top run 4 of
+2026-12-27, recorded in ``runs/signoff.csv``) and from ``make own-checks-4k`` on the same layouts.
+The block model's thinnest budget slack at SS is pipe 3's inputs at 72.4 ps in the Liberty view
+(22.7 ps in flat timing, which counts the budgets from the whole block's mean arrival), and every
+port arc of the model lies within 3 ps of flat timing. The pipe input registers are clocked about
+15 ps after the top's mean arrival, inside the window that sign-off allows registers on port paths;
+the model's arcs include it.
+
+A neighbor index with bit 10 set is beyond the derivative's table. Software must keep its table
+within indices 0x000 to 0x3FF of each shard (the shard in bits 12 and 11), and the pipes' lookups
+of other indices come back as misses (interface specification, section Indices beyond the table).
+
+To take the derivative, the chip places the derivative's LEF and uses the whole set of its views:
+GDS, flat netlist, SPEF, Liberty and SDC from ``make handoff-4k``. It clocks ``clk_core`` at 943 ps
+and times the pipe forwarding stages against the derivative's Liberty with the 615 ps budgets. The
+memories' power for its drop analysis is 3.0 mW for each 256x128 and 2.0 mW for each 256x64, as for
+release 1.2. Scan patterns must be made on the derivative's own netlist.
 
 Changes from release 1.1
 ========================

@@ -512,8 +512,8 @@ places, both generated only when the parameter is below 2,048:
 
 That adds eight flops to the top. At 2,048 the elaborated design has neither part, and
 bit 3 of the status register reads 0. The package takes the size from the define
-``NRT_ENTRIES_PER_SHARD`` when one is given, which only the simulation of the 1,024 build
-does.
+``NRT_ENTRIES_PER_SHARD`` when one is given, which the simulation runs of the 1,024 build
+and every step of the 4K derivative do (section Release 1.4).
 
 
 Floorplan
@@ -545,48 +545,59 @@ Outlines
 Every outline is a multiple of 8.64 um. That is the least common multiple of the row
 height (0.27 um), the placement site (0.054 um) and the pitch of every routing layer from
 M1 to M9 (0.036 to 0.08 um), so an outline edge falls on the grid of every layer in every
-orientation, and the mirrored copies keep their pins on the top's tracks.
+orientation, and the mirrored copies keep their pins on the top's tracks once they are moved
+by half a track (section Placement and links).
 
 =================================  ========================  ==============================
 Region                             Size (um)                 Grid units of 8.64 um
 =================================  ========================  ==============================
-die                                406.08 x 328.32           47 x 38
-shard                              190.08 x 138.24           22 x 16
-west and east strips               8.64 x 328.32             1 x 38
-channel between a pair             8.64 x 138.24             1 x 16
+die                                406.08 x 293.76           47 x 34
+shard                              190.08 x 120.96           22 x 14
+west and east strips               8.64 x 293.76             1 x 34
+channel between a pair             8.64 x 120.96             1 x 14
 spine                              388.80 x 51.84            45 x 6
 =================================  ========================  ==============================
 
 Across, the die is a strip, a shard, a channel, a shard and a strip, 2 x 8.64 + 2 x 190.08
-+ 8.64 = 406.08 um. Down, it is a shard, the spine and a shard, 2 x 138.24 + 51.84 =
-328.32 um. The aspect ratio is 1.24, inside the 1.2 to 1.6 that the requirements allow and
-far enough from both ends to let the shard change size after the first placement.
++ 8.64 = 406.08 um. Down, it is a shard, the spine and a shard, 2 x 120.96 + 51.84 =
+293.76 um. The aspect ratio is 406.08 / 293.76 = 1.38, inside the 1.2 to 1.6 that the
+requirements allow, and the die covers 119,290 um2.
+
+These are the built outlines. The first estimate had a shard of 190.08 x 138.24 um and a die
+of 406.08 x 328.32 um (1.24:1). The first placement filled only 45.4% of that shard, so its
+height came down by two grid units to 120.96 um, where the shard placed at 51.8% (run record
+Shard placement and outline). The top was then placed around the placed shard's abstract,
+whose size sets the die (run record Top placement). The Makefile sets the shard's outline
+(``SHARD_WIDTH`` and ``SHARD_HEIGHT``).
 
 The shard is sized from its memories and the utilization target. A 256x128 memory is
 16.72 x 84.0 um with its signal pins on the west edge on M4, read data at the lower end.
-The eight memories stand in four mirrored pairs along the shard's outer edge, the two
-memories of a pair facing a shared pin channel of 12.5 um. A pair is 2 x 16.72 + 12.5 =
-45.94 um wide, four pairs take 183.76 um, and the 190.08 um width leaves 6.32 um for
-spacing. The pin channel offers about 600 vertical tracks on M3 and M5 for the roughly 400
-nets of a pair (estimate). Below the memories a logic band of 138.24 - 84.0 = 54.24 um runs
-along the spine side, and the station sits at the inner corner, next to the ring pins.
-All memories of a shard share one write data bus, so the hold delay that the memories need
-is added once for each bit rather than once for each memory.
+The eight memories stand in four mirrored pairs along the shard's outer edge, flush with
+the north and west edges, the two memories of a pair facing a shared pin channel. The first
+estimate took 12.5 um for the channel. Two memories that abut break the M4 spacing rule, so the pairs
+stand 0.272 um apart and the channels take the rest of the width, 13.808 um each (run record
+Shard routing). A pair is then 2 x 16.72 + 13.808 = 47.248 um wide, and the four pairs with
+their gaps take 189.808 um of the 190.08 um. A channel offers about 670 vertical tracks on M3
+and M5 for the roughly 400 nets of a pair (estimate). Below the memories a logic band of
+120.96 - 84.0 = 36.96 um runs along the spine side, and the station sits at the inner
+corner, next to the ring pins. All memories of a shard share one write data bus, so the hold
+delay that the memories need is added once for each bit rather than once for each memory.
 
-The memories fill 8 x 16.72 x 84.0 = 11,236 um2, 43% of the shard's 26,277 um2. At the
-52% utilization target, macros included, 13,664 um2 are filled, which leaves 2,428 um2 for
-standard cells and taps, or about 0.135 um2 for each of the estimated 18,000 cells. Most of
-those cells are hold buffers and repeaters, which are small, so this fits. The outline is
-revised from the first placement if it does not.
+The memories fill 8 x 16.72 x 84.0 = 11,236 um2, 48.9% of the shard's 22,992 um2 (43% of
+the first estimate's 26,277 um2). Utilization counts cells, taps and memories over the
+outline, as the floorplan check does. The placed shard fills 51.8%, with 674 um2 of cells and
+taps, and the routed shard 52.8%, with 904 um2, since routing adds hold buffers and
+repeaters. The floorplan check holds the placed shard between 48 and 52%.
 
 The interface memories are 16.72 x 42.0 um. They stand in the spine in two mirrored pairs
 at the center, with the header assembly beside them, and the spine's 51.84 um leave
 9.84 um of rows above and below them. The strips are one grid unit wide. A strip holds the
 port registers of two pipes, about 300 flops (estimate), which fill a small part of its
-2,837 um2. The width is set by the grid, not by the contents.
+2,538 um2. The width is set by the grid, not by the contents.
 
 The channel between the shards of a pair is 8.64 um, below the 12 um that the requirements
-allow for a plain channel. The spine holds logic and memories and is not a plain channel.
+allow for a plain channel, and 8.66 um as placed, because the mirrored copies move 0.024 um
+(section Placement and links). The spine holds logic and memories and is not a plain channel.
 
 Placement and links
 -------------------
@@ -599,10 +610,10 @@ the south-east corner where the station sits.
 ==========  ===========  ===================  ===============  ========  =========
 Instance    Orientation  Lower left (um)      Station corner   X side    Y side
 ==========  ===========  ===================  ===============  ========  =========
-u_shard0    R0           (8.64, 190.08)       south-east       east      south
-u_shard1    MX           (8.64, 0.00)         north-east       east      north
-u_shard2    R180         (207.36, 0.00)       north-west       west      north
-u_shard3    MY           (207.36, 190.08)     south-west       west      south
+u_shard0    R0           (8.64, 172.80)       south-east       east      south
+u_shard1    MX           (8.64, 0.024)        north-east       east      north
+u_shard2    R180         (207.384, 0.024)     north-west       west      north
+u_shard3    MY           (207.384, 172.80)    south-west       west      south
 ==========  ===========  ===================  ===============  ========  =========
 
 Every station therefore faces the die center. The links are 0.Y to 1.Y and 2.Y to 3.Y,
@@ -610,12 +621,16 @@ which cross the spine (51.84 um), and 1.X to 2.X and 3.X to 0.X, which cross a c
 (8.64 um). Because the ring is folded into the two by two array, the wrap link from shard
 3 to shard 0 is as short as any other link.
 
+The shard's pins lie on its own M4 and M5 tracks, which start 0.012 um in from its edges at
+a pitch of 0.048 um. In a mirrored copy a pin would land half a pitch off the top's tracks,
+so each copy that is flipped about an axis is placed 0.024 um farther along that axis.
+
 A mirror maps an output pin onto the position of the same output pin in the facing shard,
 not onto its input. We therefore place each output bit of a lane next to the matching
 input bit, so that every link is a straight wire with a jog of one or two tracks. The
 abstract has 758 pins, 284 on the east side (the X lanes) and 474 on the south side.
-At two tracks apart on M4 (east) and M5 (south), they take about 27 um and 46 um of edge
-next to the corner.
+They start 1.2 um from the corner, two tracks apart on M4 (east) and three on M5 (south),
+so they take about 28 um and 69 um of edge next to the corner.
 
 The top routes over a partition only on M7, which is vertical, so every east-west top
 signal runs in the spine. The pipe request links run from the strips along the spine to
@@ -999,6 +1014,387 @@ the workload measures exactly one lookup per cycle and gives power and IR the ac
 faster clock.
 
 
+Release 1.4: the 4K derivative
+==============================
+
+Release 1.4 adds a derivative of the block for a smaller chip: release 1.2's function with
+1,024 entries per shard, 4,096 neighbors in all, and one lookup per cycle at ``clk_core``
+943 ps (1.06 G lookups/s). Each shard holds four 256x128 memories, so the block holds 16 of
+them and, with the four 256x64 interface memories, 20 in all. The requirements accept 1,024
+to 2,048 entries per shard, and capacity follows the size while throughput does not.
+
+The derivative is built from release 1.2's sources (release 1.0's RTL with the patches of
+releases 1.1 and 1.2) with the define ``NRT_ENTRIES_PER_SHARD=1024`` in synthesis,
+simulation, equivalence and sign-off's design descriptions, and with no other change of the
+RTL. ``make NRT_GRADE=4k`` runs the same rules and scripts as the base with the derivative's
+settings (``flow/derivative_4k.mk``) into ``build/g4k``, through its own synthesis, scan,
+floorplan, grid, placement, clock tree, routing and ECO stages. It is signed off as two
+levels of its own, ``nrt_shard_4k`` and ``nrt_top_4k`` (the modules are still ``nrt_shard``
+and ``nrt_top``), whose limits are the 1.06 GHz block's with outline goals of their own: at
+most 13,200 um2 for the shard and 76,000 um2 for the die, and an aspect between 1.2 and 1.6.
+Releases 1.0 to 1.3 are built and signed off as before, and rebuild the same databases.
+
+What the pipes and software see stays as in release 1.2. The outline, the pin positions and
+the power are the derivative's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 1.06 GHz block (release 1.2)
+     - 4K derivative
+   * - entries per shard, neighbors
+     - 2,048, 8,192
+     - 1,024, 4,096
+   * - memories
+     - eight 256x128 in each shard and four 256x64, 36 in all
+     - four 256x128 in each shard and four 256x64, 20 in all
+   * - index fields
+     - shard ``[12:11]``, row ``[10:3]``, memory ``[2:0]``
+     - shard ``[12:11]``, row ``[9:2]``, memory ``[1:0]``, bit 10 beyond the table
+   * - ``PARAMS.entries``, ``index_error``, lookups beyond the table
+     - 0x0800, and no index is beyond the table
+     - 0x0400, with both parts of section Sizing
+   * - ports, register map, latency, pipeline, ring, scan ports
+     - release 1.2's, L = 11
+     - the same
+   * - clocks, port budgets, uncertainty, OCV
+     - 943 ps and 5 ns, pipes 615 ps, management 2.0 ns, scan 50%, 28 and 8 ps, 5%
+     - the same
+   * - shard outline
+     - 190.08 x 120.96 um, 51.8% placed
+     - 129.6 x 95.04 um, 50.0% placed
+   * - die
+     - 406.08 x 293.76 um, 1.38:1
+     - 302.4 x 241.92 um, 1.25:1
+   * - strips, channels, spine
+     - 8.64, 8.64 and 51.84 um
+     - 17.28, 8.64 and 51.84 um
+   * - pipe pins on each edge
+     - release 1.0's order, from 2.16 um beside the spine, 0.432 um apart
+     - the same order, spread over the whole edge from its middle, 0.816 um apart
+   * - memory power (estimates)
+     - 24 mW in each shard, 104 mW in the block
+     - 12 mW in each shard, 56 mW in the block
+   * - static drop budget
+     - 0.5% shard, 2.0% top, bumps 43.2 um apart for each rail
+     - the same
+   * - block LEF, Liberty, pin orders
+     - release 1.0's outline and positions
+     - the derivative's own
+
+Function at 1,024 entries
+-------------------------
+
+At 1,024 entries the memory field is ``[1:0]`` and the row ``[9:2]``, and an index with bit
+10 set is beyond the table. Both parts of the top's range check (section Sizing) exist in the
+derivative. A neighbor command beyond the table is refused, sets the sticky ``index_error``
+and reaches no shard. A lookup beyond the table travels the ring as usual and is answered as
+a miss at the same latency, without an error count. The two parts add eight flops to the top.
+``PARAMS.entries`` reads 0x0400, and the interface specification, section Indices beyond the
+table, gives every outcome. The clear still takes 256 cycles, with all 20 memories written
+at once. Release 1.2's testbench runs on the 1,024-entry build, with ``test=beyond_table``
+among its runs. Its ``test=hotspot`` fails there, because one of its parts commands an index
+that is beyond a 1,024-entry table (verification document, section The 4K derivative). The
+shard synthesizes to 2,329 cells with 603 registers.
+
+Outline
+-------
+
+The derivative keeps the 1.06 GHz block's floorplan in everything but its sizes: the two by
+two array around a horizontal spine, the four orientations of section Placement and links
+with every station at an inner corner, ring X links across the channels and Y links across
+the spine, memory pairs facing their pin channels, the interface memories and header
+assembly at the spine's center, the pipe port registers in the edge strips, the management
+and scan pins on the north edge, and ``clk_core`` and ``rst_core_n`` at the south center.
+The sizes follow from the memories, the 52% utilization and the 1.2 to 1.6 aspect.
+
+Utilization is counted as the floorplan check counts it: cells, taps and memories over the
+outline, on the shard after detailed placement. The 1.06 GHz shard was sized there (51.8%
+placed), and routing later added 230 um2 of hold buffers and repeaters (52.8% routed). The
+check holds the placed shard between 48 and 52%, the range that it holds for the 1.06 GHz
+block.
+
+Four memories fill 4 x 16.72 x 84.0 = 5,618 um2. Before the first placement we took the cells
+and taps at about 620 um2, a little under release 1.2's 674 um2, because the station, the
+lookup with its vote, the command engine and the held row do not depend on the size, and only
+the read select and the write data bus shrink. The first placement (``make NRT_GRADE=4k
+place-shard``) measured 541 um2, 475 um2 in 3,311 cells and 65 um2 in 2,241 taps. To place
+between 48 and 52%, the shard must therefore cover from (5,618 + 541) / 0.52 = 11,844 um2 to
+(5,618 + 541) / 0.48 = 12,831 um2.
+
+Half the 1.06 GHz shard's memories in the same arrangement do not make a usable die. Two
+pairs of standing memories take 2 x 47.488 + 0.272 = 95.248 um, so with the logic band under
+them, about 37 um as in the 1.06 GHz shard, the shard is 103.68 x 120.96 um. Its utilization
+would be in range (49.1%), but the die is then 2 x 8.64 + 2 x 103.68 + 8.64 = 233.28 um across
+and 2 x 120.96 + 51.84 = 293.76 um down, taller than wide (0.79:1), which the requirements
+forbid. Strips wide enough for 1.2:1, about 68 um each, would make the die 103,554 um2, far
+over the 76,000 um2 goal.
+
+The logic band therefore stands beside the memories, on the channel side where the station
+sits, and the shard becomes wide and low. Its height is the memories' 84.0 um and 11.04 um of
+rows under them, 95.04 um or 11 grid units. The memory pins leave the pin channels at their
+south ends, and those rows take them east to the band, below the 5.4 um that the placer keeps
+clear under each channel, together with the wires of the south pins. One grid unit less would
+leave 2.4 um under the memories, less than that keep-out. At 95.04 um the utilization range
+asks for a width of 124.6 to 135.0 um, and one width on the grid falls in it. The table gives
+it beside its neighbors, with the first placement's cells and taps in proportion to the rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 18 8 18 8 22
+
+   * - Shard (um)
+     - Area (um2)
+     - Placed utilization
+     - Strips (um)
+     - Die (um)
+     - Aspect
+     - Result
+   * - 103.68 x 120.96, band under the memories
+     - 12,541
+     - 49.1%
+     - 8.64
+     - 233.28 x 293.76
+     - 0.79
+     - taller than wide
+   * - 120.96 x 95.04
+     - 11,496
+     - 53.5%
+     - 25.92
+     - 302.40 x 241.92
+     - 1.25
+     - over 52%
+   * - 129.60 x 95.04
+     - 12,317
+     - 50.0% (measured)
+     - 17.28
+     - 302.40 x 241.92
+     - 1.25
+     - chosen
+   * - 138.24 x 95.04
+     - 13,138
+     - 46.9% (47.6% estimated before the first placement)
+     - 8.64
+     - 302.40 x 241.92
+     - 1.25
+     - under 48%
+
+The 138.24 um shard fits the area goal (13,138 of 13,200 um2) and the die, but places under
+the range. To reach 52% there, the shard would need 0.52 x 13,138 - 5,618 = 1,214 um2 of cells
+and taps, 2.2 times what its function places, and we add no logic to reach a size.
+
+Only the height must stay on the 8.64 um grid. A copy flipped about the horizontal axis (MX
+and R180) puts each pin at the shard's height less its own, so the height must stay on the
+grid of the rows and the horizontal layers, the 8.64 um of section Outlines. A copy flipped
+about the vertical axis (MY and R180) needs the width only on the site and the pitches of the
+vertical layers that the shard uses (0.054, 0.036 and 0.048 um), a step of 0.432 um. A width
+on that finer grid could bring the shard nearer 52% (125.712 um would place at about 51.5%),
+provided that the specification states the grid and the floorplan check holds the mirrored
+pins on the top's tracks in all four orientations. At 129.6 um the shard already places at
+50.0%, inside the range, so no finer step was needed. Both sides of the shard and of the die
+stay on the 8.64 um grid, as the check's outline rule holds them.
+
+Across, the die is a strip, a shard, a channel, a shard and a strip, 2 x 17.28 + 2 x 129.6 +
+8.64 = 302.4 um. Down, it is a shard, the spine and a shard, 2 x 95.04 + 51.84 = 241.92 um.
+The aspect is 302.4 / 241.92 = 1.25, and the die covers 73,157 um2 of its 76,000 um2 goal,
+the shard 12,317 of 13,200 um2. Strips of one grid unit would make the die 285.12 um across
+(1.18:1), under the 1.2 that the requirements allow, and three units would make it 319.68 um
+across and 77,337 um2, over the goal, so the strips take two units. A strip holds the port
+registers of two pipes and their spare groups, and only partitions have a utilization target.
+The channel stays 8.64 um, the one grid width under 12 um, and the spine stays 51.84 um for
+the interface memories.
+
+=================================  ========================  ==============================
+Region                             Size (um)                 Grid units of 8.64 um
+=================================  ========================  ==============================
+die                                302.40 x 241.92           35 x 28
+shard                              129.60 x 95.04            15 x 11
+west and east strips               17.28 x 241.92            2 x 28
+channel between a pair             8.64 x 95.04              1 x 11
+spine                              267.84 x 51.84            31 x 6
+=================================  ========================  ==============================
+
+The first placement of the shard bears the plan out. The memories stand flush with the north
+and west edges in two mirrored pairs, pair 0 at x = 0 (MY) and 30.768 um (R0) and pair 1 at
+47.76 um (MY) and 78.528 um (R0), with pin channels of 14.048 um, so the pairs end at
+95.248 um. The logic band, 34.35 um wide, stands east of them with the station at the
+south-east corner, and 11.04 um of rows run under the memories. The shard's pins keep release
+1.0's sides and order: ring X on the east edge on M4, going north from the south-east corner,
+and everything else on the south edge on M5, going west from it. The 474 south pins reach
+from x = 128.36 um to 60.25 um, past the band and under pair 1. Placed, the shard fills 50.0%
+(5,618 um2 of memories and 541 um2 of cells and taps), and its worst setup path keeps
++140.1 ps at SS with ideal clocks and the memories' typical-only view (estimate).
+
+At the top the instances are placed as in the 1.06 GHz block, at the derivative's sizes, with
+the mirrored copies moved by half a track as in section Placement and links:
+
+==========  ===========  ===================
+Instance    Orientation  Lower left (um)
+==========  ===========  ===================
+u_shard0    R0           (17.28, 146.88)
+u_shard1    MX           (17.28, 0.024)
+u_shard2    R180         (155.544, 0.024)
+u_shard3    MY           (155.544, 146.88)
+==========  ===========  ===================
+
+The interface memories and header assembly stand at the spine's center, x = 151.2 um. Each
+edge holds release 1.0's pipe pins in release 1.0's order on M4, spread over the whole edge:
+the two pipes of an edge start half a pitch either side of its middle and run outward 0.816 um
+(17 M4 tracks) apart, so that a pipe's 145 pins fill 118 um of its 120.96 um half edge. The
+port registers follow their pins. Each pipe's registers stand in bands of the strip's outer
+half, one band for every 16 pins, and the inverters and port buffers between them and their
+pins take the inner half. The management and scan pins stay on the north edge, and
+``clk_core`` and ``rst_core_n`` at the south center. The first placement of the top with the
+pins 0.432 um apart beside the spine kept +48.5 ps of setup, the spread pins with the registers
+left by the spine +18.1 ps, and the bands +100.5 ps (run record 4K derivative layout runs 1 to
+5). The placed top measures 302.4 x 241.92 um with 8.66 um channels.
+
+The floorplan check covers the outline on the derivative's placed shard (outline multiple,
+utilization between 48 and 52%, memory pairs and orientation, pin sides) and placed top (die
+aspect, channels of at most 12 um, shard orientations, pins on the top's tracks in all four
+orientations), in ``make own-checks-4k``, and sign-off's goals hold the shard's and the die's
+area and the die's aspect.
+
+Timing at 943 ps
+----------------
+
+The derivative's timing limits are the 1.06 GHz block's: ``clk_core`` at 943 ps, 615 ps
+outside the block on every pipe port, 28 ps of setup and 8 ps of hold uncertainty and 5% OCV,
+with setup at SS and hold at SS and FF in ``func`` and ``shift``. No timing exception is added
+beyond release 1.2's, and no RTL change beyond the define. SLVT stays at most 32% of the cells
+at each level and over the block.
+
+The smaller die does not shorten the two classes that were tightest in release 1.2's flat
+timing (run record Flat timing by class, release 1.1 against release 1.2). Setup at func SS,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - Class
+     - Release 1.2
+     - 4K derivative, first re-timing
+     - 4K derivative, final layouts
+   * - top, from pipe inputs
+     - +4.9
+     - +20.1
+     - +22.7
+   * - home answer from ``u_shard0`` (R0)
+     - +18.4
+     - +34.4
+     - +502.3
+
+A pipe input path ends at its port register in the strip, within the 943 - 615 = 328 ps left
+inside the block, whatever the size of the die. A home answer runs from the station at the
+inner corner to the merge and the interface memories at the spine's center, and the inner
+corners stand 4.32 um from the die's center line in both dies, so it keeps its length. What
+changes is the clock. The spine trunks from the die center to the strips shrink from about
+194 um to about 134 um, and the rise from the south pin to the center from about 147 um to
+about 121 um, so the port registers are clocked earlier. The first re-timing, flat timing of
+the first routed shard in the first routed top with the bands, therefore reports both classes
+by instance before anything is tuned. It found the pipe inputs at +20.1 ps of setup at SS and
++34.1 ps of hold at FF, with six hold buffers in each input path, and every register on a port
+path within 39.4 ps of the mean, inside sign-off's window of 47.2 ps (5% of the period). The
+pipe input registers' clock arrival is therefore set 15 ps after the mean, one step of an SLVT
+``BUFx2`` on each clock leaf net whose registers all start at a pipe input
+(``TOP_PORT_INPUT_LATE``), which moves about 15 ps of setup onto those paths and takes about
+9 ps of their hold at FF. The output registers keep the tree's arrival, since the pipe
+outputs had +108.3 ps. On the final layouts the top's own sign-off gives the pipe inputs
++33.1 ps (+28.8 ps on the first), and flat timing +22.7 ps. Flat timing counts the pipe budgets
+from the whole block's mean arrival, which the shards' registers move, and the top's sign-off from
+the top's own registers. The tightest home answers are now ``u_shard3``'s at +69.5 ps. Each shard instance's clock-pin chain is set from its own paths across the
+boundary, as in the 1.15 GHz grade (section Closing at 870 ps), and repair at the top keeps
+25 ps of setup in hand. Flat timing by class of the final layouts at SS and FF in both modes,
+in ``make own-checks-4k``, and the top's sign-off, with its port budgets and the skew at the
+port registers, cover both classes.
+
+Shard budgets
+-------------
+
+The shard's budgets must hold in R0, MX, R180 and MY, so each group is set for its worst
+instance in the derivative's own floorplan. The first build places the shard with release
+1.2's budgets (section Port budgets), because no context grows in the smaller die. A ring link
+still crosses an 8.64 um channel or the 51.84 um spine, a home answer still runs about 40 um
+to the merge, and the home requests, the command bus and the scan inputs come over shorter
+wires, since the spine is 120.96 um shorter and each shard 25.92 um lower.
+
+The derivative's own budgets are then derived from the first re-timing, as the 1.15 GHz
+grade's were (section Shard budgets at 870 ps, ``make NRT_GRADE=4k budgets-4k``). The worst
+setup path through every shard pin of every instance is cut at the pin, the part inside the
+shard and the part outside are measured, and each group takes its worst instance, so the
+budgets hold in all four positions. Only the home answer and the command outputs spent more
+outside the shard than release 1.2's budgets give them. Those two groups take the measured
+outside part with a few picoseconds in hand and leave the shard the rest of the 915 ps, and
+every other group keeps release 1.2's budget (``constraints/nrt_shard_4k.func.sdc``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 20 36
+
+   * - Pins
+     - Release 1.2, outside and inside (ps)
+     - 4K derivative, outside and inside (ps)
+     - Measured on the first re-timing, worst instance (inside, outside)
+   * - ring lanes, in and out
+     - 566, 349
+     - 566, 349
+     - inputs 269.4 and 275.3, outputs 161.0 and 334.4
+   * - home request in
+     - 613, 302
+     - 613, 302
+     - 175.3 and 308.0
+   * - home answer out
+     - 472, 443
+     - 736, 179
+     - 156.1 and 734.4
+   * - command bus in
+     - 472, 443
+     - 472, 443
+     - 240.6 and 436.0
+   * - command result and ``clear_done`` out
+     - 472, 443
+     - 645, 270
+     - 206.1 and 643.1
+   * - ``rst_core_n`` and ``scan_en`` in
+     - 283, 632
+     - 283, 632
+     - 493.5 and 197.7
+   * - ``scan_in`` in
+     - 707, 208
+     - 707, 208
+     - 160.5 and 697.6
+   * - ``scan_out`` out
+     - 472, 443
+     - 472, 443
+     - not on a functional path
+
+The shard built against these budgets kept +41.0 ps of setup and +22.3 ps of hold in its own
+sign-off. In ``shift`` the shard keeps the 1.06 GHz block's budgets of its 10 ns period.
+
+Power, scan and spares
+----------------------
+
+The shard's memories take 4 x 3.0 = 12 mW in place of 24 mW, and the block's 16 x 3.0 +
+4 x 2.0 = 56 mW in place of 104 mW, with every memory active in every cycle as the
+requirements estimate. The drop budget stays 0.5% in the shard and 2.0% at the top for each
+rail. The top's grid is the 1.06 GHz block's on the new die, fed from bumps 43.2 um apart for
+each rail, given to sign-off as pad-sized areas. With less power over a shorter span the
+summed drop stays well inside 2.5%: sign-off's ``ir`` gave the shard 0.31% (VDD) and 0.23%
+(VSS) and the top 0.96% and 0.91%, 1.27% and 1.14% summed (``make NRT_GRADE=4k check-ir``). The
+shard's drop is larger than the 1.06 GHz shard's 0.14%, since its straps feed the same memory
+power over a narrower outline, and stays inside its 0.5%.
+
+Scan has nine chains as before, two through each shard with a share of the top's core flops,
+and chain 8 with the ``clk_mgmt`` flops alone. The eight ``clk_core`` chains are held within 1%
+of each other: they hold 493 to 495 flops, 0.41% apart (``make NRT_GRADE=4k
+check-scan-balance``). The top carries
+release 1.1's spare kinds and counts, eight groups of four ``SDFHx1`` and twelve gates, placed
+as in the 1.15 GHz grade and spread over each group's region (section Spares and scan).
+
+
 Threshold voltages
 ==================
 
@@ -1025,6 +1421,13 @@ shard            18,000       2,915        6,522        8 x 256x128        51.8%
 top, own logic   10,000       5,158        11,766       4 x 256x64
 whole block      82,000       16,818       37,854       36
 ===============  ===========  ===========  ===========  =================  ======================
+
+The 4K derivative synthesized 2,330 cells in the shard and 5,246 at the top, and placed 5,794 and
+14,621, 37,797 in the block (its shard's run 3 and its top's run 4, and ``make NRT_GRADE=4k
+check-slvt``), with four 256x128 memories in each shard and 20 memories in all. The shard places at
+50.0% and routes at 51.7% of its 12,317 um2, memories included. Against release 1.2 the shard has
+728 fewer placed cells, since it has half the memories to feed and hold-buffer, and the top has
+2,855 more, most of them repair buffers on the pipe wires that now run the length of each strip.
 
 The 1.15 GHz grade synthesized 2,897 cells in the shard and 5,306 at the top, and placed 6,967 and
 12,273, 40,141 in the block (sign-off run 1 of each of its levels, and ``make check-slvt``). Against

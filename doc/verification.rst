@@ -151,10 +151,11 @@ The 1,024-entry build
 
 The package takes the table size from the define ``NRT_ENTRIES_PER_SHARD`` when one is
 given. ``make bench-1024`` builds the same bench and model with it set to 1,024 in the
-simulator and runs the two runs below, each of which must exit cleanly and end with
+simulator and runs the three runs below, each of which must exit cleanly and end with
 ``BENCH PASS``. It is a landing target of ``make ci``. Sign-off's mutants take the RTL at
-the size that design.json builds, so a bench of another size cannot stand in its
-configuration.
+the size that design.json builds, so the 1.06 GHz block's configurations cannot run a
+bench of another size. The 4K derivative's configurations build the 1,024-entry RTL and run
+the bench there in sign-off (section The 4K derivative).
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +178,9 @@ configuration.
        a lookup of every index.
      - S Sizing, I Indices beyond the table, I Registers
      - R1-3
-   * - ``test=random,seed=3``
+   * - ``test=random,seed=1``, ``test=random,seed=3``
      - the random run above, in which about half of the random lookups and commands fall
-       beyond the table
+       beyond the table; seed 1 is the run that the derivative's sign-off list leaves out
      - all of the above
      - R1-3
 
@@ -647,18 +648,18 @@ to every run (``+period_ns=0.87``), so the bench drives ``clk_core`` at 870 ps a
 measures one lookup per cycle at that clock. The three faults of release 1.2's ``overrun`` logic
 are listed in the grade's top configuration too, and were caught at 870 ps.
 
-==============================  ================  ================
+==============================  ==================  ==================
 Figure (sign-off run 1)         ``nrt_shard_1150``  ``nrt_top_1150``
-==============================  ================  ================
-bench runs passed               12 of 12          12 of 12
-lookup rate (test=workload)     1.1494 G/s        1.1494 G/s
-latency, every run              11 cycles         11 cycles
-lines and branches covered      100%, 100%        100%, 100%
-mutants caught, all modules     26 of 30          29 of 30
-mutants caught, control logic   18 of 20          19 of 20
-gate simulation                 passed            passed
-faults of release 1.2 caught    not listed        3 of 3
-==============================  ================  ================
+==============================  ==================  ==================
+bench runs passed               12 of 12            12 of 12
+lookup rate (test=workload)     1.1494 G/s          1.1494 G/s
+latency, every run              11 cycles           11 cycles
+lines and branches covered      100%, 100%          100%, 100%
+mutants caught, all modules     26 of 30            29 of 30
+mutants caught, control logic   18 of 20            19 of 20
+gate simulation                 passed              passed
+faults of release 1.2 caught    not listed          3 of 3
+==============================  ==================  ==================
 
 The grade's function runs are not in CI, which runs the same bench at 943 ps on release 1.2's
 sources; CI runs the grade's ``lock`` and ``design`` groups only. Scan shift through every chain
@@ -681,8 +682,10 @@ Clock gates that only save power
   most such mutants, and the rest are listed below.
 
 The 1,024-entry build
-  Only the two runs of ``make bench-1024`` cover it. Mutants, coverage and gate
-  simulation take the 2,048 build, and no netlist of the 1,024 build is made or checked.
+  The 1.06 GHz block's configurations take the 2,048 build. The 4K derivative's
+  configurations run the bench, gate simulation, coverage and mutants at 1,024 entries,
+  where ``test=hotspot`` fails and stops coverage and mutants (section The 4K
+  derivative), and ``make bench-1024`` runs three runs in the simulator.
 
 The following mutants survive, and no stimulus at the block's pins can show them.
 

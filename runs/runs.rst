@@ -634,3 +634,104 @@ on commit 5e683be passed both of the grade's levels and every own check on the g
 run, ``make signoff SIGNOFF_FLAGS=--release`` on commit 50371e8, gave SIGNOFF PASS for all six
 configurations with every own check on both blocks in 135 minutes, its six final DEFs equal to the
 signed-off ones (``release_1.3.rst``).
+
+4K derivative
+-------------
+
+The derivative's rows are timed at ``clk_core`` 943 ps against its own limits, which are the 1.06 GHz
+block's with outline goals of their own. Top runs 1 to 3 were judged at placement and stopped there
+or after the flow's own routing; their slack is the flow's placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - shard, first build
+     - routed, whole sign-off
+     - +54.8
+     - 0
+     - +21.0
+     -
+     - 0
+     - 3,311 placed before repair
+     - ``g4k/01_layout.rst``: bench open on ``test=hotspot``
+   * - top run 1, pins beside the spine
+     - placed
+     - +48.5
+     - 0
+     - -9.8
+     -
+     -
+     - 7,349
+     - ``g4k/01_layout.rst``
+   * - top run 2, pins spread
+     - placed
+     - +18.1
+     - 0
+     - -9.4
+     -
+     -
+     - 7,470
+     - ``g4k/01_layout.rst``: registers 100 um from their pins
+   * - top run 3, bands over the strip
+     - placed
+     - -69.4
+     - -132.3
+     - -10.6
+     -
+     -
+     - 7,466
+     - ``g4k/01_layout.rst``: port buffers fenced out of the strip
+   * - top run 4, bands in the outer half
+     - routed, sign-off timing
+     - +28.8
+     - 0
+     - +16.2
+     -
+     - 0
+     -
+     - ``g4k/01_layout.rst``: first re-timing, flat +20.1 / +16.3
+   * - shard, derived budgets
+     - routed, whole sign-off
+     - +41.0
+     - 0
+     - +22.3
+     -
+     - 0
+     - 5,794 placed
+     - ``g4k/01_layout.rst``
+   * - top run 5, inputs late, ECO routed
+     - routed, sign-off timing
+     - +38.8
+     - 0
+     - +9.5
+     -
+     - 0
+     -
+     - ``g4k/01_layout.rst``: whole run failed placement on overlapping bands; flat +41.8 / +15.3
+   * - shard, whole sign-off run 3
+     - signed off, open
+     - +41.0
+     - 0
+     - +22.3
+     -
+     - 0
+     - 5,794 placed, 2,330 synthesized
+     - ``g4k/02_signoff.rst``: SIGNOFF OPEN, 25 passed
+   * - top, whole sign-off run 4
+     - signed off, open
+     - +33.1
+     - 0
+     - +9.4
+     -
+     - 0
+     - 14,621 placed, 5,246 synthesized
+     - ``g4k/02_signoff.rst``: SIGNOFF OPEN, 26 passed, flat +22.7 / +14.7
