@@ -735,3 +735,8 @@ or after the flow's own routing; their slack is the flow's placement estimate.
      - 0
      - 14,621 placed, 5,246 synthesized
      - ``g4k/02_signoff.rst``: SIGNOFF OPEN, 26 passed, flat +22.7 / +14.7
+
+A clean checkout of commit 7e1a1eb ran ``make signoff-4k``: it rebuilt the derivative's two final DEFs
+byte for byte, ended both whole sign-offs in SIGNOFF OPEN on the items of ``signoff/pending`` with
+``rebuilt`` and ``record`` passing, and passed every own check on the derivative, in 52 minutes
+(``g4k/03_clean_run.rst``). No release run of release 1.4 was made, since its bars admit no open item.

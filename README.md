@@ -1,7 +1,7 @@
 # Ucluelet-NRT
 
 Ucluelet-NRT is the cross-pipe neighbor rewrite table of a four-pipe router, built in ASAP7
-at 1.06 GHz, with a 1.15 GHz speed grade of the same block. Each of four packet pipes sends a 13-bit next-hop index in its own slot, and
+at 1.06 GHz, with a 1.15 GHz speed grade of the same block and a smaller 4K derivative. Each of four packet pipes sends a 13-bit next-hop index in its own slot, and
 11 cycles later gets back a 128-bit rewrite header (destination MAC, source MAC, 802.1Q
 tag) and a miss flag, so the block resolves one lookup per cycle. The neighbor table
 (2,048 entries per shard, 8,192 in all) is split over four instances of one shard
@@ -17,6 +17,61 @@ centre), the spine with the interface memories and header assembly, and the edge
 the pipe port registers. The routed shard is in [doc/images/nrt_shard.png](doc/images/nrt_shard.png),
 the cells of release 1.1's ECO in [doc/images/nrt_top_eco1.png](doc/images/nrt_top_eco1.png), and
 the spares that release 1.2 used in [doc/images/nrt_top_eco2.png](doc/images/nrt_top_eco2.png).
+
+## Release 1.4: the 4K derivative (not signed off)
+
+Release 1.4 adds a derivative of the block for a smaller chip: release 1.2's function with 1,024
+entries per shard (4,096 neighbors), one lookup per cycle at `clk_core` 943 ps, with four 256x128
+memories in each shard and 20 memories in all, in an outline of its own. It is built from release
+1.2's sources with the define `NRT_ENTRIES_PER_SHARD=1024` and no other change of the RTL, by the
+same rules and scripts with the settings of `flow/derivative_4k.mk` (`make NRT_GRADE=4k ...`), as
+two levels of its own, `nrt_shard_4k` and `nrt_top_4k`. The shard is 129.6 x 95.04 um, with its
+two memory pairs at the outer edge and the logic band beside them at the station's side, and the die
+302.4 x 241.92 um (1.25:1), with 17.28 um strips. Each edge keeps release 1.0's pipe pins in release
+1.0's order, spread over the whole edge, and the port registers stand in bands of the strip beside
+their pins. The specification's section Release 1.4 derives the outline, the shard's budgets and
+the port registers' clock; the integration notes' section The 4K derivative says what the chip sees
+as the same and what differs. Releases 1.0 to 1.3 build the same databases as before: a clean
+checkout of commit 365a743 rebuilt the six final DEFs of release 1.3's release run byte for byte,
+and on commit 7e1a1eb the two tops whose placement scripts changed again placed to the same
+databases.
+
+<img src="doc/images/nrt_top_4k.png" alt="nrt_top of the 4K derivative, routed" width="360">
+
+**The derivative is not signed off.** Both levels end in SIGNOFF OPEN (shard run 3: 25 passed; top
+run 4: 26 passed, faults 5 of 5), and every own check passes on it (`make own-checks-4k`). The
+locked testbench's `test=hotspot` commands neighbor index 0x0466, which is beyond a 1,024-entry
+table, and expects the command to be held off; the block refuses it with `index_error`, as
+specified. The run stays in the derivative's bench as a listed miss, and it stops sign-off's
+`coverage` and `mutants` checks, which need every run to pass. These items stand in
+`signoff/pending`. With the other eleven runs the lines and branches are covered in full and the
+mutants caught are 28 of 30 at the top but 24 of 30 in the shard, under the bar of 26
+([doc/verification.rst](doc/verification.rst), section The 4K derivative). A release run
+cannot pass while they are open, and none was made.
+
+| target (derivative's limits) | release 1.2 | 4K derivative | run |
+| --- | --- | --- | --- |
+| lookup rate, one per cycle | 1.0604 G/s | 1.0604 G/s | bench run `test=workload` |
+| fixed latency, at most 14 cycles | 11 | 11 | bench run `test=latency` |
+| function at 1,024 entries | | 11 of 12 runs pass; `test=hotspot` open | whole sign-off of each level |
+| setup at SS with OCV | shard +62.4 ps, top +12.6 ps, flat +4.9 ps | shard +41.0 ps, top +33.1 ps, flat +22.7 ps | whole sign-off; `make own-checks-4k` |
+| hold at SS and FF | shard +20.5 ps, top +10.3 ps, flat +11.5 ps | shard +22.3 ps, top +9.4 ps, flat +14.7 ps | as above |
+| scan shift at 100 MHz | flat +121.2 ps | flat +148.5 ps; all nine chains shifted | as above |
+| pipe budgets, 65% of the period | thinnest model slack 23.5 ps | thinnest model slack 72.4 ps (pipe 3 inputs) | `make own-checks-4k` (block model) |
+| static IR drop 2.5% per rail | 1.45% VDD, 1.29% VSS summed | 1.27% VDD, 1.14% VSS summed | sign-off `ir`, `make own-checks-4k` |
+| SLVT at most 32% of cells | 8.0% of the block | 5.1% (shard 1.0%, top 11.5%) | `make own-checks-4k` |
+| shard outline at most 13,200 um2, 52% utilization | 22,992 um2, 51.8% placed | 12,317 um2, 50.0% placed, 51.7% routed | sign-off `goals`, floorplan check |
+| die at most 76,000 um2, 1.2 to 1.6 | 119,290 um2, 1.38 | 73,157 um2, 1.25 | sign-off `goals` |
+| channels at most 12 um | 8.66 um | 8.66 um | floorplan check |
+| chains within 1% | 489 to 522 flops | 493 to 495 flops | `make own-checks-4k` |
+| cells (estimates) | 2,915 and 5,158 synthesized | 2,330 and 5,246 synthesized; 5,794 and 14,621 placed | sign-off `size` |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
+
+The figures come from the whole sign-off runs of the derivative's final layouts (shard run 3 and top
+run 4, 2026-12-27, recorded in `runs/signoff.csv` at commit 7e1a1eb) and from `make own-checks-4k` on
+the same layouts ([runs/g4k/02_signoff.rst](runs/g4k/02_signoff.rst)). The layout runs that set the
+floorplan, the pins and the clocks are in [runs/g4k/01_layout.rst](runs/g4k/01_layout.rst). A clean
+checkout rebuilt the derivative and ran `make signoff-4k` ([runs/g4k/03_clean_run.rst](runs/g4k/03_clean_run.rst)).
 
 ## Release 1.3: the 1.15 GHz speed grade
 
@@ -169,7 +224,7 @@ levels ([runs/release_1.0.rst](runs/release_1.0.rst)). Its top is still built an
 | [doc/integration.rst](doc/integration.rst) | what chip integration needs: views, clocks, resets, power, test |
 | [doc/shard_pins.rst](doc/shard_pins.rst) | every shard pin's budget beside its flat slack in the four positions |
 | [doc/pin_order.rst](doc/pin_order.rst) | the pipe pin orders, written from the floorplan |
-| [handoff/](handoff/), [handoff/1150/](handoff/1150/) | the committed views of release 1.2 and of the 1.15 GHz grade: block LEF and Liberty, shard abstract, pipe pin orders |
+| [handoff/](handoff/), [handoff/1150/](handoff/1150/), [handoff/4k/](handoff/4k/) | the committed views of release 1.2, of the 1.15 GHz grade and of the 4K derivative: block LEF and Liberty, shard abstract, pipe pin orders |
 | [eco/nrt_top_eco1/](eco/nrt_top_eco1/), [eco/nrt_top_eco2/](eco/nrt_top_eco2/) | the RTL and testbench changes of releases 1.1 and 1.2, as patches to the released sources, applied in that order |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
@@ -182,9 +237,11 @@ one runs each step.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: functional sign-off (bench, mutants, coverage) of the shard, the top and release 1.2's ECO, the 1,024-entry bench runs of release 1.2's sources with their self-test, the shard through placement with its equivalence check, the early sign-off of both levels, the floorplan check with its self-test, and for the 1.15 GHz grade the lock and design groups of both levels and its shard through global placement with the early sign-off and equivalence; release 1.1's sources are locked, and its function groups run in its whole sign-off under `make signoff`; the grade's function runs are release 1.2's bench at 870 ps, which would take CI past 20 minutes, so they run in `make signoff-1150` |
-| `make signoff` | rebuilds the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 to GDS, runs the whole sign-off of `nrt_shard`, `nrt_top`, `nrt_top_eco1` and `nrt_top_eco2`, and the project's own checks on release 1.2, then `make signoff-1150`; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make ci` | the test command: functional sign-off (bench, mutants, coverage) of the shard, the top and release 1.2's ECO, the 1,024-entry bench runs of release 1.2's sources with their self-test, the shard through placement with its equivalence check, the early sign-off of both levels, the floorplan check with its self-test, and for the 1.15 GHz grade the lock and design groups of both levels and its shard through global placement with the early sign-off and equivalence; release 1.1's sources are locked, and its function groups run in its whole sign-off under `make signoff`; the grade's function runs are release 1.2's bench at 870 ps, which would take CI past 20 minutes, so they run in `make signoff-1150`; for the 4K derivative the lock and design groups of both levels and its shard through global placement with the early sign-off and equivalence at 1,024 entries, while its bench, mutants and coverage run in `make signoff-4k` for the same reason, and `make bench-1024` keeps the simulator's runs at 1,024 entries, among them the random run that the derivative's sign-off list leaves out |
+| `make signoff` | rebuilds the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 to GDS, runs the whole sign-off of `nrt_shard`, `nrt_top`, `nrt_top_eco1` and `nrt_top_eco2`, and the project's own checks on release 1.2, then `make signoff-1150` and `make signoff-4k`; `SIGNOFF_FLAGS=--release` applies the release bars, which the derivative cannot pass while its open items stand |
 | `make signoff-1150` | the 1.15 GHz grade alone: its shard and top built to GDS from release 1.2's sources, their whole sign-off (`nrt_shard_1150`, `nrt_top_1150`) and every own check on the grade (`make own-checks-1150`) |
+| `make signoff-4k` | the 4K derivative alone: its shard and top built to GDS at 1,024 entries, their whole sign-off (`nrt_shard_4k`, `nrt_top_4k`) and every own check on the derivative (`make own-checks-4k`) |
+| `make handoff-4k`, `make handoff-views-4k`, `make budgets-4k` | the derivative's hand-off views in `build/g4k/handoff/`, its LEF, Liberty and pin orders copied into `handoff/4k/`, and the split of every cross-level path from which its shard budgets come |
 | `make handoff-1150`, `make handoff-views-1150` | the grade's hand-off views in `build/g1150/handoff/`, and its LEF, Liberty and pin orders copied into `handoff/1150/` |
 | `make retime-1.2-1150`, `make retime-1150-943`, `make budgets-1150`, `make handoff-grade-arcs` | release 1.2's layouts timed at 870 ps; the grade's layouts timed at 943 ps against the 1.06 GHz block's constraints; the split of every cross-level path between shard and top, from which the grade's shard budgets come; the grade's block model beside release 1.2's |
 | `make gds-eco1`, `make gds-eco2`, `make picture-eco2` | the ECO of release 1.1 on release 1.0's routed top, the metal-only ECO of release 1.2 on release 1.1's, and the picture of the spares it used |
