@@ -62,7 +62,9 @@ EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) DEFINES='$(
 POPPY ?= poppy
 
 # the simulator's command line for the project's own four-state and scan runs
-SIM_RUN = $(POPPY) sim --timescale 1ps/1ps --threads $(THREADS)
+# (SIM_THREADS: threads of one simulation, for targets that run several side by side)
+SIM_THREADS ?= $(THREADS)
+SIM_RUN = $(POPPY) sim --timescale 1ps/1ps --threads $(SIM_THREADS)
 SIM_NO_ASSERT = --no-assert
 SIM_NO_SPECIFY = -nospecify
 SIM_TOP = --top
