@@ -49,7 +49,7 @@
       "+test=commands",
       "+test=hotspot",
       "+test=errors",
-      "+test=core_reset",
+      "+test=core_reset +scan_clear",
       "+test=mgmt_reset",
       "+test=cross_reset",
       "+test=wait_saturation",

@@ -22,6 +22,9 @@ SHARD_GRADE_VARS = SDC_FILE=$(NRT_ROOT)/$(SHARD_SDC) SHARD_CONSTRAINTS=$(NRT_ROO
 TOP_RTL_PATCHES := eco/nrt_top_eco1/rtl.patch eco/nrt_top_eco2/rtl.patch
 TOP_SOURCES = $(patsubst rtl/%,$(BUILD)/eco2/src/rtl/%,$(TOP_RTL))
 TOP_SOURCES_DONE := $(BUILD)/eco2/src.done
+# The derivative's correction of release 1.2's testbench, applied after release 1.2's patches to this copy only:
+# test=hotspot's indices composed from the memory field, and the +scan_clear part of test=core_reset
+GRADE_TB_PATCHES := tb/nrt_tb_4k.patch
 
 # Top level. The edge strips are two grid columns wide, since the die is shorter, and each edge's 290 pipe
 # pins spread over its whole length, 0.816 um (17 M4 tracks) apart, with the port registers in bands of the

@@ -116,6 +116,73 @@ bench-1024-selftest: $(ECO2)/src.done
 	grep -m1 -E 'read of 0012 returned' $(SMALL_TABLE_FAULTS)/commands.log
 	@echo "the 1,024-entry runs fail without the range check, as they must"
 
+# The 4K derivative's testbench correction (tb/nrt_tb_4k.patch) changes nothing at 2,048 entries. Release
+# 1.2's sources at 2,048 entries run release 1.2's twelve runs with release 1.2's testbench and with the
+# corrected one (test=beyond_table stops at once at 2,048 entries, with either). With +verbose the bench
+# prints every management access (cycle, address, data and read data, so every command's index), and the
+# output of each pair must be equal line for line, from the bench's first line, "test ...", to the end (the
+# simulator's messages before it name the source files). The part that +scan_clear adds to test=core_reset
+# must pass at 2,048 entries too. Each run takes two threads; make -j runs them side by side.
+TB_4K_OUT := $(CI_OUT)/bench_4k_correction
+TB_4K_RUNS := workload latency commands hotspot errors core_reset mgmt_reset cross_reset random_seed1 \
+              wait_saturation if_capture if_overrun
+tb_4k_args_random_seed1 := +test=random +seed=1
+tb_4k_args_core_reset_scan_clear := +test=core_reset +scan_clear
+tb_4k_args = $(or $(tb_4k_args_$(1)),+test=$(1))
+# $(call TB_4K_SIM,TESTBENCH,RUN,LOG): one run of release 1.2's RTL and model with that testbench
+TB_4K_SIM = timeout 900 $(SIM_RUN) $(ECO2_RTL) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+            checks/icg_model.sv checks/ao22_model.sv $(ECO2_SRC)/model/nrt_model_pkg.sv $(1) $(SIM_TOP) nrt_tb \
+            $(call tb_4k_args,$(2)) +verbose +period_ns=0.943 > $(3) 2>&1
+TB_4K_LOGS := $(foreach run,$(TB_4K_RUNS),$(TB_4K_OUT)/release_1.2/$(run).log $(TB_4K_OUT)/corrected/$(run).log) \
+              $(TB_4K_OUT)/corrected/core_reset_scan_clear.log
+
+$(TB_4K_OUT)/corrected/nrt_tb.sv: $(ECO2)/src.done tb/nrt_tb_4k.patch
+	@mkdir -p $(@D)
+	patch --no-backup-if-mismatch -o $@ $(ECO2_SRC)/tb/nrt_tb.sv < tb/nrt_tb_4k.patch
+$(TB_4K_OUT)/release_1.2/%.log: $(ECO2)/src.done
+	@mkdir -p $(@D)
+	$(call TB_4K_SIM,$(ECO2_SRC)/tb/nrt_tb.sv,$*,$@) || true
+$(TB_4K_OUT)/corrected/%.log: $(TB_4K_OUT)/corrected/nrt_tb.sv
+	$(call TB_4K_SIM,$<,$*,$@) || true
+
+.PHONY: bench-4k-correction
+bench-4k-correction: SIM_THREADS := 2
+bench-4k-correction: $(TB_4K_LOGS)
+	@failed=; for run in $(TB_4K_RUNS); do \
+	  for copy in release_1.2 corrected; do \
+	    sed -n '/^test /,$$p' $(TB_4K_OUT)/$$copy/$$run.log > $(TB_4K_OUT)/$$copy/$$run.out; \
+	    if ! grep -q '^test ' $(TB_4K_OUT)/$$copy/$$run.out; then echo "FAIL  $$run: no bench output ($$copy)"; failed=1; fi; \
+	  done; \
+	  if ! cmp -s $(TB_4K_OUT)/release_1.2/$$run.out $(TB_4K_OUT)/corrected/$$run.out; then \
+	    diff $(TB_4K_OUT)/release_1.2/$$run.out $(TB_4K_OUT)/corrected/$$run.out | head -10; echo "FAIL  $$run: the logs differ"; failed=1; \
+	  elif [ "$$(tail -1 $(TB_4K_OUT)/corrected/$$run.out)" != "BENCH PASS" ]; then \
+	    tail -5 $(TB_4K_OUT)/corrected/$$run.out; echo "FAIL  $$run: equal, but the run does not pass"; failed=1; \
+	  else echo "equal $$run: $$(wc -l < $(TB_4K_OUT)/corrected/$$run.out) lines, both BENCH PASS"; fi; \
+	done; \
+	if grep -q '^BENCH PASS$$' $(TB_4K_OUT)/corrected/core_reset_scan_clear.log && \
+	   ! grep -q '^BENCH FAIL' $(TB_4K_OUT)/corrected/core_reset_scan_clear.log; then \
+	  echo "PASS  test=core_reset +scan_clear at 2,048 entries"; \
+	else tail -20 $(TB_4K_OUT)/corrected/core_reset_scan_clear.log; echo "FAIL  test=core_reset +scan_clear at 2,048 entries"; failed=1; fi; \
+	[ -z "$$failed" ]
+
+# The comparison must fail on a correction that moves an index at 2,048 entries: here the target of
+# test=hotspot's last part in memory 5 in place of 6.
+.PHONY: bench-4k-correction-selftest
+bench-4k-correction-selftest: SIM_THREADS := 2
+bench-4k-correction-selftest: $(TB_4K_OUT)/corrected/nrt_tb.sv $(TB_4K_OUT)/release_1.2/hotspot.log
+	@mkdir -p $(TB_4K_OUT)/moved
+	sed 's/target = (140 << MEMORY_SELECT_BITS) | (6 % MEMORIES_PER_SHARD);/target = (140 << MEMORY_SELECT_BITS) | (5 % MEMORIES_PER_SHARD);/' \
+	  $< > $(TB_4K_OUT)/moved/nrt_tb.sv
+	! cmp -s $< $(TB_4K_OUT)/moved/nrt_tb.sv
+	$(call TB_4K_SIM,$(TB_4K_OUT)/moved/nrt_tb.sv,hotspot,$(TB_4K_OUT)/moved/hotspot.log) || true
+	sed -n '/^test /,$$p' $(TB_4K_OUT)/release_1.2/hotspot.log > $(TB_4K_OUT)/moved/release_1.2.out
+	sed -n '/^test /,$$p' $(TB_4K_OUT)/moved/hotspot.log > $(TB_4K_OUT)/moved/hotspot.out
+	grep -q '^test ' $(TB_4K_OUT)/moved/hotspot.out
+	if cmp -s $(TB_4K_OUT)/moved/release_1.2.out $(TB_4K_OUT)/moved/hotspot.out; then \
+	  echo "the comparison passed a correction that moves an index at 2,048 entries"; exit 1; fi
+	diff $(TB_4K_OUT)/moved/release_1.2.out $(TB_4K_OUT)/moved/hotspot.out | head -4
+	@echo "the comparison fails on a correction that moves an index at 2,048 entries, as it must"
+
 # The 1.15 GHz grade: the lock and the design of both levels, and its shard through global placement with
 # the early sign-off and the equivalence check. Its function runs are release 1.2's bench at 870 ps, which
 # CI runs above at 943 ps; at 870 ps they run in the grade's whole sign-off (make signoff-1150), since a
@@ -143,7 +210,7 @@ ci-shard-4k:
 CI_TARGETS += signoff-function-top signoff-function-shard signoff-function-eco2 early-top \
               check-floorplan-shard \
               check-floorplan-selftest \
-              bench-1024 bench-1024-selftest \
+              bench-1024 bench-1024-selftest bench-4k-correction bench-4k-correction-selftest \
               signoff-design-1150 ci-shard-1150 \
               signoff-design-4k ci-shard-4k
 

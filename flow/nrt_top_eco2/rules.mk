@@ -3,7 +3,8 @@
 # rtl/, tb/ and model/.
 
 ECO2 := $(BUILD)/eco2
-ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/nrt_top_eco2/*.patch))
+# A configuration may add a testbench correction of its own after them (GRADE_TB_PATCHES).
+ECO2_PATCHES := $(strip $(ECO1_PATCHES) $(sort $(wildcard eco/nrt_top_eco2/*.patch)) $(GRADE_TB_PATCHES))
 ECO2_RTL_PATCHES := $(ECO1_RTL_PATCHES) eco/nrt_top_eco2/rtl.patch
 ECO2_SRC := $(ECO2)/src
 ECO2_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(TOP_RTL))
