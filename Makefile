@@ -38,12 +38,13 @@ all: place-shard
 
 # $(call content_stamp,STAMP,FILES,SETTINGS): STAMP changes only when the
 # checksum of one of FILES, the SETTINGS text or the thread count changes.
+# Its list is written to a file of the shell's own, so that make runs side by side can check one stamp.
 # Placement and repair give another result at another thread count.
 define content_stamp
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); printf '%s\n' $(3) 'threads $(THREADS)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs changed: $$(notdir $$@)"; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); printf '%s\n' $(3) 'threads $(THREADS)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; echo "inputs changed: $$(notdir $$@)"; fi
 endef
 
 # The flow's own cell restrictions, with the flops that have no scan twin.

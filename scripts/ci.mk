@@ -214,5 +214,22 @@ CI_TARGETS += signoff-function-top signoff-function-shard signoff-function-eco2 
               signoff-design-1150 ci-shard-1150 \
               signoff-design-4k ci-shard-4k
 
+# The targets run in three lanes side by side, after the patched sources that several of them read are made
+# once. Release 1.2's function group, the longest, has a lane of its own; the other function runs share one;
+# the layouts (the shard through placement, the top's early run, and the two grades' shards) take the third,
+# in turn, since each needs the one before it. Sign-off's job counts keep the three lanes near the machine's
+# 15 cores, and the layout lane keeps the flow's thread count, so that its placements are those of a run
+# alone.
+CI_FIRST := eco1-src eco2-src
+CI_LANES := "SIGNOFF_JOBS=7 signoff-function-eco2" \
+            "SIGNOFF_JOBS=4 signoff-function-top signoff-function-shard bench-1024 bench-1024-selftest \
+              bench-4k-correction bench-4k-correction-selftest" \
+            "SIGNOFF_JOBS=4 ci-shard early-shard early-top check-floorplan-shard check-floorplan-selftest \
+              signoff-design-1150 ci-shard-1150 signoff-design-4k ci-shard-4k"
+CI_LANE_TARGETS := $(foreach word,$(subst ",,$(CI_LANES)),$(if $(findstring =,$(word)),,$(word)))
+ifneq ($(sort $(CI_LANE_TARGETS)),$(sort $(CI_TARGETS)))
+$(error the landing lanes name $(sort $(CI_LANE_TARGETS)), but CI_TARGETS is $(sort $(CI_TARGETS)))
+endif
+
 ci:
-	scripts/ci.sh $(CI_TARGETS)
+	CI_LOGS=$(CI_OUT)/logs scripts/ci.sh --first "$(CI_FIRST)" $(CI_LANES)
