@@ -296,9 +296,10 @@ entries per shard (4,096 neighbors), four 256x128 memories in each shard and 20 
 one lookup per cycle at ``clk_core`` 943 ps. It is laid out on its own from release 1.2's sources,
 built with ``NRT_ENTRIES_PER_SHARD=1024``, and signed off as ``nrt_shard_4k`` and ``nrt_top_4k``.
 ``make handoff-4k`` writes its views into ``build/g4k/handoff/``, and the LEF, Liberty and pin
-orders are committed in ``handoff/4k/``. The derivative is not signed off: both levels end in
-SIGNOFF OPEN, because the locked testbench's ``test=hotspot`` fails at 1,024 entries and stops
-sign-off's coverage and mutant checks (verification document, section The 4K derivative).
+orders are committed in ``handoff/4k/``. Both levels are signed off: SIGNOFF PASS in their
+recorded whole sign-offs (``runs/g4k/04_signoff.rst``) and in the release run of release 1.4
+(``runs/release_1.4.rst``), on release 1.2's testbench with the derivative's correction of
+``test=hotspot`` (verification document, section The 4K derivative).
 
 What the chip sees as the same:
 

@@ -1095,9 +1095,13 @@ a miss at the same latency, without an error count. The two parts add eight flop
 ``PARAMS.entries`` reads 0x0400, and the interface specification, section Indices beyond the
 table, gives every outcome. The clear still takes 256 cycles, with all 20 memories written
 at once. Release 1.2's testbench runs on the 1,024-entry build, with ``test=beyond_table``
-among its runs. Its ``test=hotspot`` fails there, because one of its parts commands an index
-that is beyond a 1,024-entry table (verification document, section The 4K derivative). The
-shard synthesizes to 2,329 cells with 603 registers.
+among its runs and the derivative's correction applied (``tb/nrt_tb_4k.patch``): release
+1.2's ``test=hotspot`` wrote one of its indices for the 2,048-entry layout, beyond a
+1,024-entry table, and the correction composes every index of that test from the memory field
+and adds a check that a core reset in ``scan_mode`` leaves the memories' rows (verification
+document, section The 4K derivative). At 2,048 entries the corrected bench runs release 1.2's
+runs as before, line for line (``make bench-4k-correction``). The shard synthesizes to 2,329
+cells with 603 registers.
 
 Outline
 -------

@@ -684,8 +684,8 @@ Clock gates that only save power
 The 1,024-entry build
   The 1.06 GHz block's configurations take the 2,048 build. The 4K derivative's
   configurations run the bench, gate simulation, coverage and mutants at 1,024 entries,
-  where ``test=hotspot`` fails and stops coverage and mutants (section The 4K
-  derivative), and ``make bench-1024`` runs three runs in the simulator.
+  with the derivative's correction of ``test=hotspot`` (section The 4K derivative), and
+  ``make bench-1024`` runs three runs in the simulator.
 
 The following mutants survive, and no stimulus at the block's pins can show them.
 
@@ -779,10 +779,13 @@ The 4K derivative
 
 The derivative runs release 1.2's RTL, bench and model, as ``make NRT_GRADE=4k eco2-src``
 copies and patches them into ``build/g4k/eco2/src``, with ``NRT_ENTRIES_PER_SHARD=1024``
-defined. ``designs/nrt_top_4k.json`` and ``designs/nrt_shard_4k.json`` give the define to
-sign-off twice, under ``defines`` for the RTL and under the bench's ``defines``, so every
-function check builds the table at 1,024 entries. The shard's configuration runs the same
-bench on the same top and names ``dut.u_shard0`` as its instance.
+defined. After release 1.1's and release 1.2's patches, that copy alone also takes the
+derivative's correction of release 1.2's testbench, ``tb/nrt_tb_4k.patch`` (section The
+derivative's correction). ``designs/nrt_top_4k.json`` and ``designs/nrt_shard_4k.json`` give
+the define to sign-off twice, under ``defines`` for the RTL and under the bench's
+``defines``, so every function check builds the table at 1,024 entries. The shard's
+configuration runs the same bench on the same top and names ``dut.u_shard0`` as its
+instance. Releases 1.0 to 1.3 keep release 1.2's testbench as it is.
 
 Runs
 ----
@@ -791,69 +794,181 @@ Sign-off takes at most twelve runs of one bench, and release 1.2 already lists t
 levels of the derivative therefore list release 1.2's runs without ``test=random,seed=1``
 and add ``test=beyond_table``. The random run is the one left out because at 1,024 entries
 it adds nothing that the others miss. Two scratch configurations that differed only in it
-(both without ``test=hotspot``, see below) covered the same 555 of 555 lines and 223 of 223
-branches and caught the same mutants, 28 of 30 and 17 of 20. Every rule it checks is also
-checked by a directed run, and release 1.2 left out the second seed for the same reason. It
-still runs at 1,024 entries in ``make bench-1024``, on every landing, together with
+(both without ``test=hotspot``) covered the same 555 of 555 lines and 223 of 223 branches
+and caught the same mutants, 28 of 30 and 17 of 20. Every rule it checks is also checked by
+a directed run, and release 1.2 left out the second seed for the same reason. It still runs
+at 1,024 entries in ``make bench-1024``, on every landing, together with
 ``test=beyond_table`` and seed 3. That target runs in the simulator, whose seeds pick other
 steps than sign-off's Verilator runs (seed 1 gave 36,104 cycles and 18,079 lookups there,
-against 36,406 and 14,958 in sign-off's bench).
+against 36,406 and 14,958 in sign-off's bench). The derivative's ``test=core_reset`` runs
+with ``+scan_clear``, which adds the part described below.
 
 The figures are those of the top's bench in ``signoff run signoff/nrt_top_4k.toml --only
-lock,design,bench,faults -j 4`` (2026-12-27). Every run measured a latency of 11 cycles.
+lock,design,bench,mutants,coverage -j 7`` on the corrected bench (2026-12-27); the recorded
+whole sign-offs (section Sign-off at 1,024 entries) ran the same twelve runs. Every run
+measured a latency of 11 cycles.
 
-========================  ========  ===========  ======
-Run                       Cycles    Lookups      Result
-========================  ========  ===========  ======
-``test=workload``         17,276    4,500        pass, 1.0604 G lookups/s
-``test=latency``          9,020     2,610        pass
-``test=commands``         20,982    11,036       pass
-``test=hotspot``          19,078    9,978        fail
-``test=errors``           12,806    2,672        pass
-``test=core_reset``       128,331   69,145       pass
-``test=mgmt_reset``       33,256    28,499       pass
-``test=cross_reset``      69,566    2,231        pass
-``test=wait_saturation``  76,157    71,350       pass
-``test=if_capture``       67,196    8,979        pass
-``test=if_overrun``       122,238   98,851       pass
-``test=beyond_table``     38,405    21,426       pass
-========================  ========  ===========  ======
+=================================  ========  ===========  ========================
+Run                                Cycles    Lookups      Result
+=================================  ========  ===========  ========================
+``test=workload``                  17,276    4,500        pass, 1.0604 G lookups/s
+``test=latency``                   9,020     2,610        pass
+``test=commands``                  20,982    11,036       pass
+``test=hotspot``                   19,078    9,978        pass
+``test=errors``                    12,806    2,672        pass
+``test=core_reset,scan_clear``     150,749   69,545       pass
+``test=mgmt_reset``                33,256    28,499       pass
+``test=cross_reset``               69,566    2,231        pass
+``test=wait_saturation``           76,157    71,350       pass
+``test=if_capture``                67,196    8,979        pass
+``test=if_overrun``                122,238   98,851       pass
+``test=beyond_table``              38,405    21,426       pass
+=================================  ========  ===========  ========================
 
-Before the list was set, all twelve runs of release 1.2 ran at 1,024 entries in one scratch
-configuration, and ``test=beyond_table`` with the random run at seeds 2 and 3 in another.
-Every run passed but ``test=hotspot``. The shard's bench
-(``signoff run signoff/nrt_shard_4k.toml --only lock,design,bench,mutants,coverage -j 4``,
-2026-12-27) gave the same result, 14 of 15 items.
+Release 1.2's testbench at 1,024 entries
+----------------------------------------
 
-test=hotspot at 1,024 entries
------------------------------
-
-``test=hotspot`` fails in its last part, which checks that one free cycle of a memory lets a
-read command finish but not a write-shadow. That part puts its target row at index 0x0466
-(``(140 << 3) | 6``, row 140 of memory 6 at 2,048 entries). Bit 10 is set, so at 1,024
-entries the index is beyond the table. The block refuses every command to it with
-``index_error``, as the interface specification requires (section Indices beyond the
-table): the write-shadow and commit that fill the row, then the timed read and
-write-shadow. The run expects ``busy`` to be high for the timed ones::
+With release 1.2's testbench unchanged, ``test=hotspot`` failed in its last part, which
+checks that one free cycle of a memory lets a read command finish but not a write-shadow.
+That part put its target row at index 0x0466 (``(140 << 3) | 6``, row 140 of memory 6 at
+2,048 entries). Bit 10 is set, so at 1,024 entries the index is beyond the table. The block
+refused every command to it with ``index_error``, as the interface specification requires
+(section Indices beyond the table): the write-shadow and commit that fill the row, then the
+timed read and write-shadow. The run expected ``busy`` to be high for the timed ones::
 
    ERROR cycle 17753 (16741337): read of 0003 returned 0006000e, expected 0000000f (bits 0000ffff)
    ERROR cycle 18373 (17326337): read of 0003 returned 0006000e, expected 0000000f (bits 0000ffff)
    ERROR cycle 18479 (17426337): read of 0003 returned 0006000e, expected 0000000f (bits 0000ffff)
 
-``STATUS`` reads 0x000E, with ``index_error`` set and ``busy`` low. The run's earlier parts
-pass: the hot entry of every shard, one interface row under every lookup, and a neighbor
-commit and an interface write each held off by two rows of their memory. The simulator gives
-the same three errors. The fault is in the bench, which chose its index for the 2,048-entry
-layout, and the bench is locked, so the run stays in both lists as a miss.
+``STATUS`` read 0x000E, with ``index_error`` set and ``busy`` low. The simulator gave the same
+three errors. The fault was in the bench, which chose its index for the 2,048-entry layout,
+not in the block. Sign-off's ``coverage`` and ``mutants`` need every run to pass with no
+mutant on, so both ended in ERROR on this run, and gate simulation failed on it as well.
 
-Sign-off's ``coverage`` and ``mutants`` checks need every run to pass with no mutant on, and
-in both configurations they end in ERROR on this run::
+The derivative's correction
+---------------------------
 
-   error run: with no mutant on, run test=hotspot of nrt_tb does not pass on the RTL as Yosys reads it
+``tb/nrt_tb_4k.patch`` opens with what it corrects and why. It changes two things:
 
-The coverage and mutant figures below come from scratch copies of the two configurations
-whose lists leave out ``test=hotspot`` (eleven runs). The same failure will stop gate
-simulation once the derivative's netlists exist.
+* ``test=hotspot`` composes every index from ``MEMORY_SELECT_BITS`` and
+  ``MEMORIES_PER_SHARD``, as ``test=beyond_table`` and the other tests do: a row is shifted
+  by ``MEMORY_SELECT_BITS`` and memory *m* is written ``m % MEMORIES_PER_SHARD``. At 2,048
+  entries every index equals the one before. At 1,024 entries every index lies inside the
+  table, and the rows that the test holds against each other share one memory.
+* ``+scan_clear`` adds a part at the end of ``test=core_reset`` (task
+  ``check_scan_clear``), for two survivors of the 1,024-entry draw (section Mutants and
+  coverage). It writes a row and its complement in every memory of both tables, each with
+  an entry of its own, raises ``scan_mode``, resets the core through the pin and keeps
+  ``scan_mode`` high until the clear after the reset is over. Since ``scan_mode`` holds
+  every memory chip enable low (the specification's section Scan), the clear writes no row:
+  every row must read back as before, by read commands and by lookups of the entries
+  through the pipes, and ``STATUS`` and the counters must read as after any core reset.
+  The bench's ``assert_core_reset`` keeps ``scan_mode`` high while the part asks it to
+  (``scan_hold``); otherwise it drives ``scan_mode`` as before. Release 1.2's list does not
+  give ``+scan_clear``.
+
+The correction removes and loosens no check, run, watchdog or tolerance.
+
+Every place in release 1.2's testbench that writes an index or a memory number for eight
+memories (a shift by 3, or a memory number above 3; there is no ``& 7`` on an index) is
+below, with what it does at 1,024 entries. At 1,024 entries the memory is the index's bits
+1:0 and the row bits 9:2. Indices are within their shard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 34 18
+
+   * - Place
+     - At 2,048 entries
+     - At 1,024 entries
+     - Corrected
+   * - ``test=hotspot``, the hot entry's neighbor row, ``hot ^ (1 << 3)``
+     - another row of the hot entry's memory
+     - another row of the same memory (row bit 1 flipped), inside the table
+     - yes, ``1 << MEMORY_SELECT_BITS``: the same index at 2,048
+   * - ``test=hotspot``, a commit held off by two rows of its memory: held rows
+       ``(40 << 3) | 6`` and ``(41 << 3) | 6`` of shard 1, target ``held_a ^ (100 << 3)``
+     - rows 40, 41 and 76 of memory 6
+     - 0x146, 0x14E and 0x266: rows 81, 83 and 153 of memory 2, inside the table, one
+       memory; the part passed
+     - yes, composed: rows 40, 41 and 76 of memory 2 (0x0A2, 0x0A6, 0x132)
+   * - ``test=hotspot``, one free cycle lets a read finish but not a write-shadow: held rows
+       ``(40 << 3) | 6``, ``(41 << 3) | 6`` and target ``(140 << 3) | 6`` of shard 0, and
+       the single request elsewhere ``(7 << 3) | 5`` of shard 1
+     - rows 40, 41 and 140 of memory 6; row 7 of memory 5
+     - target 0x0466 beyond the table: the part failed, as above
+     - yes, composed: rows 40, 41 and 140 of memory 2 (0x0A2, 0x0A6, 0x232); row 7 of
+       memory 1 in shard 1
+   * - ``test=hotspot``, the interface part's second entry ``held_b ^ 1``
+     - memory 7, beside held_a's memory 6
+     - memory 3, beside memory 2
+     - no: only its interface row matters
+   * - ``test=commands``, a write-shadow behind lookups of two rows of its memory: rows
+       ``(5 << 3) | 3``, ``(9 << 3) | 3`` and target ``(17 << 3) | 3`` of shard 2
+     - rows 5, 9 and 17 of memory 3
+     - 0x02B, 0x04B and 0x08B: rows 10, 18 and 34 of memory 3, inside the table, one memory
+     - no
+   * - ``test=errors``, one entry for each error kind: ``(77 << 3) | 1`` to
+       ``(81 << 3) | 7`` in shards 0 to 3
+     - rows 77 to 81 of memories 1, 2, 4, 5 and 7
+     - rows 154 to 163 of memories 1, 2, 0, 1 and 3, inside the table, all distinct
+     - no: the test needs distinct entries, not memories
+   * - ``core_reset_in_command`` (``test=core_reset``), ``(33 << 3) | 2`` of shard 1; the
+       excluded index of the later part, the same
+     - row 33 of memory 2
+     - 0x10A: row 66 of memory 2, inside the table
+     - no
+   * - ``test=core_reset``, a command in the first cycle after the release,
+       ``(12 << 3) | 4`` of shard 3
+     - row 12 of memory 4
+     - 0x064: row 25 of memory 0, inside the table
+     - no
+   * - ``test=cross_reset``, a command held off behind two rows of one memory:
+       ``index_pool[0] ^ (7 << 3)`` and target ``index_pool[0] ^ (9 << 3)``
+     - rows of the pool entry's memory, row bits 0 to 2 and 0, 3 flipped
+     - rows of the same memory, row bits 1 to 3 and 1, 4 flipped, inside the table
+     - no
+
+The rest composes its indices from the parameters already (``pool_index``, ``populate``,
+``fill_complement_rows``, ``build_capture_tables``, ``test=if_overrun``'s held rows and
+``test=beyond_table``), and ``% 8`` in ``set_up_capture`` counts the eight failing entries
+of the capture tests, not memories.
+
+Nothing at 2,048 entries
+------------------------
+
+``make bench-4k-correction`` shows that the correction changes nothing at 2,048 entries. It
+runs release 1.2's sources at 2,048 entries (``build/eco2/src``, no define) with release
+1.2's testbench and with the corrected one, in the simulator, for each of release 1.2's
+twelve runs (``test=beyond_table`` stops at once at 2,048 entries with either bench). With
+``+verbose`` the bench prints every management access with its cycle, address, data and read
+data, so every command's index is in the log. The bench's output of each pair, from its
+first line to the end, must be equal line for line, and the corrected bench's
+``test=core_reset +scan_clear`` must pass at 2,048 entries too.
+``make bench-4k-correction-selftest`` moves the target of ``test=hotspot``'s last part to
+memory 5 and must see the logs differ. Both are landing targets of ``make ci``. Run on
+2026-12-27 (``make -j6 bench-4k-correction bench-4k-correction-selftest``):
+
+.. code-block:: text
+
+   < cycle 17345 access write 0012 data 00000466 read 00000000, raised in cycle 17302
+   > cycle 17345 access write 0012 data 00000465 read 00000000, raised in cycle 17302
+   the comparison fails on a correction that moves an index at 2,048 entries, as it must
+   equal workload: 458 lines, both BENCH PASS
+   equal latency: 123 lines, both BENCH PASS
+   equal commands: 434 lines, both BENCH PASS
+   equal hotspot: 361 lines, both BENCH PASS
+   equal errors: 213 lines, both BENCH PASS
+   equal core_reset: 2099 lines, both BENCH PASS
+   equal mgmt_reset: 621 lines, both BENCH PASS
+   equal cross_reset: 981 lines, both BENCH PASS
+   equal random_seed1: 724 lines, both BENCH PASS
+   equal wait_saturation: 109 lines, both BENCH PASS
+   equal if_capture: 476 lines, both BENCH PASS
+   equal if_overrun: 461 lines, both BENCH PASS
+   PASS  test=core_reset +scan_clear at 2,048 entries
+
+At 2,048 entries ``test=core_reset +scan_clear`` ran 174,004 cycles and 68,665 lookups.
 
 Faulty RTL at 1,024 entries
 ---------------------------
@@ -863,8 +978,8 @@ planted before ``make NRT_GRADE=4k eco2-src``. The two new ones are patches of t
 RTL (``rtl/nrt_top.sv`` and ``rtl/nrt_registers.sv``), over which the patches of releases
 1.1 and 1.2 apply without offset. They make the same changes as the two faulty copies of
 ``make bench-1024-selftest``. In ``signoff run signoff/nrt_top_4k.toml --only
-lock,design,bench,faults -j 4`` (2026-12-27) the clean copy failed only ``test=hotspot``,
-and each fault failed other runs too:
+lock,design,bench,faults -j 4`` (2026-12-27, release 1.2's testbench) each fault failed
+these runs:
 
 ==============================  ==========================================  ================================================
 Fault                           Change                                      Runs that failed, besides ``test=hotspot``
@@ -878,42 +993,52 @@ Fault                           Change                                      Runs
 ``4k_beyond_commands_issued``   commands beyond the table issued            ``test=beyond_table``
 ==============================  ==========================================  ================================================
 
-With commands beyond the table issued, ``test=hotspot`` fails on another message, a read
-of ``NB_ROW2`` at cycle 18,002, since the command to 0x0466 now reaches a shard. The first
-messages of the two new faults were these::
+The first messages of the two new faults were these::
 
    4k_beyond_lookups_passed   pipe 0 index 00000d80 (cycle 6590): header a9cc7ca8... miss 0, expected 00000000... miss 1
    4k_beyond_commands_issued  read of 0012 returned 00000400, expected 00010900
 
+The recorded whole sign-off of the top on the corrected bench caught all five (section
+Sign-off at 1,024 entries).
+
 Mutants and coverage
 --------------------
 
-The figures come from ``signoff run --only lock,design,bench,mutants,coverage -j 4`` on
-the scratch copies of ``signoff/nrt_top_4k.toml`` and ``signoff/nrt_shard_4k.toml`` with
-eleven runs (2026-12-27). The draw is sign-off's own for the 1,024-entry RTL, so the mutants
-differ in number and place from release 1.2's. The top counts 555 lines against release
-1.2's 541, because the range check is built at 1,024 entries.
+The figures come from the function groups on the corrected bench (``signoff run --only
+lock,design,bench,mutants,coverage``, 2026-12-27, the top at ``-j 7``, the shard at ``-j 6``)
+and equal those of the recorded whole sign-offs. The draw is sign-off's own for the
+1,024-entry RTL, so the mutants differ in number and place from release 1.2's. The top
+counts 555 lines against release 1.2's 541, because the range check is built at 1,024
+entries.
 
 ==============================  ===============  =====================
 Figure                          Top              Shard partition
 ==============================  ===============  =====================
-bench runs passed               11 of 11         11 of 11
+bench runs passed               12 of 12         12 of 12
 lines covered                   555 of 555       192 of 192
 branches covered                223 of 223       74 of 74
-mutants caught, all modules     28 of 30         24 of 30, below 26
-mutants caught, control logic   17 of 20         17 of 20
-survivors, all modules          20, 27           4, 5, 12, 22, 25, 27
-survivors, control logic        102, 109, 110    95, 97, 104
+mutants caught, all modules     29 of 30         26 of 30 (bar 26)
+mutants caught, control logic   19 of 20         18 of 20 (bar 14)
+survivors, all modules          20               4, 12, 22, 27
+survivors, control logic        102              95, 97
 ==============================  ===============  =====================
 
-To see what ``test=hotspot`` would add, we ran each survivor again in sign-off's mutant
-bench with ``+test=hotspot``. Its earlier parts show top 27, 109 and 110, so with a passing
-``test=hotspot`` the top would keep only top 20 and 102, as release 1.2 keeps top 20 and
-103. It shows none of the shard's survivors. Shard 104 is the change that the run's last
-part is written for: made by hand in a copy of release 1.2's RTL, it fails
-``test=hotspot`` at 2,048 entries ("command still busy after 1 status reads") and passes its
-earlier parts at 1,024. The shard therefore misses the bar of 26 of 30 by two, and at
-1,024 entries no run of the locked bench reaches its three new survivors (5, 25 and 104).
+With release 1.2's testbench, the shard's draw caught only 24 of 30: the survivors were also
+shard 5, 25 and 104. Shard 104 (a read command taken as a write, ``command_reads_only`` never
+set) is the change that ``test=hotspot``'s last part is written for, and the corrected part
+catches it. Shard 5 (the chip enable of memory 2 stuck at 1) and shard 25 (memory 1 enabled
+in scan mode, ``!scan_mode`` stuck at 1) let a memory be written while ``scan_mode`` is high.
+Release 1.2's bench raises ``scan_mode`` only in the first eight cycles of a core reset, and
+the clear after the reset writes every row anyway, so the rows ended the same. The part that
+``+scan_clear`` adds keeps ``scan_mode`` high through the clear and catches both: sign-off
+names ``test=core_reset,scan_clear`` as the catching run. Made by hand in a scratch copy of
+the RTL, each of the two changes passed ``test=core_reset`` without ``+scan_clear`` and
+failed it with ``+scan_clear`` in the simulator, on the first read-back of a cleared row::
+
+   ERROR cycle 138962 (131041337): read of 0015 returned 00000000, expected 40000000 (bits ffffffff)
+
+At the top, the corrected ``test=hotspot`` also catches top 27, 109 and 110, which release
+1.2's testbench showed only in that run's earlier parts, before its failing last part.
 
 .. list-table::
    :header-rows: 1
@@ -930,36 +1055,15 @@ earlier parts at 1,024. The shard therefore misses the bar of 26 of 30 by two, a
      - ``y_ans_a_out_last`` of ``u_shard1`` stuck at 1
      - Release 1.2's top 103: the receiving station takes the answers as home answers and
        delivers the same copy in the same cycle.
-   * - top 27
-     - ``tag_valid`` of the interface table inverted
-     - Shown only by ``test=hotspot``. With it on, every lookup of the one interface row
-       that the run's second part looks up reads the memory again, so the write of that
-       row never finds a free cycle ("command still busy after 40 status reads", cycle
-       14,259).
-   * - top 109, 110
-     - ``row_written`` of ``u_shard1`` and ``u_shard0`` never set (``state ==
-       STATE_WRITE`` stuck at 0)
-     - Shown only by ``test=hotspot``. With it on, the lookups of a hot entry keep
-       returning the held row after a command has written it (from cycles 7,595 and
-       6,343).
    * - shard 4
      - test input of the gate of ``cmd_row`` inverted
      - Release 1.0's shard 5: the top copies ``cmd_row`` only with the done pulse.
-   * - shard 5
-     - chip enable of memory 2 stuck at 1
-     - The memory is read in every idle cycle, and no stage takes those reads. In a core
-       reset with ``scan_mode`` high it also lets the clear write row 0, as for shard 25.
    * - shard 12
      - enable of the gate of ``home_ans_copy`` stuck at 1
      - Release 1.0's shard 13: the top takes an answer only with its valid.
    * - shard 22
      - reset of ``target_valid`` lost
      - Release 1.0's shard 19: the register is clear one cycle into every reset.
-   * - shard 25
-     - memory 1 enabled in scan mode (``!scan_mode`` stuck at 1)
-     - The bench raises ``scan_mode`` only during a core reset. The clear then writes zero
-       to row 0, and after the reset it writes zero to every row, so the rows end the
-       same.
    * - shard 27
      - majority vote without the term of bits 124 and 125
      - Release 1.0's shard 25: the pattern 011 in bits 126 to 124 is never stored.
@@ -969,19 +1073,23 @@ earlier parts at 1,024. The shard therefore misses the bar of 26 of 30 by two, a
    * - shard 97
      - held-row tag dropped at a command's read as well as at its write
      - Release 1.0's shard 98: the next lookup reads the same row again.
-   * - shard 104
-     - a read command taken as a write (``command_reads_only`` never set), so it writes
-       its row back in a second free cycle
-     - A weakness of the bench at 1,024 entries. Only the last part of ``test=hotspot``
-       checks that a read needs a single free cycle, and at 1,024 entries its target is
-       beyond the table.
+
+Sign-off at 1,024 entries
+-------------------------
+
+The derivative's recorded whole sign-offs on the corrected bench, shard run 4 and top run 5
+(``runs/g4k/04_signoff.rst``, 2026-12-27), gave SIGNOFF PASS at both levels: the shard with
+29 passed, the top with 31 passed and its five faults caught. Each level's ``bench`` passed all
+twelve runs, ``gatesim`` 24 of 24 items (each run on the synthesized and on the routed netlist, from four
+start states each),
+``coverage`` and ``mutants`` the figures above. The release run of release 1.4
+(``runs/release_1.4.rst``) repeats them from a clean checkout.
 
 Not covered in the derivative
 -----------------------------
 
-* Whether one free cycle lets a read command finish but not a write-shadow (part of review
-  rows R1-1 and R2-1) is not checked at 1,024 entries. ``test=hotspot`` checks it at 2,048.
-* Sign-off's ``coverage`` and ``mutants`` checks of both levels cannot run while
-  ``test=hotspot`` fails, so the figures above come from the eleven-run copies.
-* The shard's mutants fall two short of the bar, as above.
-* Gate simulation needs the derivative's netlists and was not run.
+* ``+scan_clear`` checks the memories in ``scan_mode`` with ``scan_en`` low only. No run of
+  the bench shifts; ``make scan-shift`` flushes the chains of the netlists and does not look
+  at the memories.
+* The random run at seed 1 runs at 1,024 entries only in the simulator (``make
+  bench-1024``), not in sign-off, which takes twelve runs at most.
