@@ -78,15 +78,28 @@ handoff-1.1:
 
 # The shard is signed off first: the levels check of each top needs its passing run on the same GDS.
 # Release 1.0's top and release 1.1's ECO keep their own runs, which hold the LEF and pin orders that the
-# later releases keep.
+# later releases keep. The 4K derivative builds in build/g4k from the committed sources and views alone, so
+# its part runs beside the others, into a log of its own that is printed when both have ended. Each part's
+# make runs its steps in turn (-j1), at the flow's pinned thread count.
+SIGNOFF_4K_LOG := build/signoff/signoff-4k.log
 signoff:
+	@mkdir -p build/signoff
+	@echo "make signoff-4k runs beside the rest, into $(SIGNOFF_4K_LOG)"
+	@$(MAKE) -j1 signoff-4k > $(SIGNOFF_4K_LOG) 2>&1 & derivative=$$!; \
+	$(MAKE) -j1 signoff-1.06-1150; rest=$$?; \
+	wait $$derivative; derivative_status=$$?; \
+	echo "=== make signoff-4k ($(SIGNOFF_4K_LOG))"; cat $(SIGNOFF_4K_LOG); \
+	echo "make signoff: the 1.06 GHz block and the 1.15 GHz grade ended with $$rest, the 4K derivative with $$derivative_status"; \
+	[ $$rest -eq 0 ] && [ $$derivative_status -eq 0 ]
+
+.PHONY: signoff-1.06-1150
+signoff-1.06-1150:
 	$(MAKE) signoff-shard
 	$(MAKE) signoff-top
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-eco2
 	$(MAKE) own-checks
 	$(MAKE) signoff-1150
-	$(MAKE) signoff-4k
 
 signoff-shard: gds-shard abstract-shard $(addprefix $(HANDOFF)/,$(HANDOFF_SHARD_VIEWS_BUILT))
 	signoff run signoff/nrt_shard.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_shard
