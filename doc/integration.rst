@@ -297,8 +297,8 @@ one lookup per cycle at ``clk_core`` 943 ps. It is laid out on its own from rele
 built with ``NRT_ENTRIES_PER_SHARD=1024``, and signed off as ``nrt_shard_4k`` and ``nrt_top_4k``.
 ``make handoff-4k`` writes its views into ``build/g4k/handoff/``, and the LEF, Liberty and pin
 orders are committed in ``handoff/4k/``. Both levels are signed off: SIGNOFF PASS in their
-recorded whole sign-offs (``runs/g4k/04_signoff.rst``) and in the release run of release 1.4
-(``runs/release_1.4.rst``), on release 1.2's testbench with the derivative's correction of
+recorded whole sign-off runs 4 and 5 on the sources of commit 264e467 (``runs/g4k/04_signoff.rst``)
+and in the release run of release 1.4 on commit 6cea2d1 (``runs/release_1.4.rst``), on release 1.2's testbench with the derivative's correction of
 ``test=hotspot`` (verification document, section The 4K derivative).
 
 What the chip sees as the same:

@@ -1032,7 +1032,10 @@ floorplan, grid, placement, clock tree, routing and ECO stages. It is signed off
 levels of its own, ``nrt_shard_4k`` and ``nrt_top_4k`` (the modules are still ``nrt_shard``
 and ``nrt_top``), whose limits are the 1.06 GHz block's with outline goals of their own: at
 most 13,200 um2 for the shard and 76,000 um2 for the die, and an aspect between 1.2 and 1.6.
-Releases 1.0 to 1.3 are built and signed off as before, and rebuild the same databases.
+Both levels are signed off: whole sign-off runs 4 and 5 (2026-12-27, on the sources of commit
+264e467) and the release run of release 1.4 on commit 6cea2d1 gave SIGNOFF PASS (``runs/g4k/04_signoff.rst``,
+``runs/release_1.4.rst``). Releases 1.0 to 1.3 are built and signed off as before, and rebuild the
+same databases.
 
 What the pipes and software see stays as in release 1.2. The outline, the pin positions and
 the power are the derivative's own.

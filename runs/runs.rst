@@ -735,8 +735,30 @@ or after the flow's own routing; their slack is the flow's placement estimate.
      - 0
      - 14,621 placed, 5,246 synthesized
      - ``g4k/02_signoff.rst``: SIGNOFF OPEN, 26 passed, flat +22.7 / +14.7
+   * - shard, whole sign-off run 4, corrected bench
+     - signed off
+     - +41.0
+     - 0
+     - +22.3
+     -
+     - 0
+     - 5,794 placed, 2,330 synthesized
+     - ``g4k/04_signoff.rst``: SIGNOFF PASS, 29 passed; mutants 26/30, 18/20
+   * - top, whole sign-off run 5, corrected bench
+     - signed off
+     - +33.1
+     - 0
+     - +9.4
+     -
+     - 0
+     - 14,621 placed, 5,246 synthesized
+     - ``g4k/04_signoff.rst``: SIGNOFF PASS, 31 passed, faults 5 of 5; mutants 29/30, 19/20
 
 A clean checkout of commit 7e1a1eb ran ``make signoff-4k``: it rebuilt the derivative's two final DEFs
 byte for byte, ended both whole sign-offs in SIGNOFF OPEN on the items of ``signoff/pending`` with
 ``rebuilt`` and ``record`` passing, and passed every own check on the derivative, in 52 minutes
-(``g4k/03_clean_run.rst``). No release run of release 1.4 was made, since its bars admit no open item.
+(``g4k/03_clean_run.rst``). With the derivative's correction of release 1.2's testbench, whole sign-off
+runs 4 and 5 on the same layouts gave SIGNOFF PASS at both levels (``g4k/04_signoff.rst``).
+The release run of release 1.4, one ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` on a
+clean checkout of commit 6cea2d1, gave SIGNOFF PASS for all eight configurations with every own check
+passing, and rebuilt all eight final DEFs byte for byte, in 194 minutes (``release_1.4.rst``).

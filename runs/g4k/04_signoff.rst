@@ -1,7 +1,7 @@
 The 4K derivative signed off
 ============================
 
-Runs: the derivative's shard run 4 and top run 5, ``make NRT_GRADE=4k signoff-shard-grade`` and
+Runs: the derivative's whole sign-off runs 4 (shard) and 5 (top), ``make NRT_GRADE=4k signoff-shard-grade`` and
 ``make NRT_GRADE=4k signoff-top-grade`` with ``SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``, 2026-12-27,
 on the final layouts of shard run 3 and top run 4 (``02_signoff.rst``), which did not change. The
 shard's run took 21 min, the top's 43 min (it started while the shard's was in its last checks, and

@@ -18,7 +18,7 @@ the pipe port registers. The routed shard is in [doc/images/nrt_shard.png](doc/i
 the cells of release 1.1's ECO in [doc/images/nrt_top_eco1.png](doc/images/nrt_top_eco1.png), and
 the spares that release 1.2 used in [doc/images/nrt_top_eco2.png](doc/images/nrt_top_eco2.png).
 
-## Release 1.4: the 4K derivative (not signed off)
+## Release 1.4: the 4K derivative
 
 Release 1.4 adds a derivative of the block for a smaller chip: release 1.2's function with 1,024
 entries per shard (4,096 neighbors), one lookup per cycle at `clk_core` 943 ps, with four 256x128
@@ -38,22 +38,33 @@ databases.
 
 <img src="doc/images/nrt_top_4k.png" alt="nrt_top of the 4K derivative, routed" width="360">
 
-**The derivative is not signed off.** Both levels end in SIGNOFF OPEN (shard run 3: 25 passed; top
-run 4: 26 passed, faults 5 of 5), and every own check passes on it (`make own-checks-4k`). The
-locked testbench's `test=hotspot` commands neighbor index 0x0466, which is beyond a 1,024-entry
-table, and expects the command to be held off; the block refuses it with `index_error`, as
-specified. The run stays in the derivative's bench as a listed miss, and it stops sign-off's
-`coverage` and `mutants` checks, which need every run to pass. These items stand in
-`signoff/pending`. With the other eleven runs the lines and branches are covered in full and the
-mutants caught are 28 of 30 at the top but 24 of 30 in the shard, under the bar of 26
-([doc/verification.rst](doc/verification.rst), section The 4K derivative). A release run
-cannot pass while they are open, and none was made.
+**Both levels of the derivative are signed off.** Its bench is release 1.2's testbench with the
+derivative's correction (`tb/nrt_tb_4k.patch`, applied to the derivative's copy only): release 1.2's
+`test=hotspot` wrote the target of its last part, 0x0466, for the 2,048-entry layout, beyond a
+1,024-entry table, where the block refuses it as specified. The correction composes that test's
+indices from the memory field, and its `+scan_clear` part of `test=core_reset` checks that a core
+reset in `scan_mode` leaves the memories' rows, which catches two mutants that release 1.2's runs
+miss at 1,024 entries. At 2,048 entries the corrected bench runs release 1.2's twelve runs line for
+line as before (`make bench-4k-correction`, a landing target). The recorded whole sign-offs gave
+SIGNOFF PASS: shard run 4 with 29 passed, top run 5 with 31 passed and all five faults caught
+([runs/g4k/04_signoff.rst](runs/g4k/04_signoff.rst)); the cause, the correction and the survivors are in
+[doc/verification.rst](doc/verification.rst), section The 4K derivative.
+
+Release 1.4 is signed off. One `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7` on a clean
+checkout of commit 6cea2d1, with an empty home folder, built all eight configurations from the RTL
+to GDS and gave SIGNOFF PASS with the release bars for `nrt_shard` (30 passed), `nrt_top` (31),
+`nrt_top_eco1` (33), `nrt_top_eco2` (33), `nrt_shard_1150` (30), `nrt_top_1150` (32), `nrt_shard_4k`
+(30) and `nrt_top_4k` (32), with `rebuilt`, `record` and `lock` passing for all eight, and every own
+check passed on release 1.2's block, the grade and the derivative, in 193 min 52 s
+([runs/release_1.4.rst](runs/release_1.4.rst)). Every final DEF it built equals the one signed off in
+the working tree. `signoff/pending` is empty and removed.
 
 | target (derivative's limits) | release 1.2 | 4K derivative | run |
 | --- | --- | --- | --- |
 | lookup rate, one per cycle | 1.0604 G/s | 1.0604 G/s | bench run `test=workload` |
 | fixed latency, at most 14 cycles | 11 | 11 | bench run `test=latency` |
-| function at 1,024 entries | | 11 of 12 runs pass; `test=hotspot` open | whole sign-off of each level |
+| function at 1,024 entries | | 12 of 12 runs pass; gate simulation 24 of 24 at each level | whole sign-off of each level |
+| coverage, mutants | 100%; top 29/30, 19/20, shard 26/30, 18/20 | 100%; top 29/30, 19/20, shard 26/30, 18/20 | sign-off `coverage`, `mutants` |
 | setup at SS with OCV | shard +62.4 ps, top +12.6 ps, flat +4.9 ps | shard +41.0 ps, top +33.1 ps, flat +22.7 ps | whole sign-off; `make own-checks-4k` |
 | hold at SS and FF | shard +20.5 ps, top +10.3 ps, flat +11.5 ps | shard +22.3 ps, top +9.4 ps, flat +14.7 ps | as above |
 | scan shift at 100 MHz | flat +121.2 ps | flat +148.5 ps; all nine chains shifted | as above |
@@ -68,10 +79,18 @@ cannot pass while they are open, and none was made.
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
 
 The figures come from the whole sign-off runs of the derivative's final layouts (shard run 3 and top
-run 4, 2026-12-27, recorded in `runs/signoff.csv` at commit 7e1a1eb) and from `make own-checks-4k` on
-the same layouts ([runs/g4k/02_signoff.rst](runs/g4k/02_signoff.rst)). The layout runs that set the
+run 4, 2026-12-27, recorded in `runs/signoff.csv` at commit 7e1a1eb; shard run 4 and top run 5 on the
+corrected bench, at commit 264e467, wrote the same figures) and from `make own-checks-4k` on the same
+layouts ([runs/g4k/02_signoff.rst](runs/g4k/02_signoff.rst)); the coverage and mutant figures come from
+runs 4 and 5 ([runs/g4k/04_signoff.rst](runs/g4k/04_signoff.rst)). The layout runs that set the
 floorplan, the pins and the clocks are in [runs/g4k/01_layout.rst](runs/g4k/01_layout.rst). A clean
 checkout rebuilt the derivative and ran `make signoff-4k` ([runs/g4k/03_clean_run.rst](runs/g4k/03_clean_run.rst)).
+
+What the derivative leaves open: the mutant survivors that no stimulus at the pins can show (shard
+4, 12, 22, 27, 95 and 97, top 20 and 102, each with its reason in the verification document);
+release 1.2's random run at seed 1, which sign-off's twelve-run list leaves out and `make bench-1024`
+runs in the simulator; and the `+scan_clear` check, which looks at the memories in `scan_mode`
+with `scan_en` low only, since no run of the bench shifts.
 
 ## Release 1.3: the 1.15 GHz speed grade
 
@@ -237,8 +256,8 @@ one runs each step.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: functional sign-off (bench, mutants, coverage) of the shard, the top and release 1.2's ECO, the 1,024-entry bench runs of release 1.2's sources with their self-test, the shard through placement with its equivalence check, the early sign-off of both levels, the floorplan check with its self-test, and for the 1.15 GHz grade the lock and design groups of both levels and its shard through global placement with the early sign-off and equivalence; release 1.1's sources are locked, and its function groups run in its whole sign-off under `make signoff`; the grade's function runs are release 1.2's bench at 870 ps, which would take CI past 20 minutes, so they run in `make signoff-1150`; for the 4K derivative the lock and design groups of both levels and its shard through global placement with the early sign-off and equivalence at 1,024 entries, while its bench, mutants and coverage run in `make signoff-4k` for the same reason, and `make bench-1024` keeps the simulator's runs at 1,024 entries, among them the random run that the derivative's sign-off list leaves out |
-| `make signoff` | rebuilds the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 to GDS, runs the whole sign-off of `nrt_shard`, `nrt_top`, `nrt_top_eco1` and `nrt_top_eco2`, and the project's own checks on release 1.2, then `make signoff-1150` and `make signoff-4k`; `SIGNOFF_FLAGS=--release` applies the release bars, which the derivative cannot pass while its open items stand |
+| `make ci` | the test command, in three lanes side by side: functional sign-off (bench, mutants, coverage) of the shard, the top and release 1.2's ECO, the 1,024-entry bench runs of release 1.2's sources with their self-test, the comparison at 2,048 entries of release 1.2's testbench with the derivative's correction and its self-test, the shard through placement with its equivalence check, the early sign-off of both levels, the floorplan check with its self-test, and for the 1.15 GHz grade and the 4K derivative the lock and design groups of both levels and each shard through global placement with the early sign-off and equivalence; release 1.1's sources are locked, and its function groups run in its whole sign-off under `make signoff`; the grade's function runs (release 1.2's bench at 870 ps) and the derivative's (at 1,024 entries) run in `make signoff-1150` and `make signoff-4k`, and `make bench-1024` keeps the simulator's runs at 1,024 entries, among them the random run that the derivative's sign-off list leaves out. On a clean clone of commit 6cea2d1 with an empty home folder, `.ci/run` passed 18 targets in 10 min 24 s (625 s), run beside a whole sign-off; the last landing before the lanes took 20 min 39 s |
+| `make signoff` | rebuilds the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 to GDS, runs the whole sign-off of `nrt_shard`, `nrt_top`, `nrt_top_eco1` and `nrt_top_eco2`, and the project's own checks on release 1.2, then `make signoff-1150`; `make signoff-4k` runs beside them, into `build/signoff/signoff-4k.log`; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make signoff-1150` | the 1.15 GHz grade alone: its shard and top built to GDS from release 1.2's sources, their whole sign-off (`nrt_shard_1150`, `nrt_top_1150`) and every own check on the grade (`make own-checks-1150`) |
 | `make signoff-4k` | the 4K derivative alone: its shard and top built to GDS at 1,024 entries, their whole sign-off (`nrt_shard_4k`, `nrt_top_4k`) and every own check on the derivative (`make own-checks-4k`) |
 | `make handoff-4k`, `make handoff-views-4k`, `make budgets-4k` | the derivative's hand-off views in `build/g4k/handoff/`, its LEF, Liberty and pin orders copied into `handoff/4k/`, and the split of every cross-level path from which its shard budgets come |
