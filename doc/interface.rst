@@ -218,8 +218,9 @@ and a read returns the register's value in that cycle. Reads have no side effect
 
 The steps inside the block run as follows. The edge numbers are those at the functional
 clock rates, where a ``clk_core`` step takes less than a ``clk_mgmt`` cycle. They depend on
-the phase between the clocks, and a testbench must check the order of events, not the
-count.
+the phase between the clocks. At these rates they are bounds, so ``mgmt_ack`` rises at
+edge 4 at the latest and falls at F + 4 at the latest. At other rates only the order of
+events holds.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +402,9 @@ IF_ERRORS    [31:0]   lookups whose interface row fails parity
 DROPS        [31:0]   requests not accepted, up to four in one cycle
 ===========  =======  =====================================================================
 
+For a request at the pins in cycle c, ``LOOKUPS`` or ``DROPS`` counts at the end of cycle
+c + 2, and ``MISSES``, ``NB_ERRORS`` and ``IF_ERRORS`` at the end of cycle c + 10.
+
 IF_CAPTURE (0x0009)
 -------------------
 
@@ -531,10 +535,12 @@ Commands
 
 One command runs at a time for both tables together. Writing ``NB_COMMAND`` or
 ``IF_COMMAND`` while ``busy`` is 0 issues a command. At issue the block copies the staged
-entry or row, the index, the operation, the copy and the two injection bits of
-``CONTROL`` into the command, sets ``busy``, and restarts ``wait`` at 0. ``busy`` falls
-when the command is done. A command issued before ``clear_done`` waits until the clear is
-done. Software polls ``busy`` and then reads ``NB_ROW`` or ``IF_ROW`` where it needs them.
+entry or row, the index, the operation, the copy and the two injection bits of ``CONTROL``
+into the command, sets ``busy``, and restarts ``wait`` at 0. ``busy`` falls when the
+command is done. When no lookup enables its memory, a neighbor command is done in 6 cycles
+and an interface command in 2 (``wait`` reads 6 or 2). A command issued before
+``clear_done`` waits until the clear is done. Software polls ``busy`` and then reads
+``NB_ROW`` or ``IF_ROW`` where it needs them.
 
 Neighbor commands go to the shard given by index bits ``[12:11]`` and act on the row and
 memory given by the rest of the index. In every case the row is read first and its value
@@ -591,7 +597,9 @@ and none of the following applies.
 * A lookup beyond the table is answered at the usual latency with the miss flag and an
   all-zero header, as a cleared row is. It counts in ``LOOKUPS`` and ``MISSES`` and in
   neither error counter. It still travels the ring and reads the memory that its low index
-  bits select, so it holds a command off like any other lookup of that memory.
+  bits select, so it holds a command off like any other lookup of that memory. Its held-row
+  tag keeps bit 10, so lookups that alternate between an index and its alias beyond the
+  table read the memory in every cycle and hold a command off as two rows do.
 
 
 Shard partition ports
@@ -790,7 +798,10 @@ its outcome. Where the order is free, a testbench must accept either outcome.
      - See the table below for each phase.
    * - A management reset during a transfer
      - The access is performed once or not at all, and the order is free. Software gets
-       no acknowledge for it, and ``mgmt_rdata`` is 0 until the next acknowledge.
+       no acknowledge for it, and ``mgmt_rdata`` is 0 until the next acknowledge. A
+       request that is high after ``rst_mgmt_n`` rises is a new access. The requester is
+       expected to be in the same reset and to lower ``mgmt_req`` in it, since one that
+       holds a cut write through the reset can have it performed twice.
    * - Both resets together
      - Each reset does what it does alone. After both, the bridge is idle, no access is
        pending, and ``core_reset_seen`` is 1. An access in progress was performed once

@@ -359,12 +359,13 @@ write and never a mix.
 Held row
 --------
 
-Each shard's target station keeps a tag (memory, row, valid) for the last lookup issued
-in that shard, and a register with the row that the lookup read. A lookup whose memory and
-row equal the valid tag does not enable the memory and is answered from the held row. A
-command write to that memory and row clears the tag, even when a lookup matches the tag in
-the same cycle, and so does the table clear. The top keeps the same kind of tag (egress,
-valid) and held row for the interface table.
+Each shard's target station keeps a tag (the lookup's index within the shard, and valid)
+for the last lookup issued in that shard, and a register with the row that the lookup
+read. A lookup whose index within the shard equals the valid tag does not enable the
+memory and is answered from the held row. A command write to that memory and row clears
+the tag, even when a lookup matches the tag in the same cycle, and so does the table
+clear. The top keeps the same kind of tag (egress, valid) and held row for the interface
+table.
 
 The held row matters for a hot entry. Without it, a line-rate flow to one neighbor reads
 the same memory in every cycle and holds every command to that memory off for as long as
@@ -498,8 +499,8 @@ At 2,048 every 13-bit index is in range (four shards of 2,048 make 2^13), and ev
 therefore occur. Capacity follows the parameter, and throughput does not.
 
 At 1,024 the memory field becomes ``[1:0]`` and the row ``[9:2]``, and an index with bit 10
-set is beyond the table. The shard ignores that bit, so the top deals with it in two
-places, both generated only when the parameter is below 2,048:
+set is beyond the table. The shard ignores that bit, except in its held-row tag, so the
+top deals with it in two places, both generated only when the parameter is below 2,048:
 
 * The register block compares the index of every ``NB_COMMAND`` write with the table
   size. A command beyond the table is not issued, so it reaches no shard, and it sets the
