@@ -249,6 +249,7 @@ CI_TARGETS := ci-shard early-shard
 -include flow/nrt_top/rules.mk
 -include flow/nrt_top_eco1/rules.mk
 -include flow/nrt_top_eco2/rules.mk
+-include flow/nrt_top_eco3/rules.mk
 
 # ---------------------------------------------------------------------------
 # Own sign-off scripts and the landing checks

@@ -1,8 +1,8 @@
 # Masks changed by a metal-only release, against the release it changes
 
 MASK_OUT := $(BUILD)/mask
-MASK_BEFORE ?= $(ECO1_RESULTS)/6_final.gds
-MASK_AFTER ?= $(ECO2_RESULTS)/6_final.gds
+MASK_BEFORE ?= $(ECO3_BASE_RESULTS)/6_final.gds
+MASK_AFTER ?= $(ECO3_RESULTS)/6_final.gds
 MASK_REPORT ?= $(MASK_OUT)/mask_layers.rst
 MASK_JOBS ?= 4
 MASK_CHECK = python3 checks/mask_layers.py --layer-properties $(KIT_DIR)/KLayout/asap7.lyp \

@@ -7,29 +7,29 @@ CHECK_THREADS ?= 3
 .PHONY: own-checks check-slvt check-ir check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift scan-shift-shard \
         scan-shift-top check-selftest
 # The block's timing model against flat timing, the pipe pin orders, the hand-off views against release
-# 1.0's and the hand-off constraints (scripts/release.mk) count too, and the masks that release 1.2
-# changes against release 1.1's (checks/mask_layers.mk).
+# 1.0's and the hand-off constraints (scripts/release.mk) count too, and the masks that release 1.5
+# changes against release 1.2's (checks/mask_layers.mk).
 own-checks: check-slvt check-ir check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift handoff-arcs \
-  check-pin-order check-release-views handoff-sdc-check check-mask-layers
+  check-pin-order check-release-views handoff-sdc-check check-mask-layers check-reset-lag
 
 check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift scan-shift-shard scan-shift-top check-selftest: \
   THREADS = $(CHECK_THREADS)
 
-# Final files of each level in the current release, whose top is release 1.2's ECO. Until a level is
+# Final files of each level in the current release, whose top is release 1.5's ECO. Until a level is
 # routed, the placed DEF stands in for the SLVT count.
 SHARD_FINAL_DEF ?= $(SHARD_ECO)/6_final.def
-TOP_FINAL_DEF ?= $(ECO2_RESULTS)/6_final.def
+TOP_FINAL_DEF ?= $(ECO3_RESULTS)/6_final.def
 SLVT_SHARD_DEF = $(firstword $(wildcard $(SHARD_FINAL_DEF)) $(SHARD)/place.def)
 SLVT_TOP_DEF = $(firstword $(wildcard $(TOP_FINAL_DEF)) $(BUILD)/top/nrt_top_place.def)
 SCAN_SHARD_NETLIST ?= $(SHARD_ECO)/6_final.v
-SCAN_TOP_NETLIST ?= $(ECO2_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(ECO3_RESULTS)/6_final.v
 # Spare flops, whose clock pins sit on a tie cell, stay off the chains. A spare that an ECO used has its
 # clock on the tree and must be on a chain.
 SCAN_SPARES ?= --tied-spares
 
 # What sign-off read and extracted for each level
 SHARD_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/nrt_shard
-TOP_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/nrt_top_eco2
+TOP_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/nrt_top_eco3
 
 # kit views by corner, and the memories' single view
 CELL_LEFS := $(KIT_TECH_LEF) $(foreach flavor,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
@@ -78,11 +78,11 @@ check-flat-timing:
 # Four-state simulation of the current release's RTL through each reset. The RTL's own assertions
 # are left out: they fire on the unknown start state before any reset.
 CHECK_SIM = $(SIM_RUN)
-XCHECK_RTL ?= $(ECO2_RTL)
+XCHECK_RTL ?= $(ECO3_RTL)
 XCHECK_RUN = $(CHECK_SIM) $(SIM_NO_ASSERT) $(foreach define,$(RTL_DEFINES),$(SIM_DEFINE) $(define)) $(1) \
              tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
              checks/icg_model.sv checks/ao22_model.sv checks/xcheck_tb.sv $(SIM_TOP) xcheck_tb
-xcheck: $(ECO2)/src.done
+xcheck: $(ECO3)/src.done
 	@mkdir -p $(CHECKS_OUT)
 	$(call XCHECK_RUN,$(XCHECK_RTL)) > $(CHECKS_OUT)/xcheck.log 2>&1 || { tail -30 $(CHECKS_OUT)/xcheck.log; exit 1; }
 	grep -q '^XCHECK PASS' $(CHECKS_OUT)/xcheck.log
@@ -142,6 +142,32 @@ check-scan-balance-selftest:
 	  > $(SELFTEST)/unbalanced.args
 	! cmp -s $(SELFTEST)/balanced.args $(SELFTEST)/unbalanced.args
 	$(call EXPECT_FAIL,scan_balance,$(SCAN_BALANCE) --plusargs $(SELFTEST)/unbalanced.args,^FAIL +chains 0-7: .* apart)
+
+# Lag of the bridge's request level behind rst_core_n at their synchronizers, at the slow and the fast corner,
+# on the current release's routed top and the parasitics of its sign-off run. The bridge mend covers a lag
+# from 0 to one clk_core period. $(call RESET_LAG_CHECK,PERIOD_PS) runs both corners.
+RESET_LAG_ODB ?= $(ECO3_RESULTS)/6_final.odb
+RESET_LAG_SDC ?= constraints/nrt_top.func.sdc
+RESET_LAG_PERIOD_PS ?= 943
+reset_lag_corner = NRT_CORNER=$(2) NRT_LIBS='$(filter-out %RVT_$(1)_nldm_211120.lib.gz %RVT_$(1)_nldm_220122.lib.gz \
+                   %RVT_$(1)_nldm_220123.lib,$(call cell_libs,$(1))) $(KIT_LIB_DIR)/fakeram_256x64.lib \
+                   $(SHARD_ABSTRACT)/nrt_shard_$(2).lib' NRT_ODB=$(RESET_LAG_ODB) NRT_SPEF=$(TOP_SIGNOFF_RUN)/parasitics/$(1).spef \
+                   NRT_SDC=$(RESET_LAG_SDC) NRT_PERIOD_PS=$(3) $(PNR_RUN) checks/reset_lag.tcl
+RESET_LAG_CHECK = for corner in SS:slow FF:fast; do \
+                    case $$corner in SS:slow) $(call reset_lag_corner,SS,slow,$(1)) ;; \
+                    FF:fast) $(call reset_lag_corner,FF,fast,$(1)) ;; esac > $(CHECKS_OUT)/reset_lag_$${corner%%:*}.log 2>&1; \
+                    grep -E '^(pass|FAIL) ' $(CHECKS_OUT)/reset_lag_$${corner%%:*}.log || \
+                      { tail -5 $(CHECKS_OUT)/reset_lag_$${corner%%:*}.log; echo "FAIL  the lag was not measured"; }; \
+                  done | tee $(CHECKS_OUT)/reset_lag.txt; ! grep -q '^FAIL' $(CHECKS_OUT)/reset_lag.txt
+.PHONY: check-reset-lag check-reset-lag-selftest
+check-reset-lag:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call RESET_LAG_CHECK,$(RESET_LAG_PERIOD_PS))
+
+# The same check against a period of 50 ps, shorter than the lag
+check-reset-lag-selftest:
+	@mkdir -p $(SELFTEST)
+	$(call EXPECT_FAIL,reset_lag,$(call RESET_LAG_CHECK,50),^FAIL +slow: request lag)
 
 # Each check must fail once on a bad input, and for the right reason:
 # $(call EXPECT_FAIL,NAME,COMMAND,PATTERN)

@@ -1,24 +1,24 @@
 {
   "top": "nrt_top",
   "files": [
-    "build/g1150/eco2/src/rtl/nrt_pkg.sv",
-    "build/g1150/eco2/src/rtl/nrt_clock_gate.sv",
-    "build/g1150/eco2/src/rtl/nrt_command_issue.sv",
-    "build/g1150/eco2/src/rtl/nrt_counter.sv",
-    "build/g1150/eco2/src/rtl/nrt_header.sv",
-    "build/g1150/eco2/src/rtl/nrt_interface_table.sv",
-    "build/g1150/eco2/src/rtl/nrt_mgmt_bridge.sv",
-    "build/g1150/eco2/src/rtl/nrt_pipe_port.sv",
-    "build/g1150/eco2/src/rtl/nrt_ram_256x128.sv",
-    "build/g1150/eco2/src/rtl/nrt_ram_256x64.sv",
-    "build/g1150/eco2/src/rtl/nrt_registers.sv",
-    "build/g1150/eco2/src/rtl/nrt_reset_sync.sv",
-    "build/g1150/eco2/src/rtl/nrt_shard.sv",
-    "build/g1150/eco2/src/rtl/nrt_shard_command.sv",
-    "build/g1150/eco2/src/rtl/nrt_shard_lookup.sv",
-    "build/g1150/eco2/src/rtl/nrt_station.sv",
-    "build/g1150/eco2/src/rtl/nrt_sync.sv",
-    "build/g1150/eco2/src/rtl/nrt_top.sv"
+    "build/g1150/eco3/src/rtl/nrt_pkg.sv",
+    "build/g1150/eco3/src/rtl/nrt_clock_gate.sv",
+    "build/g1150/eco3/src/rtl/nrt_command_issue.sv",
+    "build/g1150/eco3/src/rtl/nrt_counter.sv",
+    "build/g1150/eco3/src/rtl/nrt_header.sv",
+    "build/g1150/eco3/src/rtl/nrt_interface_table.sv",
+    "build/g1150/eco3/src/rtl/nrt_mgmt_bridge.sv",
+    "build/g1150/eco3/src/rtl/nrt_pipe_port.sv",
+    "build/g1150/eco3/src/rtl/nrt_ram_256x128.sv",
+    "build/g1150/eco3/src/rtl/nrt_ram_256x64.sv",
+    "build/g1150/eco3/src/rtl/nrt_registers.sv",
+    "build/g1150/eco3/src/rtl/nrt_reset_sync.sv",
+    "build/g1150/eco3/src/rtl/nrt_shard.sv",
+    "build/g1150/eco3/src/rtl/nrt_shard_command.sv",
+    "build/g1150/eco3/src/rtl/nrt_shard_lookup.sv",
+    "build/g1150/eco3/src/rtl/nrt_station.sv",
+    "build/g1150/eco3/src/rtl/nrt_sync.sv",
+    "build/g1150/eco3/src/rtl/nrt_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,8 +48,8 @@
   "bench": {
     "top": "nrt_tb",
     "files": [
-      "build/g1150/eco2/src/model/nrt_model_pkg.sv",
-      "build/g1150/eco2/src/tb/nrt_tb.sv"
+      "build/g1150/eco3/src/model/nrt_model_pkg.sv",
+      "build/g1150/eco3/src/tb/nrt_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -60,7 +60,7 @@
       "+test=commands",
       "+test=hotspot",
       "+test=errors",
-      "+test=core_reset",
+      "+test=core_reset +release_sweep",
       "+test=mgmt_reset",
       "+test=cross_reset",
       "+test=random +seed=1",
@@ -70,7 +70,7 @@
     ]
   },
   "spec": null,
-  "model": "build/g1150/eco2/src/model/nrt_model_pkg.sv",
+  "model": "build/g1150/eco3/src/model/nrt_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

@@ -1,24 +1,24 @@
 {
   "top": "nrt_top",
   "files": [
-    "build/g4k/eco2/src/rtl/nrt_pkg.sv",
-    "build/g4k/eco2/src/rtl/nrt_clock_gate.sv",
-    "build/g4k/eco2/src/rtl/nrt_command_issue.sv",
-    "build/g4k/eco2/src/rtl/nrt_counter.sv",
-    "build/g4k/eco2/src/rtl/nrt_header.sv",
-    "build/g4k/eco2/src/rtl/nrt_interface_table.sv",
-    "build/g4k/eco2/src/rtl/nrt_mgmt_bridge.sv",
-    "build/g4k/eco2/src/rtl/nrt_pipe_port.sv",
-    "build/g4k/eco2/src/rtl/nrt_ram_256x128.sv",
-    "build/g4k/eco2/src/rtl/nrt_ram_256x64.sv",
-    "build/g4k/eco2/src/rtl/nrt_registers.sv",
-    "build/g4k/eco2/src/rtl/nrt_reset_sync.sv",
-    "build/g4k/eco2/src/rtl/nrt_shard.sv",
-    "build/g4k/eco2/src/rtl/nrt_shard_command.sv",
-    "build/g4k/eco2/src/rtl/nrt_shard_lookup.sv",
-    "build/g4k/eco2/src/rtl/nrt_station.sv",
-    "build/g4k/eco2/src/rtl/nrt_sync.sv",
-    "build/g4k/eco2/src/rtl/nrt_top.sv"
+    "build/g4k/eco3/src/rtl/nrt_pkg.sv",
+    "build/g4k/eco3/src/rtl/nrt_clock_gate.sv",
+    "build/g4k/eco3/src/rtl/nrt_command_issue.sv",
+    "build/g4k/eco3/src/rtl/nrt_counter.sv",
+    "build/g4k/eco3/src/rtl/nrt_header.sv",
+    "build/g4k/eco3/src/rtl/nrt_interface_table.sv",
+    "build/g4k/eco3/src/rtl/nrt_mgmt_bridge.sv",
+    "build/g4k/eco3/src/rtl/nrt_pipe_port.sv",
+    "build/g4k/eco3/src/rtl/nrt_ram_256x128.sv",
+    "build/g4k/eco3/src/rtl/nrt_ram_256x64.sv",
+    "build/g4k/eco3/src/rtl/nrt_registers.sv",
+    "build/g4k/eco3/src/rtl/nrt_reset_sync.sv",
+    "build/g4k/eco3/src/rtl/nrt_shard.sv",
+    "build/g4k/eco3/src/rtl/nrt_shard_command.sv",
+    "build/g4k/eco3/src/rtl/nrt_shard_lookup.sv",
+    "build/g4k/eco3/src/rtl/nrt_station.sv",
+    "build/g4k/eco3/src/rtl/nrt_sync.sv",
+    "build/g4k/eco3/src/rtl/nrt_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,8 +48,8 @@
   "bench": {
     "top": "nrt_tb",
     "files": [
-      "build/g4k/eco2/src/model/nrt_model_pkg.sv",
-      "build/g4k/eco2/src/tb/nrt_tb.sv"
+      "build/g4k/eco3/src/model/nrt_model_pkg.sv",
+      "build/g4k/eco3/src/tb/nrt_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -60,7 +60,7 @@
       "+test=commands",
       "+test=hotspot",
       "+test=errors",
-      "+test=core_reset +scan_clear",
+      "+test=core_reset +scan_clear +release_sweep",
       "+test=mgmt_reset",
       "+test=cross_reset",
       "+test=wait_saturation",
@@ -73,7 +73,7 @@
     ]
   },
   "spec": null,
-  "model": "build/g4k/eco2/src/model/nrt_model_pkg.sv",
+  "model": "build/g4k/eco3/src/model/nrt_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

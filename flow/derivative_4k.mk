@@ -22,6 +22,11 @@ SHARD_GRADE_VARS = SDC_FILE=$(NRT_ROOT)/$(SHARD_SDC) SHARD_CONSTRAINTS=$(NRT_ROO
 TOP_RTL_PATCHES := eco/nrt_top_eco1/rtl.patch eco/nrt_top_eco2/rtl.patch
 TOP_SOURCES = $(patsubst rtl/%,$(BUILD)/eco2/src/rtl/%,$(TOP_RTL))
 TOP_SOURCES_DONE := $(BUILD)/eco2/src.done
+# The bridge mend is a metal-only ECO on the routed top built from those sources, into the variant eco3
+# (flow/nrt_top_eco3/rules.mk).
+ECO3_BASE_RESULTS = $(TOP_RESULTS)
+ECO3_BASE_DONE = $(TOP)/gds.done
+ECO3_TAKEN_FROM :=
 # The derivative's correction of release 1.2's testbench, applied after release 1.2's patches to this copy only:
 # test=hotspot's indices composed from the memory field, and the +scan_clear part of test=core_reset
 GRADE_TB_PATCHES := tb/nrt_tb_4k.patch

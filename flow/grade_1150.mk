@@ -14,6 +14,13 @@ SHARD_SIGNOFF_CONFIG := signoff/nrt_shard_1150.toml
 TOP_RTL_PATCHES := eco/nrt_top_eco1/rtl.patch eco/nrt_top_eco2/rtl.patch
 TOP_SOURCES = $(patsubst rtl/%,$(BUILD)/eco2/src/rtl/%,$(TOP_RTL))
 TOP_SOURCES_DONE := $(BUILD)/eco2/src.done
+# The bridge mend is a metal-only ECO on the routed top built from those sources, into the variant eco3
+# (flow/nrt_top_eco3/rules.mk).
+ECO3_BASE_RESULTS = $(TOP_RESULTS)
+ECO3_BASE_DONE = $(TOP)/gds.done
+ECO3_TAKEN_FROM :=
+# the request lag that the bridge mend covers is less than one period of 870 ps
+RESET_LAG_PERIOD_PS := 870
 
 # Top level. Release 1.1's spare cells are placed with the logic, spread over each group's region.
 # Repair keeps 25 ps of setup in hand, since flat timing counts the pipe budgets from the whole block's

@@ -1,9 +1,10 @@
 # Hand-off views and own checks of a speed grade or derivative (make NRT_GRADE=1150 ..., make NRT_GRADE=4k ...),
 # read by scripts/release.mk
 
-# Final layouts, the shard's views and sign-off runs of the grade, whose top has no ECO variant. A trial on
-# copies of the layouts sets HANDOFF_LAYOUTS empty and points these and HANDOFF_EXTRACTED at the copies.
-GRADE_TOP_FINAL = $(TOP_RESULTS)/6_final
+# Final layouts, the shard's views and sign-off runs of the grade, whose top is the bridge mend's ECO on its
+# own routed top. A trial on copies of the layouts sets HANDOFF_LAYOUTS empty and points these and
+# HANDOFF_EXTRACTED at the copies.
+GRADE_TOP_FINAL = $(ECO3_RESULTS)/6_final
 GRADE_SHARD_FINAL = $(SHARD_FINAL)
 GRADE_SHARD_PLACED = $(SHARD_RESULTS)/3_place.odb
 GRADE_SHARD_VIEWS = $(SHARD_ABSTRACT)
@@ -21,7 +22,7 @@ handoff_constraints = $(GRADE_SDC.$(1).$(2))
 
 # hand-off
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_LAYOUTS = $(TOP)/gds.done $(SHARD)/gds.done
+HANDOFF_LAYOUTS = $(ECO3)/gds.done $(SHARD)/gds.done
 HANDOFF_TOP_DB = $(GRADE_TOP_FINAL)
 HANDOFF_SHARD_DB = $(GRADE_SHARD_FINAL)
 HANDOFF_SHARD_VIEWS = $(GRADE_SHARD_VIEWS)
@@ -40,6 +41,8 @@ SHARD_MODE_SDCS = $(GRADE_SDC.nrt_shard.func) $(GRADE_SDC.nrt_shard.shift)
 TOP_MODE_SDCS = $(GRADE_SDC.nrt_top.func) $(GRADE_SDC.nrt_top.shift)
 FLAT_SDC_PREFIX = $(GRADE_TOP_SDC_PREFIX)
 RELEASE_VIEWS_REFERENCE = $(NRT_ROOT)/build/handoff_1.0
+RESET_LAG_ODB = $(GRADE_TOP_FINAL).odb
+RESET_LAG_SDC = $(GRADE_SDC.nrt_top.func)
 
 # The hand-off and the checks run their sessions on a pinned count of threads. Each count is private
 # to its target, so the prerequisites keep their own: xcheck would otherwise copy the top's sources
@@ -55,13 +58,13 @@ check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift scan-shift-s
 handoff-$(NRT_GRADE): handoff
 handoff-views-$(NRT_GRADE): handoff-views
 
-# Every own check of the 1.06 GHz block but the masks, which only release 1.2's metal-only ECO changes,
-# with the floorplan checks and the balance of the scan chains. A grade that drops into the 1.06 GHz
-# block's place also holds its LEF and pin orders to release 1.0's (GRADE_VIEWS_CHECK).
+# Every own check of the 1.06 GHz block, the masks against the grade's own routed top, with the floorplan
+# checks and the balance of the scan chains. A grade that drops into the 1.06 GHz block's place also holds
+# its LEF and pin orders to release 1.0's (GRADE_VIEWS_CHECK).
 GRADE_VIEWS_CHECK ?= check-grade-views
 own-checks-$(NRT_GRADE): check-slvt check-ir check-clock-slew check-flat-timing xcheck xcheck-netlist scan-shift \
   check-scan-balance handoff-arcs check-pin-order $(GRADE_VIEWS_CHECK) handoff-sdc-check check-floorplan-top \
-  check-floorplan-shard-placed
+  check-floorplan-shard-placed check-mask-layers check-reset-lag
 
 # The grade drops into the 1.06 GHz block's place, so its LEF and pin orders must equal release 1.0's
 check-grade-views: $(HANDOFF)/nrt_top.lef $(HANDOFF)/nrt_top_pin_order.csv
@@ -111,5 +114,5 @@ signoff-grade:
 signoff-shard-grade: gds-shard abstract-shard
 	signoff run $(SHARD_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_shard_$(NRT_GRADE)
 
-signoff-top-grade: gds-top
+signoff-top-grade: gds-eco3
 	signoff run signoff/nrt_top_$(NRT_GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_top_$(NRT_GRADE)

@@ -1,8 +1,9 @@
-# Whole sign-off of the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 from the committed
-# sources, then of the 1.15 GHz grade (release 1.3) and the 4K derivative (release 1.4), and the hand-off
+# Whole sign-off of the shard, release 1.0's top and the ECOs of releases 1.1, 1.2 and 1.5 from the committed
+# sources, then of the 1.15 GHz grade and the 4K derivative with the mend of release 1.5, and the hand-off
 # views of the current release.
 
-.PHONY: signoff signoff-shard signoff-top signoff-eco1 signoff-eco2 handoff handoff-1.0 handoff-1.1 check-release-views
+.PHONY: signoff signoff-shard signoff-top signoff-eco1 signoff-eco2 signoff-eco3 handoff handoff-1.0 handoff-1.1 \
+        handoff-1.2 check-release-views
 
 # The 1.15 GHz grade's and the 4K derivative's hand-off and own checks: the same rules with the settings
 # of scripts/grade.mk
@@ -26,17 +27,17 @@ include scripts/grade.mk
 endif
 
 # Hand-off to chip integration, from the signed-off layouts into build/handoff/. The current release is
-# 1.2, whose top is the layout of its metal-only ECO. The views (LEF, Liberty, pin orders) come from the flow's own
+# 1.5, whose top is the layout of its metal-only ECO. The views (LEF, Liberty, pin orders) come from the flow's own
 # databases and parasitics, so that each whole sign-off run can hold the committed copies equal to them.
 # The GDS, the flat netlist and the parasitics are copied only once each level's sign-off run has been
-# made on the layout files used here. make handoff-1.0 and make handoff-1.1 build the earlier releases'
-# views into build/handoff_1.0 and build/handoff_1.1.
+# made on the layout files used here. make handoff-1.0, make handoff-1.1 and make handoff-1.2 build the
+# earlier releases' views into build/handoff_1.0, build/handoff_1.1 and build/handoff_1.2.
 # Trials on existing databases set HANDOFF_LAYOUTS empty and point HANDOFF_TOP_DB, HANDOFF_SHARD_DB,
 # HANDOFF_SHARD_VIEWS, the parasitics and the two runs at them, so that nothing rebuilds.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_LAYOUTS ?= $(ECO2)/gds.done $(SHARD)/gds.done
-HANDOFF_TOP_DB ?= $(ECO2_RESULTS)/6_final
-HANDOFF_TOP_CONFIG ?= signoff/nrt_top_eco2.toml
+HANDOFF_LAYOUTS ?= $(ECO3)/gds.done $(SHARD)/gds.done
+HANDOFF_TOP_DB ?= $(ECO3_RESULTS)/6_final
+HANDOFF_TOP_CONFIG ?= signoff/nrt_top_eco3.toml
 HANDOFF_SHARD_DB ?= $(SHARD_FINAL)
 HANDOFF_SHARD_VIEWS ?= $(SHARD_ABSTRACT)
 HANDOFF_EXTRACTED ?= $(HANDOFF)/extracted
@@ -57,7 +58,7 @@ HANDOFF_VIEWS := $(HANDOFF_TOP_VIEWS_BUILT) $(HANDOFF_SHARD_VIEWS_BUILT)
 # A grade's sign-off runs (scripts/grade.mk) read the patched sources in the bench and hold these views
 ifneq ($(NRT_GRADE),)
 signoff-shard-grade: $(ECO2)/src.done $(addprefix $(HANDOFF)/,$(HANDOFF_SHARD_VIEWS_BUILT))
-signoff-top-grade: $(ECO2)/src.done $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
+signoff-top-grade: $(ECO3)/src.done $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
 endif
 
 # Release 1.0's views, from its routed top and its own sign-off run
@@ -75,6 +76,14 @@ HANDOFF_1.1_VARS = HANDOFF=$(HANDOFF_1.1) HANDOFF_LAYOUTS='$(ECO1)/gds.done $(SH
                    HANDOFF_TOP_RUN=$(SIGNOFF_RUNS)/nrt_top_eco1
 handoff-1.1:
 	$(MAKE) handoff $(HANDOFF_1.1_VARS)
+
+# Release 1.2's views, from its ECO's layout and its own sign-off run
+HANDOFF_1.2 := $(BUILD)/handoff_1.2
+HANDOFF_1.2_VARS = HANDOFF=$(HANDOFF_1.2) HANDOFF_LAYOUTS='$(ECO2)/gds.done $(SHARD)/gds.done' \
+                   HANDOFF_TOP_DB=$(ECO2_RESULTS)/6_final HANDOFF_TOP_CONFIG=signoff/nrt_top_eco2.toml \
+                   HANDOFF_TOP_RUN=$(SIGNOFF_RUNS)/nrt_top_eco2
+handoff-1.2:
+	$(MAKE) handoff $(HANDOFF_1.2_VARS)
 
 # The shard is signed off first: the levels check of each top needs its passing run on the same GDS.
 # Release 1.0's top and release 1.1's ECO keep their own runs, which hold the LEF and pin orders that the
@@ -98,6 +107,7 @@ signoff-1.06-1150:
 	$(MAKE) signoff-top
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-eco2
+	$(MAKE) signoff-eco3
 	$(MAKE) own-checks
 	$(MAKE) signoff-1150
 
@@ -112,8 +122,12 @@ signoff-eco1: gds-eco1
 	$(MAKE) $(HANDOFF_1.1_VARS) $(HANDOFF_1.1)/nrt_top.lef $(HANDOFF_1.1)/nrt_top_pin_order.csv
 	signoff run signoff/nrt_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_top_eco1
 
-signoff-eco2: gds-eco2 $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
+signoff-eco2: gds-eco2
+	$(MAKE) $(HANDOFF_1.2_VARS) $(addprefix $(HANDOFF_1.2)/,$(HANDOFF_TOP_VIEWS_BUILT))
 	signoff run signoff/nrt_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_top_eco2
+
+signoff-eco3: gds-eco3 $(ECO3)/src.done $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
+	signoff run signoff/nrt_top_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/nrt_top_eco3
 
 # No pin moves in releases 1.1 and 1.2, so the LEF and pin orders must equal release 1.0's, byte for byte.
 # $(call RELEASE_VIEWS_CHECK,FOLDER): the views of FOLDER against release 1.0's

@@ -109,18 +109,19 @@ patch = "tests/faults/eco2_bit30_clears.patch"
 build = "make eco2-src"
 fails = "bench"
 
-# Hand-off views of release 1.2, committed in handoff/ by make handoff-views from what make handoff wrote
+# Hand-off views of release 1.2, from what make handoff-1.2 writes. Its Liberty views are kept in
+# handoff/1.2/, and its LEF and pin orders, which no later release changes, in handoff/.
 [[rebuilt]]
 committed = "handoff/nrt_top.lef"
-built = "build/handoff/nrt_top.lef"
+built = "build/handoff_1.2/nrt_top.lef"
 
 [[rebuilt]]
-committed = "handoff/nrt_top_*.lib"
-built = "build/handoff/nrt_top_*.lib"
+committed = "handoff/1.2/nrt_top_*.lib"
+built = "build/handoff_1.2/nrt_top_*.lib"
 
 [[rebuilt]]
 committed = "handoff/nrt_top_pin_order.csv"
-built = "build/handoff/nrt_top_pin_order.csv"
+built = "build/handoff_1.2/nrt_top_pin_order.csv"
 
 # The ECO starts from release 1.1's routed top. Every cell keeps its master and its place, fill
 # included, so the base layers are those of release 1.1. The change routes its nets on M2 to M4

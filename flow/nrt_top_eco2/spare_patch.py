@@ -18,6 +18,7 @@ import argparse
 import importlib.util
 import json
 import re
+import select
 import subprocess
 import sys
 import tempfile
@@ -75,6 +76,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed database, for places")
     parser.add_argument("--detour-um", type=float, default=10.0,
                         help="how much farther from the spares than its endpoint a driver may lie and stay")
+    parser.add_argument("--prefix", default="eco2", help="prefix of the patch's new nets, one for each ECO")
+    parser.add_argument("--taken-from", nargs="*", default=[],
+                        help="logs of earlier ECOs, whose lines 'register NAME on spare CELL' say which spare "
+                             "holds a register that the new netlist names NAME")
+    parser.add_argument("--proof-seconds", type=float,
+                        help="wall-clock limit of each proof of an unchanged endpoint; one that runs out is left "
+                             "to the equivalence check of the final netlist and listed in the report")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True)
@@ -85,7 +93,14 @@ def main():
     library = base_patch.read_liberty(args.libs)
     with tempfile.TemporaryDirectory() as scratch:
         base = base_patch.Netlist(base_patch.read_netlist(args.base, args.libs, scratch), library)
-        new = base_patch.Netlist(base_patch.read_netlist(args.new, args.libs, scratch), library)
+        new_module = base_patch.read_netlist(args.new, args.libs, scratch)
+    # A register that an earlier ECO made on a spare keeps the spare's name in the base.
+    for log in args.taken_from:
+        for name, spare in re.findall(r"register (\S+) on spare (\S+)", Path(log).read_text()):
+            if name not in new_module["cells"]:
+                sys.exit(f"FAIL {log} names {name}, which the new netlist does not have")
+            new_module["cells"][spare] = new_module["cells"].pop(name)
+    new = base_patch.Netlist(new_module, library)
     base_signature = base.simulate(base_patch.source_values)
     new_signature = new.simulate(base_patch.source_values)
     base_endpoints = base.endpoints()
@@ -114,6 +129,30 @@ def main():
         memo[bit] = found
         return found
 
+    # The solver can run on past its own time-out, on parity trees that two syntheses built differently, so
+    # with --proof-seconds a proof that runs out restarts the solver and leaves the endpoint undecided.
+    undecided = []
+
+    def endpoint_equal(first, second):
+        if args.proof_seconds is None:
+            return prover.equal(first, second)
+        left = prover.term(*first)
+        right = prover.term(*second)
+        prover.process.stdin.write(f"(push)(assert (not (= {left} {right})))(check-sat)(pop)\n")
+        ready, _, _ = select.select([prover.process.stdout], [], [], args.proof_seconds)
+        if not ready:
+            proofs = prover.proofs + 1
+            prover.process.kill()
+            prover.process.wait()
+            prover.__init__([("n", new), ("b", base)])
+            prover.proofs = proofs
+            return None
+        answer = prover.process.stdout.readline().strip()
+        prover.proofs += 1
+        if answer not in ("sat", "unsat", "unknown"):
+            sys.exit(f"FAIL the solver answered {answer!r}")
+        return answer == "unsat" if answer != "unknown" else None
+
     # changed endpoints, every unchanged one proved
     changed = []
     for key, bit in sorted(new_endpoints.items(), key=str):
@@ -121,8 +160,14 @@ def main():
             changed.append((key, bit, "new"))
         elif reads_added_flop(bit) or new_signature[bit].tobytes() != base_signature[base_endpoints[key]].tobytes():
             changed.append((key, bit, "changed"))
-        elif not prover.equal(("n", new, bit), ("b", base, base_endpoints[key])):
-            changed.append((key, bit, "changed"))
+        else:
+            equal = endpoint_equal(("n", new, bit), ("b", base, base_endpoints[key]))
+            if equal is None:
+                undecided.append(key)
+                print(f"note: {' '.join(key[1:])}: equal in simulation, proof not ended in {args.proof_seconds} s",
+                      file=sys.stderr)
+            elif not equal:
+                changed.append((key, bit, "changed"))
     endpoint_proofs = prover.proofs
     spare_cells = {name for members in spare_groups(base).values() for name in members}
     lost = [key for key in base_endpoints if key not in new_endpoints and key[0] != "port"
@@ -372,11 +417,14 @@ def main():
     used = {n for _, _, t in outputs for n in re.findall(r"s_[A-Za-z0-9_]+", t)}
     support = {n: i for n, i in support.items() if n in used}
 
-    # Mapping onto the spare kinds, by synthesis with every other cell barred
-    module = ["module patch (" + ", ".join(sorted(support) + [o[0] for o in outputs]) + ");"]
+    # Mapping onto the spare kinds, by synthesis with every other cell barred. An output that is one of the
+    # patch's inputs needs no gate: its pin joins that net.
+    wires = {name: text for name, _, text in outputs if text in support}
+    gated = [output for output in outputs if output[0] not in wires]
+    module = ["module patch (" + ", ".join(sorted(support) + [o[0] for o in gated]) + ");"]
     module += [f"  input {name};" for name in sorted(support)]
-    module += [f"  output {name};" for name, _, _ in outputs]
-    module += [f"  assign {name} = {text};" for name, _, text in outputs]
+    module += [f"  output {name};" for name, _, _ in gated]
+    module += [f"  assign {name} = {text};" for name, _, text in gated]
     module.append("endmodule")
     (work / "patch.v").write_text("\n".join(module) + "\n")
     allowed = [kind + args.flavor for kind in LOGIC_KINDS]
@@ -411,8 +459,8 @@ def main():
     for name, info in netlist["netnames"].items():
         for bit in info["bits"]:
             if isinstance(bit, int) and bit not in net_reference:
-                net_reference[bit] = f"new:eco2_{re.sub(r'[^A-Za-z0-9_]', '_', name)}" if not info["hide_name"] \
-                    else f"new:eco2_n{bit}"
+                net_reference[bit] = f"new:{args.prefix}_{re.sub(r'[^A-Za-z0-9_]', '_', name)}" \
+                    if not info["hide_name"] else f"new:{args.prefix}_n{bit}"
     gates = []
     kinds = {}
     for index, (name, cell) in enumerate(sorted(netlist["cells"].items())):
@@ -428,6 +476,9 @@ def main():
         gates.append((f"g{index}", kind, sorted(pins)))
         kinds[kind] = kinds.get(kind, 0) + 1
     output_net = {}
+    for name, text in wires.items():
+        kind, reference = candidates[support[text]][0]
+        output_net[name] = f"old:{reference}" if kind == "old" else f"flop:{reference}"
     for name, info in netlist["ports"].items():
         if info["direction"] == "output":
             bit = info["bits"][0]
@@ -458,6 +509,12 @@ def main():
         f"endpoints compared: {len(new_endpoints)} new netlist, {len(base_endpoints)} base",
         f"proofs: {endpoint_proofs} of unchanged endpoints, {prover.proofs - endpoint_proofs} of differences and cuts",
         f"changed endpoints: {sum(1 for c in changed if c[2] == 'changed')}",
+    ]
+    if args.proof_seconds is not None:
+        report.append(f"unchanged endpoints equal in simulation whose proof did not end in {args.proof_seconds:g} s, "
+                      f"left to the equivalence check of the final netlist: {len(undecided)}"
+                      + "".join(f"\n  {' '.join(key[1:])}" for key in undecided))
+    report += [
         f"new registers: {len(added_flops)} ({', '.join(sorted(added_flops))})",
         f"gates in spare kinds: {len(gates)} ({', '.join(f'{k} {n}' for k, n in sorted(kinds.items()))})",
         "gates needed by kind: " + ", ".join(f"{k} {n}" for k, n in sorted(need.items()))
