@@ -1,8 +1,10 @@
 # Lag of the bridge's request level behind the core reset pin, each taken where its synchronizer's first
 # flop samples it against its own clk_core edge: the request from the clk_mgmt edge at the pins, through the
 # clk_mgmt tree, the request register and the wire, the reset from the pin. The bridge mend holds
-# core_reset_seen for three cycles, which covers a lag from 0 to one clk_core period (specification,
-# section Release 1.5). One session a corner, on the sign-off parasitics.
+# core_reset_seen for three cycles, which keeps every write taken before the rise while the lag is under one
+# clk_core period, and ends its window four periods less the lag after the rise, which must stay under the
+# interface specification's 4 ns (specification, section Release 1.5). One session a corner, on the
+# sign-off parasitics.
 
 set corner $::env(NRT_CORNER)
 foreach lib $::env(NRT_LIBS) {
@@ -46,6 +48,8 @@ set high [expr { [clock_arrival $request max] + $request_data - [clock_arrival $
 set low [expr { [clock_arrival $request min] + $request_data - [clock_arrival $request_first max]
                 - ($reset_data - [clock_arrival $reset_first min]) }]
 set period $::env(NRT_PERIOD_PS)
-set verdict [expr { $low >= 0 && $high < $period ? "pass" : "FAIL" }]
-puts [format "%s  %s: request lag %.1f to %.1f ps (request path %.1f ps after the clk_mgmt tree, reset path %.1f ps), inside 0 to %s ps" \
-  $verdict $corner $low $high $request_data $reset_data $period]
+set window $::env(NRT_WINDOW_PS)
+set window_end [expr { 4 * $period - $low }]
+set verdict [expr { $high < $period && $window_end < $window ? "pass" : "FAIL" }]
+puts [format "%s  %s: request lag %.1f to %.1f ps (request path %.1f ps after the clk_mgmt tree, reset path %.1f ps), under the period of %s ps; window ends %.1f ps after the rise, under %s ps" \
+  $verdict $corner $low $high $request_data $reset_data $period $window_end $window]

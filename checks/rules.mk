@@ -144,15 +144,16 @@ check-scan-balance-selftest:
 	$(call EXPECT_FAIL,scan_balance,$(SCAN_BALANCE) --plusargs $(SELFTEST)/unbalanced.args,^FAIL +chains 0-7: .* apart)
 
 # Lag of the bridge's request level behind rst_core_n at their synchronizers, at the slow and the fast corner,
-# on the current release's routed top and the parasitics of its sign-off run. The bridge mend covers a lag
-# from 0 to one clk_core period. $(call RESET_LAG_CHECK,PERIOD_PS) runs both corners.
+# on the current release's routed top and the parasitics of its sign-off run. The bridge mend needs a lag
+# under one clk_core period, and its window, four periods less the lag, must end under 4 ns after the rise.
+# $(call RESET_LAG_CHECK,PERIOD_PS) runs both corners.
 RESET_LAG_ODB ?= $(ECO3_RESULTS)/6_final.odb
 RESET_LAG_SDC ?= constraints/nrt_top.func.sdc
 RESET_LAG_PERIOD_PS ?= 943
 reset_lag_corner = NRT_CORNER=$(2) NRT_LIBS='$(filter-out %RVT_$(1)_nldm_211120.lib.gz %RVT_$(1)_nldm_220122.lib.gz \
                    %RVT_$(1)_nldm_220123.lib,$(call cell_libs,$(1))) $(KIT_LIB_DIR)/fakeram_256x64.lib \
                    $(SHARD_ABSTRACT)/nrt_shard_$(2).lib' NRT_ODB=$(RESET_LAG_ODB) NRT_SPEF=$(TOP_SIGNOFF_RUN)/parasitics/$(1).spef \
-                   NRT_SDC=$(RESET_LAG_SDC) NRT_PERIOD_PS=$(3) $(PNR_RUN) checks/reset_lag.tcl
+                   NRT_SDC=$(RESET_LAG_SDC) NRT_PERIOD_PS=$(3) NRT_WINDOW_PS=4000 $(PNR_RUN) checks/reset_lag.tcl
 RESET_LAG_CHECK = for corner in SS:slow FF:fast; do \
                     case $$corner in SS:slow) $(call reset_lag_corner,SS,slow,$(1)) ;; \
                     FF:fast) $(call reset_lag_corner,FF,fast,$(1)) ;; esac > $(CHECKS_OUT)/reset_lag_$${corner%%:*}.log 2>&1; \

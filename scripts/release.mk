@@ -58,7 +58,7 @@ HANDOFF_VIEWS := $(HANDOFF_TOP_VIEWS_BUILT) $(HANDOFF_SHARD_VIEWS_BUILT)
 # A grade's sign-off runs (scripts/grade.mk) read the patched sources in the bench and hold these views
 ifneq ($(NRT_GRADE),)
 signoff-shard-grade: $(ECO2)/src.done $(addprefix $(HANDOFF)/,$(HANDOFF_SHARD_VIEWS_BUILT))
-signoff-top-grade: $(ECO3)/src.done $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
+signoff-top-grade: $(ECO3)/src.done $(ECO3_GOLDEN) $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
 endif
 
 # Release 1.0's views, from its routed top and its own sign-off run

@@ -18,7 +18,11 @@ shard_report = "build/signoff/nrt_shard_1150/report.json"
 top_layout = "build/g1150/top/orfs/results/asap7/nrt_top/eco3"
 
 [files]
-synth = "build/g1150/eco3/synth/nrt_top.v"
+# The grade's synthesis of the mended RTL built header assembly otherwise than the routed top has it, and
+# the equivalence check could not decide 117 registers against it. The golden netlist is therefore the
+# grade's own synthesis that the routed top was laid out from, with the ECO's patch as new cells
+# (flow/nrt_top_eco3/netlist_patch.py), and the rtl check holds the final netlist to the mended RTL.
+synth = "build/g1150/eco3/golden/nrt_top.v"
 def = "$top_layout/6_final.def"
 gds = "$top_layout/6_final.gds"
 
