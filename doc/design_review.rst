@@ -503,3 +503,47 @@ cases came out of it, and the specification carries the fixes.
        ``u_shard0`` +34.4 ps) and of the final layouts (+22.7 ps and +502.3 ps) at SS and FF
        in both modes (``make own-checks-4k``), and the top's sign-off (pipe inputs +33.1 ps,
        port registers within 28.1 ps of the mean)
+
+
+Release 1.5 review
+==================
+
+The bridge mend (the specification's section Release 1.5, the RTL patch and ``test=reset_release``)
+was reviewed against the rule of the interface specification, edge by edge, by a reviewer who had
+only the documents and the sources. Three cases came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The run has no delays, so a request taken before the rise always reaches the core in the
+       first cycle after the reset. Holds of one, two and four cycles pass it as well as three,
+       and on a layout where the request lags the pin by about 0.1 ns a hold of one cycle clears
+       the flag.
+     - serious (verification)
+     - Synchronizer models whose first flops resolve a cycle late and whose request level lags the
+       pin take the RTL's place in a run of their own, and the mend must pass four cases at both
+       periods while holds of one, two and four cycles must each fail one.
+     - ``make bench-reset-release-late`` and its self-test, landing targets
+   * - 2
+     - Three cycles cover the late cases only while the request's lag behind the pin lies between 0
+       and one ``clk_core`` period, and the window's end of four periods needs a lag of at least 0.
+       Neither document stated it, the constraints bound only the request's data path, and the
+       specification said that the pin reaches the reset synchronizer directly, where it passes
+       hold buffers.
+     - minor
+     - The specification states the range and the pin's path. The lag is measured on each routed
+       top.
+     - ``make check-reset-lag`` in each configuration's own checks, with a self-test
+   * - 3
+     - In ``scan_mode`` the reset synchronizer is bypassed and the core leaves reset one edge
+       earlier, so a request caught one edge late clears the flag.
+     - minor
+     - The rule is stated for functional mode, where it is needed. No test.
+     - the specification, section Release 1.5

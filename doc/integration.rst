@@ -10,13 +10,15 @@ how the views were made, and what the chip must provide around the block. The po
 specified in the Ucluelet-NRT interface specification, and the readable pin positions are in the
 pipe pin orders.
 
-This page describes release 1.2 and, in section The 1.15 GHz grade, release 1.3's faster grade of
-the same block, and in section The 4K derivative, release 1.4's smaller derivative. Release 1.2's top is release 1.1's routed top with a metal-only ECO, which adds
-``IF_CAPTURE.overrun`` and a new ``ID`` (section Changes from release 1.1). Release 1.1 was
-release 1.0's routed top with one functional ECO (section Changes from release 1.0). The figures on
-this page come from the final layouts, as a clean checkout builds them, and their whole sign-off runs
-(the shard's run 10 and release 1.2's first run), and from ``make handoff-arcs`` and the project's
-own checks on those layouts, all run on 2026-12-26.
+This page describes release 1.5, which delivers the 1.06 GHz block, the 1.15 GHz grade (section The
+1.15 GHz grade) and the 4K derivative (section The 4K derivative), each with the management bridge
+mended at the end of a core reset (section Changes in release 1.5). Each top is its earlier
+release's routed top with a metal-only ECO: the 1.06 GHz block's is release 1.2's, the grade's
+release 1.3's and the derivative's release 1.4's. Release 1.2's top is release 1.1's routed top with
+a metal-only ECO, which adds ``IF_CAPTURE.overrun`` and a new ``ID`` (section Changes from release
+1.1). Release 1.1 was release 1.0's routed top with one functional ECO (section Changes from release
+1.0). The figures on this page come from the final layouts, as a clean checkout builds them, their
+whole sign-off runs and the project's own checks on those layouts; each figure names its run.
 
 
 Views
@@ -350,6 +352,46 @@ GDS, flat netlist, SPEF, Liberty and SDC from ``make handoff-4k``. It clocks ``c
 and times the pipe forwarding stages against the derivative's Liberty with the 615 ps budgets. The
 memories' power for its drop analysis is 3.0 mW for each 256x128 and 2.0 mW for each 256x64, as for
 release 1.2. Scan patterns must be made on the derivative's own netlist.
+
+Changes in release 1.5
+======================
+
+Releases 1.0 to 1.4 have a fault in the management bridge. A write of 1 to ``core_reset_seen``
+(bit 2 of ``STATUS``) that the bridge takes less than about one ``clk_core`` period before
+``rst_core_n`` rises is performed after the reset as an ordinary write and clears the flag, although
+the reset has emptied both tables. A driver that clears the flag while a core reset ends can so lose
+the reset and find every lookup missing. The earlier releases stay as they were built and carry this
+fault.
+
+Release 1.5 holds the flag set through the first three ``clk_core`` cycles after a core reset, so that
+a write taken by the bridge before ``rst_core_n`` rises never clears it. A write taken less than 4 ns
+after the rise (less than one ``clk_mgmt`` cycle) may leave it set too, and one taken later clears it
+as before. The interface specification,
+section Where requests meet, states the rule, and the rule holds in functional mode (``scan_mode``
+low). Nothing else changes: ``ID`` and ``PARAMS`` read as before, so software cannot tell release 1.5
+from the earlier releases by a register, and should read ``STATUS`` again after clearing the flag
+near the end of a core reset if it cannot tell which release it runs on.
+
+The mend is a metal-only ECO on each routed top. Every cell keeps its master and its place, fill and
+spares included, and only wires and vias change. The outline, the ports, every pin position, the LEF
+and the pipe pin orders are those of the release it changes, byte for byte. The patch takes eight
+spares in each top: three ``SDFHx1`` for the three-cycle shift register and five gates (two
+``INVx2`` and three ``NAND2x1``). Each new register joins a different ``clk_core`` scan chain, so
+chains 0 to 7 of the grade and the derivative grow by at most one flop. The new wires run on M2 to
+M4 and the clock leaves that gain a register on M2 to M7, so the masks below change (``make
+check-mask-layers`` against the base layout's GDS) and none below M1 or of V7 to M9.
+
+==================  ============================  ==================  ====================
+Top                 Base layout                   Nets routed again   Masks changed
+==================  ============================  ==================  ====================
+``nrt_top_eco3``    release 1.2's top             21                  M1 to M6, V1 to V5
+``nrt_top_1150``    release 1.3's grade top       27                  M1 to M5, V1 to V4
+``nrt_top_4k``      release 1.4's derivative top  26                  M1 to M7, V1 to V6
+==================  ============================  ==================  ====================
+
+The views change with the layouts. The Liberty views of each top are written again from its mended
+layout: ``handoff/`` holds the 1.06 GHz block's (release 1.2's are kept in ``handoff/1.2/``),
+``handoff/1150/`` the grade's and ``handoff/4k/`` the derivative's. The shard views do not change.
 
 Changes from release 1.1
 ========================
@@ -691,7 +733,14 @@ wait, states the rule.
 Open items
 ==========
 
-None. The shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 gave SIGNOFF PASS in their
+None for release 1.5. Its three mended tops, ``nrt_top_eco3``, ``nrt_top_1150`` and ``nrt_top_4k``,
+gave SIGNOFF PASS in their recorded whole runs, and every own check passes on the three blocks, the
+request lag at the bridge's synchronizers (``make check-reset-lag``) and the masks against each base
+layout among them (``runs/release_1.5.rst``). Releases 1.0 to 1.4 carry the bridge's fault (section
+Changes in release 1.5). The figures below are those of release 1.2's layouts, which release 1.5
+changes only as that section says.
+
+The shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 gave SIGNOFF PASS in their
 whole runs, and the project's own checks pass on release 1.2's layouts:
 
 * flat timing of the whole block at +4.9 ps setup (SS) and +11.5 ps hold (FF) in ``func``, and

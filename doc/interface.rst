@@ -901,12 +901,15 @@ transfer in which the core reset asserts.
      - The reset drops the acknowledge and the handshake completes. Nothing is performed
        again.
 
-Every access is therefore performed exactly once. A write that was still pending when the
-core reset ended is performed after it, but its write of 1 to ``core_reset_seen`` is
-ignored, so software always learns of the reset. Its other fields take effect. An access
-in the first cycle after a core reset ends is performed normally, and a command it issues
-waits for the clear. An access in the first cycle after a management reset of at least
-the minimum length is taken normally.
+Every access is therefore performed exactly once. An access is pending from the
+``clk_mgmt`` edge at which the bridge takes it (edge 0 of the steps table) until the core
+performs it, and a write that is pending when ``rst_core_n`` rises is performed after the
+reset with its write of 1 to ``core_reset_seen`` ignored, as that write of 1 may also be
+for a write that the bridge takes less than 4 ns after the rise (less than one
+``clk_mgmt`` cycle), so software always learns of the reset. Its other fields take effect.
+An access in the first cycle after a core reset ends is performed normally, apart from
+that write of 1, and a command it issues waits for the clear. An access in the first cycle
+after a management reset of at least the minimum length is taken normally.
 
 
 Reset values of the outputs

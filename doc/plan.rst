@@ -410,14 +410,19 @@ for an access that has not yet been performed.
 
 A core reset alone clears every core register except the read data hold register of the
 management bridge, and ends every lookup in flight without a response. The response
-outputs go to zero and the slot strobes stop. After the reset both tables are cleared
-(256 cycles), the status bit ``core_reset_seen`` is set, and slots start again. The
-management side of the bridge is not touched. An access that the core has not yet
-performed waits and is performed after the reset, on the reset state. The core's
-acknowledge is cleared by the reset only once the request has fallen, so an access that
-was performed before the reset is never performed again, and every access is performed
-exactly once. A write performed after the reset cannot clear ``core_reset_seen``. The interface specification, section Where requests meet, gives the outcome for
-each phase of a transfer.
+outputs go to zero and the slot strobes stop. After the reset both tables are cleared (256
+cycles), the status bit ``core_reset_seen`` is set, and slots start again. The management
+side of the bridge is not touched. An access that the core has not yet performed waits and
+is performed after the reset, on the reset state. The core's acknowledge is cleared by the
+reset only once the request has fallen, so an access that was performed before the reset
+is never performed again, and every access is performed exactly once. The write of 1 to
+``core_reset_seen`` of a write that is pending when ``rst_core_n`` rises is ignored, and
+that of a write that the bridge takes less than 4 ns after the rise (less than one
+``clk_mgmt`` cycle) may be ignored too. The bridge's request level and the reset's release
+each pass two flops, and either first flop may resolve a cycle late, so the register block
+treats every write performed in the first three cycles after the reset as pending too. The
+interface specification, section Where requests meet, gives the outcome for each phase of
+a transfer.
 
 A management reset alone clears the bridge's ``clk_mgmt`` side (its state, its request
 level, ``mgmt_ack`` and the captured read data) but not the captured address, data and
@@ -1401,6 +1406,69 @@ of each other: they hold 493 to 495 flops, 0.41% apart (``make NRT_GRADE=4k
 check-scan-balance``). The top carries
 release 1.1's spare kinds and counts, eight groups of four ``SDFHx1`` and twelve gates, placed
 as in the 1.15 GHz grade and spread over each group's region (section Spares and scan).
+
+
+Release 1.5: the bridge mend
+============================
+
+Software clears ``core_reset_seen`` by writing 1 to bit 2 of ``STATUS``, and a core reset sets
+it again. A write that the bridge took before ``rst_core_n`` rose was sent before software
+could know of the reset, so it must not clear the flag, or software would find both tables
+empty with the flag at 0. The bridge marks such a write with ``access_deferred`` when its
+request has been seen during the reset. Releases 1.0 to 1.4 did only that. The request level
+and the reset's release each pass two flops, so a request taken less than a ``clk_core``
+period before the pin rose reached ``request_seen`` only after the reset had ended, and its
+write cleared the flag.
+
+Release 1.5 holds ``core_reset_seen`` set through the first three ``clk_core`` cycles
+after the core reset, with a three-flop shift register (``reset_tail``) in the register
+block that the reset fills with ones. Let the pin rise between ``clk_core`` edges a - 1
+and a. The reset synchronizer releases the core at edge a + 1, or at a + 2 when its first
+flop resolves late, and the first edge with the core out of reset is then a + 2. A request
+taken before the rise is caught by the request synchronizer's first flop at edge a and
+performed at edge a + 2 at the latest. It comes one edge later when that first flop
+resolves late, and one more when the request level reaches its synchronizer after the pin
+reaches the reset synchronizer. That lag is the ``clk_mgmt`` tree's delay to the bridge's
+request register and the register's clock-to-output, less the pin's path through its input
+and hold buffers. Three cycles cover all three cases as long as the lag is less than one
+``clk_core`` period. The window then ends four periods less the lag after the rise, which
+must stay under the 4 ns that the interface specification gives, so that a write taken 4
+ns or more after the rise is an ordinary write. The constraints bound the request's data
+path to one period but not the lag itself, so the lag is a property of the layout. ``make
+check-reset-lag`` measures it on each routed top with sign-off's parasitics, from the
+earliest request against the latest reset to the other way round. On the three mended tops
+it lies between -40.3 ps (the derivative) and 160.3 ps (the 1.06 GHz block) at the slow
+and the fast corner, so the window ends at most 3.81 ns after the rise. In ``scan_mode``
+the reset synchronizer is bypassed and the core leaves reset one edge earlier, so the rule
+is kept in functional mode only. The interface specification states the rule in section
+Where requests meet.
+
+The mend is made in metal only on the routed top of each configuration delivered, as
+release 1.2 was made on release 1.1's: release 1.2's top (``nrt_top_eco3``), the 1.15 GHz
+grade's and the 4K derivative's own tops, which keep their names. The mended RTL is
+synthesized again for each, and the ECO compares it with the routed netlist endpoint by
+endpoint. One endpoint changes, the flag's input, and three registers are new. The flag's
+input takes the old net OR'ed with ``reset_tail[2]``, and the first register's input is a
+buffered net of the synchronized reset that the routed top already has. The patch is five
+gates (two ``INVx2`` and three ``NAND2x1``) and three ``SDFHx1``, each on the nearest free
+spare of its kind. Each new register goes into a different ``clk_core`` scan chain, before
+its nearest link, so that no chain grows by more than one flop, and takes the clock leaf
+of the register before it on the chain, which must be on the ungated tree. The scan path
+into it then shares its whole clock path, and the path out of it is the link's old path
+with one register more. The nearest leaf of a spare in the grade came through another
+branch of the tree, 44 ps after the register before it, and that scan path missed hold by
+5 ps. The router takes up only the touched nets: the new nets on M2 to M4, and the clock
+leaves that gain a register on M2 to M7, the tree's own layers, since a leaf routed again
+on M2 to M4 alone rose from under 60 to 68.7 ps of slew at TT. The ECO stops if a shard's
+clock pin moves by more than 5 ps.
+
+In the grade the top's own synthesis of the mended RTL built header assembly's cones behind
+the interface row's parity check otherwise than the routed top has them, and the solver did
+not end on them. Each proof of an unchanged endpoint is given 20 s, and the 117 that ran out
+(96 MAC, 13 VLAN and 6 TPID bits of the header register, the miss flag and the interface
+error register) are listed in the patch report, equal in the ECO's simulation of both
+netlists, and left to sign-off's equivalence check of the final netlist against the
+synthesized one.
 
 
 Threshold voltages

@@ -1093,3 +1093,122 @@ Not covered in the derivative
   at the memories.
 * The random run at seed 1 runs at 1,024 entries only in the simulator (``make
   bench-1024``), not in sign-off, which takes twelve runs at most.
+
+
+Release 1.5: the bridge mend
+============================
+
+Release 1.5 holds ``core_reset_seen`` set through the first three ``clk_core`` cycles after a
+core reset, so that a write of 1 to it that the bridge took before ``rst_core_n`` rose never
+clears it (specification, section Release 1.5). ``eco/nrt_top_eco3/tb.patch`` adds one
+directed run to the bench, and ``make eco3-src`` applies it after release 1.2's patches and
+the RTL patch of the mend, in each configuration's own ``build`` folder. The derivative's
+copy takes its correction (``tb/nrt_tb_4k.patch``) after it. Without the plusarg below no
+other run changes.
+
+The run test=reset_release
+--------------------------
+
+Each trial clears ``core_reset_seen`` with no reset, holds the core in reset for at least 41
+``clk_core`` and 5 ``clk_mgmt`` cycles, lets the bridge take a write of 0x0000_0004 to
+``STATUS`` at a chosen ``clk_mgmt`` edge (edge 0 of the steps table) and raises ``rst_core_n``
+at a planned time against it. Delta, the time of edge 0 less that of the rise, runs from
+-3 ns to +3 ns in steps of 100 ps, and four more points lie 0.1, 0.5, 1.0 and 2.0 ns beyond
+four ``clk_core`` periods. Every point is tried with the rise in each quarter of the
+``clk_core`` period, kept 20 ps from the quarter's ends, and where edge 0 lies less than a
+period before the rise once more with the rise 10 to 35 ps before a ``clk_core`` edge, where
+one edge can catch both. The bench measures the clock edges first, so every time follows
+``+period_ns``. After the clear, ``STATUS`` must read 0x0000_0006 for a write taken before
+the rise and 0x0000_0002 for one taken four periods or more after it, either value in
+between, and nothing else. Four periods are the window of the RTL, which has no lag between
+the request and the pin; the interface specification gives 4 ns, which holds the layouts'
+lag too. ``mgmt_ack`` must rise exactly once for the write, after the rise.
+
+Sign-off takes at most twelve runs of one bench, and each configuration already lists
+twelve. ``+release_sweep`` therefore runs the same sweep inside ``test=core_reset``, after its
+part on a ``STATUS`` write across a core reset, and the three configurations of release 1.5
+list ``test=core_reset +release_sweep`` (the derivative ``test=core_reset +scan_clear
++release_sweep``) in place of ``test=core_reset``. The run alone is ``make
+bench-reset-release``, a landing target, at 943 and 870 ps.
+
+==============================  ===========  ===========
+make bench-reset-release        943 ps       870 ps
+==============================  ===========  ===========
+trials                          269          268
+edge 0 before the rise          129          128
+four periods or more after it   16           16
+inside, flag kept / cleared     94 / 30      88 / 36
+cycles                          129,375      136,593
+==============================  ===========  ===========
+
+On release 1.2's register block the run fails (``make bench-reset-release-selftest``, a
+landing target): 28 trials read 0x0000_0002 where 0x0000_0006 was due, at every delta from
+-0.9 to -0.1 ns, each where edge 0 and the rise fall between the same two ``clk_core``
+edges. The first message is::
+
+   ERROR cycle 44953 (42391337): delta -0.900 ns, end of period, phase 916 ps: STATUS 00000002, expected 00000006 (write taken before the rise)
+
+The fault ``tests/faults/eco3_no_reset_tail.patch`` takes ``reset_tail`` out of the flag's
+reset term in the mend's RTL patch, and all three configurations of release 1.5 list it, so
+every whole sign-off repeats that failure.
+
+Late synchronizers
+------------------
+
+The RTL runs have no delays, so a request taken before the rise always reaches the core in the
+first cycle after the reset, and a hold of one cycle would pass them. ``make
+bench-reset-release-late`` runs ``test=reset_release`` with two synchronizer models in place of
+the RTL's (``checks/sync_late_model.sv`` and ``checks/reset_sync_late_model.sv``): the request
+synchronizer's first flop keeps its old value when its input changed less than
+``+request_late_ps`` before the edge, the request level reaches it ``+request_lag_ps`` after it
+leaves the bridge's register, and the core reset synchronizer's first flop keeps the reset
+when the pin rose less than ``+reset_late_ps`` before the edge. With a late window of 900 ps
+nearly every change resolves a cycle late. Four cases run at 943 and 870 ps, and the mend
+passes all eight. The table gives the trials inside the window that kept the flag and that
+cleared it:
+
+=============================  ===========  ===========
+Case                           943 ps       870 ps
+=============================  ===========  ===========
+request late                   58 / 66      52 / 72
+reset late                     123 / 1      119 / 5
+both late                      96 / 28      90 / 34
+request late, 0.8 ns behind    27 / 97      19 / 105
+=============================  ===========  ===========
+
+``make bench-reset-release-late-selftest`` makes the hold shorter or longer and needs each to
+fail: a hold of one cycle fails with the late request (24 trials), one of two cycles with the
+late request 0.8 ns behind (20 trials), and one of four cycles the check that a write taken
+four periods after the rise clears the flag, with the late reset (3 trials). Both are landing
+targets.
+
+The mend covers a request lag from 0 to one ``clk_core`` period. ``make check-reset-lag`` (an
+own check, in ``make own-checks`` and each grade's) measures it on the routed top with the
+sign-off parasitics, at the slow and the fast corner.
+
+Sign-off of release 1.5
+-----------------------
+
+The recorded whole sign-offs of the three mended tops (``runs/release_1.5.rst``) ran each
+configuration's twelve runs with the sweep inside ``test=core_reset``: ``bench`` passed 16 of 16
+items, ``gatesim`` 24 of 24, ``coverage`` every line and branch, and ``mutants`` 29 of 30 and 19 of 20
+in each top, with the survivors of the earlier releases (top 20 and 103 in the 1.06 GHz block and
+top 20 and 103 in the grade, top 20 and 102 in the derivative). The mend's fault was caught in each, by
+``test=core_reset +release_sweep``, together with release 1.2's three faults and the derivative's two::
+
+   eco3_no_reset_tail  caught by bench:run/test=core_reset,release_sweep: BENCH FAIL, after: ERROR cycle 93760 (88416337): delta -0.900 ns, end of period, phase 915 ps: STATUS 00000002, expected 00000006
+
+Not covered by the bridge mend's run
+------------------------------------
+
+* Sign-off's bench and gate simulations have no delays. The late synchronizers run in the
+  project's own simulator only, on the RTL, and their late windows and lag are chosen, not
+  taken from the layout. The layout's lag is measured by ``make check-reset-lag``.
+* Each trial takes the first ``clk_mgmt`` edge that puts the rise in its quarter, so the
+  phases inside a quarter are not swept. At 870 ps the two clocks line up on a 10 ps grid,
+  and each quarter sees a few phases only. No delta between -0.943 and -0.9 ns is tried.
+* The fall of ``rst_core_n`` always comes at a ``clk_core`` falling edge, no lookups run
+  during the trials, and the bench's model takes the flag from the value read rather than
+  predicting it, so the run's own checks alone cover the flag.
+* That the bridge is idle at edge 0 is checked at the pins only (``mgmt_req`` high and
+  ``mgmt_ack`` low 1 ps before the edge).

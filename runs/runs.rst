@@ -762,3 +762,55 @@ runs 4 and 5 on the same layouts gave SIGNOFF PASS at both levels (``g4k/04_sign
 The release run of release 1.4, one ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` on a
 clean checkout of commit 6cea2d1, gave SIGNOFF PASS for all eight configurations with every own check
 passing, and rebuilt all eight final DEFs byte for byte, in 194 minutes (``release_1.4.rst``).
+
+Release 1.5 bridge mend on the three tops
+-----------------------------------------
+
+The rows of release 1.5's ECOs give the ECO session's own timing on extracted wires (func at SS and
+FF, both corners loaded) for the 1.06 GHz block, the grade and the derivative in that order, or
+sign-off's where the row says so. Nets are those routed again in each top. No row adds, removes or
+moves a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - Hold (ps)
+     - Nets
+     - Record
+   * - grade's spare patch, every proof unbounded
+     - patch
+     -
+     -
+     -
+     - ``release_1.5.rst``: the solver ran 13 minutes on one header register and did not end, stopped;
+       each proof is given 20 s since, and 117 endpoints of header assembly are left to sign-off's
+       equivalence check
+   * - each new register on the nearest leaf driver, as in release 1.2
+     - ECO, routed
+     - +10.2, +25.0, +27.9
+     - +13.0, -5.4, +12.3
+     - 21, 27, 26
+     - the grade's scan path into a spare on a leaf of another branch of the tree missed hold by 5.4 ps,
+       dropped
+   * - each new register on the leaf of the nearest register
+     - ECO, routed
+     - +10.2, +25.0, +27.9
+     - +13.2, -4.8, +12.3
+     - 21, 27, 26
+     - the same scan path missed hold by 4.8 ps, dropped
+   * - each new register on the leaf of the register before it on its chain, clock leaves on M2 to M4
+     - ECO, routed; derivative's whole sign-off
+     - +10.2, +25.0, +27.9
+     - +8.9, +13.4, +13.2
+     - 21, 27, 26
+     - the derivative's leaf with sinks 22 um from its driver, routed again without its M5 and M6
+       segments, had 68.7 ps of clock slew at TT (60 allowed), dropped
+   * - the same, clock leaves on M2 to M7
+     - ECO, routed
+     - +10.2, +25.0, +27.9
+     - +9.1, +13.4, +15.5
+     - 21, 27, 26
+     - ``release_1.5.rst``: kept, whole sign-off of the three tops

@@ -65,14 +65,14 @@ nrt_top_1150,die_area_um2,119290
 nrt_top_1150,die_aspect,1.38235
 nrt_top_1150,excepted_endpoints,1684
 nrt_top_1150,exceptions,24
-nrt_top_1150,hold_slack_ns,0.014558
+nrt_top_1150,hold_slack_ns,0.012888
 nrt_top_1150,max_delays_ns,5.87
 nrt_top_1150,period_ns,0.87
-nrt_top_1150,power_mw,235.125
-nrt_top_1150,setup_slack_ns,0.019706
-nrt_top_1150,synth_cells,5306
-nrt_top_1150,timed_endpoints,10752
-nrt_top_1150,wire_length_um,290297
+nrt_top_1150,power_mw,235.131
+nrt_top_1150,setup_slack_ns,0.019624
+nrt_top_1150,synth_cells,5314
+nrt_top_1150,timed_endpoints,10764
+nrt_top_1150,wire_length_um,290429
 nrt_top_4k,bench_latency_cycles,11
 nrt_top_4k,bench_lookup_rate_gps,1.0604
 nrt_top_4k,cell_area_um2,1769.71
@@ -81,14 +81,14 @@ nrt_top_4k,die_area_um2,73156.6
 nrt_top_4k,die_aspect,1.25
 nrt_top_4k,excepted_endpoints,1688
 nrt_top_4k,exceptions,24
-nrt_top_4k,hold_slack_ns,0.009425
+nrt_top_4k,hold_slack_ns,0.009867
 nrt_top_4k,max_delays_ns,5.943
 nrt_top_4k,period_ns,0.943
-nrt_top_4k,power_mw,120.982
-nrt_top_4k,setup_slack_ns,0.033064
-nrt_top_4k,synth_cells,5246
-nrt_top_4k,timed_endpoints,10784
-nrt_top_4k,wire_length_um,274547
+nrt_top_4k,power_mw,120.987
+nrt_top_4k,setup_slack_ns,0.034047
+nrt_top_4k,synth_cells,5223
+nrt_top_4k,timed_endpoints,10796
+nrt_top_4k,wire_length_um,274708
 nrt_top_eco1,bench_latency_cycles,11
 nrt_top_eco1,bench_lookup_rate_gps,1.0604
 nrt_top_eco1,cell_area_um2,1550.82
@@ -121,3 +121,19 @@ nrt_top_eco2,setup_slack_ns,0.012628
 nrt_top_eco2,synth_cells,5158
 nrt_top_eco2,timed_endpoints,10752
 nrt_top_eco2,wire_length_um,283868
+nrt_top_eco3,bench_latency_cycles,11
+nrt_top_eco3,bench_lookup_rate_gps,1.0604
+nrt_top_eco3,cell_area_um2,1550.82
+nrt_top_eco3,core_area_um2,119290
+nrt_top_eco3,die_area_um2,119290
+nrt_top_eco3,die_aspect,1.38235
+nrt_top_eco3,excepted_endpoints,1684
+nrt_top_eco3,exceptions,24
+nrt_top_eco3,hold_slack_ns,0.007944
+nrt_top_eco3,max_delays_ns,5.943
+nrt_top_eco3,period_ns,0.943
+nrt_top_eco3,power_mw,217.025
+nrt_top_eco3,setup_slack_ns,0.01258
+nrt_top_eco3,synth_cells,5261
+nrt_top_eco3,timed_endpoints,10764
+nrt_top_eco3,wire_length_um,284098

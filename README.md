@@ -18,6 +18,77 @@ the pipe port registers. The routed shard is in [doc/images/nrt_shard.png](doc/i
 the cells of release 1.1's ECO in [doc/images/nrt_top_eco1.png](doc/images/nrt_top_eco1.png), and
 the spares that release 1.2 used in [doc/images/nrt_top_eco2.png](doc/images/nrt_top_eco2.png).
 
+## Release 1.5: the bridge mend
+
+**Releases 1.0 to 1.4, as they were built, carry a fault in the management bridge.** A write of 1 to
+`core_reset_seen` (bit 2 of `STATUS`) that the bridge takes less than about one `clk_core` period
+before `rst_core_n` rises is performed after the core reset as an ordinary write and clears the flag,
+although the reset has emptied both tables, so software can miss the reset. Those releases stay in the
+tree as they were built (`make gds-eco2`, and the grade's and the derivative's base layouts under
+`make NRT_GRADE=1150 gds-top` and `make NRT_GRADE=4k gds-top`).
+
+Release 1.5 mends it in all three configurations that are delivered: the 1.06 GHz block
+(`nrt_top_eco3`, on release 1.2's routed top), the 1.15 GHz grade (`nrt_top_1150`) and the 4K derivative
+(`nrt_top_4k`), each on its own routed top and under its own name. The register block holds
+`core_reset_seen` set through the first three `clk_core` cycles after a core reset, so a write taken
+by the bridge before `rst_core_n` rises never clears it, and one taken less than 4 ns after the rise
+may leave it set too. The specification, section Release 1.5,
+derives the three cycles, and the interface specification, section Where requests meet, states the
+rule. Each top is a metal-only ECO that takes eight spares (three scan flops and five gates) and routes
+21, 27 and 26 nets again; no cell is added, removed, moved or resized, the masks below M1 and V7 to M9
+are unchanged, and the LEF and pin orders are those of the release it changes. The shards are
+unchanged. The RTL and testbench changes are patches in `eco/nrt_top_eco3/`, applied after release
+1.2's; `flow/nrt_top_eco3/` holds the ECO.
+
+<img src="doc/images/nrt_top_eco3.png" alt="the spares of the bridge mend, used and free" width="240">
+
+The spares by the register block of release 1.2's top, used (red) and free (blue), and the nets routed
+again (green).
+
+The directed run `test=reset_release` sweeps the bridge's taking of the write across the rise of
+`rst_core_n` from 3 ns before to 3 ns after, in steps of 100 ps, with the rise in each quarter of the
+`clk_core` period, at 943 and 870 ps. It fails on release 1.2's register block (28 trials) and passes
+on the mend (`make bench-reset-release`, `make bench-reset-release-selftest`). With synchronizer models
+whose first flops resolve a cycle late and a request level 0.8 ns behind the pin's, the mend passes and
+holds of one, two and four cycles fail (`make bench-reset-release-late` and its self-test). Sign-off's
+bench runs the sweep inside `test=core_reset` (`+release_sweep`), and a fault that takes the hold out
+must fail it. `make check-reset-lag` measures, on each routed top, the lag of the request level behind
+the reset pin that the three cycles cover ([doc/verification.rst](doc/verification.rst), section
+Release 1.5).
+
+**Release 1.5 is signed off at every level that it changes.** The recorded whole sign-offs of the
+three mended tops gave SIGNOFF PASS with 32 checks passed each: `nrt_top_eco3` and `nrt_top_4k` on
+2026-12-27 and `nrt_top_1150` on 2026-12-28 ([runs/release_1.5.rst](runs/release_1.5.rst), figures in
+`runs/signoff.csv`), each with its faults caught, the mend's among them. The shards, which do not change,
+gave SIGNOFF PASS in runs of the same layouts beside them. Every own check passed on the three blocks
+(`make own-checks`, `make own-checks-1150`, `make own-checks-4k`), flat timing included, and a clean
+checkout of commit 7a1b727 rebuilt the three mended tops' final DEFs byte for byte. No release run over
+all nine configurations was made for release 1.5.
+
+| target | 1.06 GHz block (`nrt_top_eco3`) | 1.15 GHz grade (`nrt_top_1150`) | 4K derivative (`nrt_top_4k`) | run |
+| --- | --- | --- | --- | --- |
+| a write taken before `rst_core_n` rises never clears `core_reset_seen` | 0 of 129 trials clear it at 943 ps, none with late synchronizers | the same runs at 870 ps: 0 of 128 | the bench at 1,024 entries passes the sweep | `make bench-reset-release`, `-late`; sign-off `bench` (`test=core_reset +release_sweep`) |
+| request lag under one period, window under 4 ns | 11.1 to 160.3 ps, window ends at 3.76 ns | 0.4 to 150.8 ps, window ends at 3.48 ns | -40.3 to 104.7 ps, window ends at 3.81 ns | `make check-reset-lag` (slow and fast) |
+| setup at SS with OCV | top +12.6 ps, flat +3.6 ps | top +19.6 ps, flat +19.5 ps | top +34.0 ps, flat +22.7 ps | whole sign-off; flat timing |
+| hold at SS and FF | top +7.9 ps, flat +7.9 ps | top +12.9 ps, flat +12.9 ps | top +9.9 ps, flat +14.7 ps | as above |
+| metal-only: no cell added, removed, moved or resized | 0 each, 21 nets routed again (goal 40); masks M1 to M6, V1 to V5 | 0 each, 27 nets; masks M1 to M5, V1 to V4 | 0 each, 26 nets; masks M1 to M7, V1 to V6 | sign-off `frozen`, `goals`; `make check-mask-layers` |
+| static IR drop, summed | 1.446% VDD, 1.285% VSS | 1.550% VDD, 1.389% VSS | 1.270% VDD, 1.144% VSS | sign-off `ir`, `make check-ir` |
+| SLVT at most 32% | 8.03% | 11.25% | 5.05% | `make check-slvt` |
+| chains | 7,011 bits shifted, 28 spare flops off the chains | chains 0 to 7: 493 to 495 flops | chains 0 to 7: 493 to 495 flops | `make scan-shift`, `make check-scan-balance` |
+| coverage, mutants, faults | 100%; 29/30 and 19/20; 4 of 4 | 100%; 29/30 and 19/20; 4 of 4 | 100%; 29/30 and 19/20; 6 of 6 | sign-off `coverage`, `mutants`, `faults` |
+| lookup rate, latency | 1.0604 G/s, 11 cycles | 1.1494 G/s, 11 cycles | 1.0604 G/s, 11 cycles | sign-off `bench` |
+| DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` |
+
+What release 1.5 gave away: the 1.06 GHz block's worst hold falls from +10.3 to +7.9 ps, on the mend's
+own path from `reset_tail[1]` to `reset_tail[2]`, whose registers take the clock leaves of their scan
+neighbors and so sit on two leaves. Flat setup of the 1.06 GHz block falls from +4.9 to +3.6 ps.
+
+What release 1.5 leaves open: sign-off's bench and gate simulations have no delays, so the late
+synchronizers are shown by the project's own runs only; in the grade's ECO the solver did not end on
+117 endpoints of header assembly, which the ECO left to sign-off's equivalence check; `ID` is unchanged,
+so software cannot tell release 1.5 from the earlier releases by a register. The items of releases
+1.2 to 1.4 below hold for release 1.5 too.
+
 ## Release 1.4: the 4K derivative
 
 Release 1.4 adds a derivative of the block for a smaller chip: release 1.2's function with 1,024
@@ -243,8 +314,8 @@ levels ([runs/release_1.0.rst](runs/release_1.0.rst)). Its top is still built an
 | [doc/integration.rst](doc/integration.rst) | what chip integration needs: views, clocks, resets, power, test |
 | [doc/shard_pins.rst](doc/shard_pins.rst) | every shard pin's budget beside its flat slack in the four positions |
 | [doc/pin_order.rst](doc/pin_order.rst) | the pipe pin orders, written from the floorplan |
-| [handoff/](handoff/), [handoff/1150/](handoff/1150/), [handoff/4k/](handoff/4k/) | the committed views of release 1.2, of the 1.15 GHz grade and of the 4K derivative: block LEF and Liberty, shard abstract, pipe pin orders |
-| [eco/nrt_top_eco1/](eco/nrt_top_eco1/), [eco/nrt_top_eco2/](eco/nrt_top_eco2/) | the RTL and testbench changes of releases 1.1 and 1.2, as patches to the released sources, applied in that order |
+| [handoff/](handoff/), [handoff/1150/](handoff/1150/), [handoff/4k/](handoff/4k/) | the committed views of release 1.5's 1.06 GHz block, 1.15 GHz grade and 4K derivative: block LEF and Liberty, shard abstract, pipe pin orders; release 1.2's Liberty views are kept in [handoff/1.2/](handoff/1.2/) |
+| [eco/nrt_top_eco1/](eco/nrt_top_eco1/), [eco/nrt_top_eco2/](eco/nrt_top_eco2/), [eco/nrt_top_eco3/](eco/nrt_top_eco3/) | the RTL and testbench changes of releases 1.1, 1.2 and 1.5, as patches to the released sources, applied in that order |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -256,17 +327,18 @@ one runs each step.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, in three lanes side by side: functional sign-off (bench, mutants, coverage) of the shard, the top and release 1.2's ECO, the 1,024-entry bench runs of release 1.2's sources with their self-test, the comparison at 2,048 entries of release 1.2's testbench with the derivative's correction and its self-test, the shard through placement with its equivalence check, the early sign-off of both levels, the floorplan check with its self-test, and for the 1.15 GHz grade and the 4K derivative the lock and design groups of both levels and each shard through global placement with the early sign-off and equivalence; release 1.1's sources are locked, and its function groups run in its whole sign-off under `make signoff`; the grade's function runs (release 1.2's bench at 870 ps) and the derivative's (at 1,024 entries) run in `make signoff-1150` and `make signoff-4k`, and `make bench-1024` keeps the simulator's runs at 1,024 entries, among them the random run that the derivative's sign-off list leaves out. On a clean clone of commit 6cea2d1 with an empty home folder, `.ci/run` passed 18 targets in 10 min 24 s (625 s), run beside a whole sign-off; the last landing before the lanes took 20 min 39 s |
-| `make signoff` | rebuilds the shard, release 1.0's top and the ECOs of releases 1.1 and 1.2 to GDS, runs the whole sign-off of `nrt_shard`, `nrt_top`, `nrt_top_eco1` and `nrt_top_eco2`, and the project's own checks on release 1.2, then `make signoff-1150`; `make signoff-4k` runs beside them, into `build/signoff/signoff-4k.log`; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make signoff-1150` | the 1.15 GHz grade alone: its shard and top built to GDS from release 1.2's sources, their whole sign-off (`nrt_shard_1150`, `nrt_top_1150`) and every own check on the grade (`make own-checks-1150`) |
-| `make signoff-4k` | the 4K derivative alone: its shard and top built to GDS at 1,024 entries, their whole sign-off (`nrt_shard_4k`, `nrt_top_4k`) and every own check on the derivative (`make own-checks-4k`) |
+| `make ci` | the test command, in three lanes side by side: functional sign-off (bench, mutants, coverage) of the shard, the top and release 1.5's ECO, the 1,024-entry bench runs of release 1.5's sources with their self-test, the bridge mend's directed run at both periods, with late synchronizer models, and their self-tests, the comparison at 2,048 entries of release 1.2's testbench with the derivative's correction and its self-test, the shard through placement with its equivalence check, the early sign-off of both levels, the floorplan check with its self-test, and for the 1.15 GHz grade and the 4K derivative the lock and design groups of both levels and each shard through global placement with the early sign-off and equivalence; release 1.1's sources are locked, and its function groups run in its whole sign-off under `make signoff`; the grade's function runs (release 1.2's bench at 870 ps) and the derivative's (at 1,024 entries) run in `make signoff-1150` and `make signoff-4k`, and `make bench-1024` keeps the simulator's runs at 1,024 entries, among them the random run that the derivative's sign-off list leaves out. On a clean clone of commit 7a1b727 with an empty home folder, `.ci/run` passed 23 targets in 15 min 38 s (938 s), run beside three whole sign-offs; release 1.4's landing took 10 min 24 s for 18 targets |
+| `make signoff` | rebuilds the shard, release 1.0's top and the ECOs of releases 1.1, 1.2 and 1.5 to GDS, runs the whole sign-off of `nrt_shard`, `nrt_top`, `nrt_top_eco1`, `nrt_top_eco2` and `nrt_top_eco3`, and the project's own checks on release 1.5's 1.06 GHz block, then `make signoff-1150`; `make signoff-4k` runs beside them, into `build/signoff/signoff-4k.log`; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-1150` | the 1.15 GHz grade alone: its shard and top built to GDS from release 1.2's sources with release 1.5's ECO on its top, their whole sign-off (`nrt_shard_1150`, `nrt_top_1150`) and every own check on the grade (`make own-checks-1150`) |
+| `make signoff-4k` | the 4K derivative alone: its shard and top built to GDS at 1,024 entries with release 1.5's ECO on its top, their whole sign-off (`nrt_shard_4k`, `nrt_top_4k`) and every own check on the derivative (`make own-checks-4k`) |
 | `make handoff-4k`, `make handoff-views-4k`, `make budgets-4k` | the derivative's hand-off views in `build/g4k/handoff/`, its LEF, Liberty and pin orders copied into `handoff/4k/`, and the split of every cross-level path from which its shard budgets come |
 | `make handoff-1150`, `make handoff-views-1150` | the grade's hand-off views in `build/g1150/handoff/`, and its LEF, Liberty and pin orders copied into `handoff/1150/` |
 | `make retime-1.2-1150`, `make retime-1150-943`, `make budgets-1150`, `make handoff-grade-arcs` | release 1.2's layouts timed at 870 ps; the grade's layouts timed at 943 ps against the 1.06 GHz block's constraints; the split of every cross-level path between shard and top, from which the grade's shard budgets come; the grade's block model beside release 1.2's |
 | `make gds-eco1`, `make gds-eco2`, `make picture-eco2` | the ECO of release 1.1 on release 1.0's routed top, the metal-only ECO of release 1.2 on release 1.1's, and the picture of the spares it used |
-| `make own-checks` | SLVT share, summed IR drop, clock-path slew, flat timing, four-state reset runs, scan shift, the block model against flat timing, the pipe pin orders, the views against release 1.0's, the hand-off SDC against sign-off, and release 1.2's masks against release 1.1's |
-| `make handoff`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.2 in `build/handoff/` (GDS, flat netlist, LEF, Liberty per corner, SPEF, SDC, pin orders), or release 1.1's and 1.0's in `build/handoff_1.1/` and `build/handoff_1.0/` |
-| `make handoff-views` | copies release 1.2's LEF, Liberty and pin order views into `handoff/` |
+| `make gds-eco3`, `make picture-eco3` | release 1.5's metal-only ECO on release 1.2's routed top, or with `NRT_GRADE=1150` or `NRT_GRADE=4k` on the grade's or the derivative's own routed top, and the picture of the spares it used |
+| `make own-checks` | SLVT share, summed IR drop, clock-path slew, flat timing, four-state reset runs, scan shift, the block model against flat timing, the pipe pin orders, the views against release 1.0's, the hand-off SDC against sign-off, release 1.5's masks against release 1.2's, and the request lag at the bridge's synchronizers (`make check-reset-lag`) |
+| `make handoff`, `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.5's 1.06 GHz block in `build/handoff/` (GDS, flat netlist, LEF, Liberty per corner, SPEF, SDC, pin orders), or release 1.2's, 1.1's and 1.0's in `build/handoff_1.2/`, `build/handoff_1.1/` and `build/handoff_1.0/` |
+| `make handoff-views` | copies release 1.5's LEF, Liberty and pin order views of the 1.06 GHz block into `handoff/` |
 | `make handoff-release-arcs` | the block model's worst arcs of releases 1.1 and 1.2 side by side |
 | `make check-selftest`, `make handoff-selftest` | each own check seen to fail on a bad input |
 
