@@ -84,9 +84,12 @@ own path from `reset_tail[1]` to `reset_tail[2]`, whose registers take the clock
 neighbors and so sit on two leaves. Flat setup of the 1.06 GHz block falls from +4.9 to +3.6 ps.
 
 What release 1.5 leaves open: sign-off's bench and gate simulations have no delays, so the late
-synchronizers are shown by the project's own runs only; in the grade's ECO the solver did not end on
-117 endpoints of header assembly, which the ECO left to sign-off's equivalence check; `ID` is unchanged,
-so software cannot tell release 1.5 from the earlier releases by a register. The items of releases
+synchronizers are shown by the project's own runs only; in the grade the ECO's solver did not end on
+117 endpoints of header assembly, and neither did sign-off's equivalence check against the grade's
+synthesis of the mended RTL, so the grade's `equiv` compares its final netlist with its own synthesis of
+release 1.2's RTL carrying the ECO's patch, and its `rtl` check holds it to the mended RTL (55 of 7,043
+compare points on 20,000 random cycles, as sign-off notes); `ID` is unchanged, so software cannot tell
+release 1.5 from the earlier releases by a register. The items of releases
 1.2 to 1.4 below hold for release 1.5 too.
 
 ## Release 1.4: the 4K derivative
