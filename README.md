@@ -330,7 +330,7 @@ one runs each step.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, in three lanes side by side: functional sign-off (bench, mutants, coverage) of the shard, the top and release 1.5's ECO, the 1,024-entry bench runs of release 1.5's sources with their self-test, the bridge mend's directed run at both periods, with late synchronizer models, and their self-tests, the comparison at 2,048 entries of release 1.2's testbench with the derivative's correction and its self-test, the shard through placement with its equivalence check, the early sign-off of both levels, the floorplan check with its self-test, and for the 1.15 GHz grade and the 4K derivative the lock and design groups of both levels and each shard through global placement with the early sign-off and equivalence; release 1.1's sources are locked, and its function groups run in its whole sign-off under `make signoff`; the grade's function runs (release 1.2's bench at 870 ps) and the derivative's (at 1,024 entries) run in `make signoff-1150` and `make signoff-4k`, and `make bench-1024` keeps the simulator's runs at 1,024 entries, among them the random run that the derivative's sign-off list leaves out. On a clean clone of commit 7a1b727 with an empty home folder, `.ci/run` passed 23 targets in 15 min 38 s (938 s), run beside three whole sign-offs; release 1.4's landing took 10 min 24 s for 18 targets |
+| `make ci` | the test command, in three lanes side by side: functional sign-off (bench, mutants, coverage) of the shard, the top and release 1.5's ECO, the 1,024-entry bench runs of release 1.5's sources with their self-test, the bridge mend's directed run at both periods, with late synchronizer models, and their self-tests, the comparison at 2,048 entries of release 1.2's testbench with the derivative's correction and its self-test, the shard through placement with its equivalence check, the early sign-off of both levels, the floorplan check with its self-test, and for the 1.15 GHz grade and the 4K derivative the lock and design groups of both levels and each shard through global placement with the early sign-off and equivalence; release 1.1's sources are locked, and its function groups run in its whole sign-off under `make signoff`; the grade's function runs (release 1.2's bench at 870 ps) and the derivative's (at 1,024 entries) run in `make signoff-1150` and `make signoff-4k`, and `make bench-1024` keeps the simulator's runs at 1,024 entries, among them the random run that the derivative's sign-off list leaves out. On a clean clone of commit 2181e0a with an empty home folder, `.ci/run` passed 23 targets in 12 min 31 s (751 s), run alone; release 1.4's landing took 10 min 24 s for 18 targets |
 | `make signoff` | rebuilds the shard, release 1.0's top and the ECOs of releases 1.1, 1.2 and 1.5 to GDS, runs the whole sign-off of `nrt_shard`, `nrt_top`, `nrt_top_eco1`, `nrt_top_eco2` and `nrt_top_eco3`, and the project's own checks on release 1.5's 1.06 GHz block, then `make signoff-1150`; `make signoff-4k` runs beside them, into `build/signoff/signoff-4k.log`; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make signoff-1150` | the 1.15 GHz grade alone: its shard and top built to GDS from release 1.2's sources with release 1.5's ECO on its top, their whole sign-off (`nrt_shard_1150`, `nrt_top_1150`) and every own check on the grade (`make own-checks-1150`) |
 | `make signoff-4k` | the 4K derivative alone: its shard and top built to GDS at 1,024 entries with release 1.5's ECO on its top, their whole sign-off (`nrt_shard_4k`, `nrt_top_4k`) and every own check on the derivative (`make own-checks-4k`) |
