@@ -55,10 +55,17 @@ HANDOFF_SHARD_VIEWS_BUILT := nrt_shard.lef $(foreach corner,$(HANDOFF_CORNERS),n
 HANDOFF_TOP_VIEWS_BUILT := nrt_top.lef $(foreach corner,$(HANDOFF_CORNERS),nrt_top_$(corner).lib) nrt_top_pin_order.csv
 HANDOFF_VIEWS := $(HANDOFF_TOP_VIEWS_BUILT) $(HANDOFF_SHARD_VIEWS_BUILT)
 
-# A grade's sign-off runs (scripts/grade.mk) read the patched sources in the bench and hold these views
+# A grade's sign-off runs (scripts/grade.mk) read the patched sources in the bench and hold these views.
+# The top's run also reads the golden netlist that its configuration names as synth: the 1.15 GHz grade's
+# is its synthesis of release 1.2's RTL with the ECO's patch (ECO3_GOLDEN), the 4K derivative's is its
+# synthesis of the mended RTL (ECO3_NETLIST).
 ifneq ($(NRT_GRADE),)
+GRADE_TOP_GOLDEN := $(abspath $(firstword $(shell sed -n 's/^synth = "\(.*\)"$$/\1/p' signoff/nrt_top_$(NRT_GRADE).toml)))
+ifeq ($(filter $(ECO3_GOLDEN) $(ECO3_NETLIST),$(GRADE_TOP_GOLDEN)),)
+$(error signoff/nrt_top_$(NRT_GRADE).toml names as synth '$(GRADE_TOP_GOLDEN)', which no rule here makes)
+endif
 signoff-shard-grade: $(ECO2)/src.done $(addprefix $(HANDOFF)/,$(HANDOFF_SHARD_VIEWS_BUILT))
-signoff-top-grade: $(ECO3)/src.done $(ECO3_GOLDEN) $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
+signoff-top-grade: $(ECO3)/src.done $(GRADE_TOP_GOLDEN) $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_VIEWS_BUILT))
 endif
 
 # Release 1.0's views, from its routed top and its own sign-off run

@@ -61,10 +61,13 @@ $(ECO3_PATCH): $(ECO3)/stamps/patch
 .PHONY: patch-eco3
 patch-eco3: $(ECO3_PATCH)
 
-# The golden netlist of the grade's equivalence check: the grade's own synthesis of release 1.2's RTL, which
-# its routed top was laid out from, with the ECO's patch as new cells. The grade's synthesis of the mended
-# RTL came out too far from the routed top in header assembly for the check to decide 117 registers; sign-
-# off's rtl check holds the final netlist to the mended RTL itself.
+# The golden netlist of the 1.15 GHz grade's equivalence check (signoff/nrt_top_1150.toml): the grade's own
+# synthesis of release 1.2's RTL, which its routed top was laid out from, with the ECO's patch as new cells.
+# The grade's synthesis of the mended RTL came out too far from the routed top in header assembly for the
+# check to decide 117 registers; sign-off's rtl check holds the final netlist to the mended RTL itself.
+# The patch names nets by the routed top's cells, and this netlist holds only those that synthesis made,
+# so it applies where the ECO touches no cell that the layout added. The 4K derivative's ECO joins the
+# output of a buffer that the layout's repair added; its check reads its synthesis of the mended RTL.
 ECO3_GOLDEN := $(ECO3)/golden/nrt_top.v
 $(ECO3_GOLDEN): $(ECO3_PATCH) $(TOP_NETLIST) flow/nrt_top_eco3/netlist_patch.py
 	@mkdir -p $(@D)
