@@ -132,9 +132,53 @@ three blocks (2026-12-27 and 28), the masks against each base layout and the req
    pass  chains 0-7: 493 to 495 flops (chain 4 to chain 0), 0.41% apart, limit 1%     (grade; the derivative's the same)
    SCAN PASS: 7011 bits checked                                                        (1.06 GHz block)
 
-Not run
--------
+Release run
+-----------
 
-No release run over all nine configurations (``make signoff SIGNOFF_FLAGS=--release``, about three and a
-half hours) was made for release 1.5; the shards, release 1.0's top and the ECOs of releases 1.1 and 1.2
-did not change.
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` on a clean checkout of commit 6cd63f2 (``git clone``
+of main, then ``env -i HOME=$(mktemp -d) PATH=... LC_ALL=C.UTF-8 TMPDIR=/tmp``), started on
+2026-12-28 at 14:25 UTC; it is the first ``make signoff`` of release 1.5. It ran the derivative's part
+(``make signoff-4k``) beside the rest, each make in turn at the flow's pinned thread count. From the RTL
+to GDS it built the shard, release 1.0's top, the ECOs of releases 1.1, 1.2 and 1.5, and the grade's and
+the derivative's shards, base tops and mended tops, with every abstract and hand-off view that the
+sign-offs hold; it ran the nine whole sign-offs with the release bars and every own check on the three
+mended blocks (``make own-checks``, ``make own-checks-1150``, ``make own-checks-4k``). It took 265 min
+14 s and ended with exit 0::
+
+   make signoff: the 1.06 GHz block and the 1.15 GHz grade ended with 0, the 4K derivative with 0
+
+The derivative's part ended about 58 minutes in; the rest is the 1.06 GHz block's and the grade's parts
+in turn. The golden netlist of each grade top's ``equiv`` is the one that its configuration names: the
+grade's own synthesis of release 1.2's RTL with the ECO's patch (``make NRT_GRADE=1150 golden-eco3``),
+and the derivative's synthesis of the mended RTL.
+
+==================  ===============================================  =================
+Configuration       Verdict (release bars)                           Setup / hold (ps)
+==================  ===============================================  =================
+nrt_shard           SIGNOFF PASS: 30 passed; n/a: frozen, antenna,   +62.4 / +20.5
+                    levels, faults
+nrt_top             SIGNOFF PASS: 31 passed; n/a: frozen, antenna,   +13.2 / +9.7
+                    faults
+nrt_top_eco1        SIGNOFF PASS: 33 passed; n/a: antenna            +12.5 / +10.3
+nrt_top_eco2        SIGNOFF PASS: 33 passed; n/a: antenna            +12.6 / +10.3
+nrt_top_eco3        SIGNOFF PASS: 33 passed; n/a: antenna            +12.6 / +7.9
+nrt_shard_1150      SIGNOFF PASS: 30 passed; n/a: frozen, antenna,   +42.6 / +21.7
+                    levels, faults
+nrt_top_1150        SIGNOFF PASS: 33 passed; n/a: antenna            +19.6 / +12.9
+nrt_shard_4k        SIGNOFF PASS: 30 passed; n/a: frozen, antenna,   +41.0 / +22.3
+                    levels, faults
+nrt_top_4k          SIGNOFF PASS: 33 passed; n/a: antenna            +34.0 / +9.9
+==================  ===============================================  =================
+
+``lock``, ``goals``, ``rebuilt`` and ``record`` passed for all nine; ``record`` held each
+configuration's figures to its recorded rows in ``runs/signoff.csv`` (16 items a shard, 18 a top), the
+mended tops' to the whole sign-offs above. ``faults`` caught 3 of 3 in ``nrt_top_eco1`` and
+``nrt_top_eco2``, 4 of 4 in ``nrt_top_eco3`` and ``nrt_top_1150`` and 6 of 6 in ``nrt_top_4k``. The own
+checks gave again on each block the figures of section Sign-off (flat timing, summed IR drop, SLVT) and
+of section Own checks (masks, request lag, chains).
+
+The final DEFs of the nine configurations, and those of the grade's and the derivative's base tops
+beneath their ECOs, equal the signed-off ones by sha256: base shard 035cd598..., top 7cd283ad..., eco1
+d157b3b4..., eco2 b8bd5c91..., eco3 edef6bf0..., grade shard faf6f78b..., grade top 3bb86022..., grade
+mended top 7e85d06c..., derivative shard 40902d28..., derivative top ff80ea7e..., derivative mended top
+2db76ea9....

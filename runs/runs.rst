@@ -762,6 +762,9 @@ runs 4 and 5 on the same layouts gave SIGNOFF PASS at both levels (``g4k/04_sign
 The release run of release 1.4, one ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` on a
 clean checkout of commit 6cea2d1, gave SIGNOFF PASS for all eight configurations with every own check
 passing, and rebuilt all eight final DEFs byte for byte, in 194 minutes (``release_1.4.rst``).
+The release run of release 1.5, one ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` on a
+clean checkout of commit 6cd63f2, gave SIGNOFF PASS for all nine configurations with every own check
+passing, and rebuilt every final DEF byte for byte, in 265 minutes (``release_1.5.rst``).
 
 Release 1.5 bridge mend on the three tops
 -----------------------------------------

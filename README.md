@@ -62,8 +62,14 @@ three mended tops gave SIGNOFF PASS with 32 checks passed each: `nrt_top_eco3` a
 `runs/signoff.csv`), each with its faults caught, the mend's among them. The shards, which do not change,
 gave SIGNOFF PASS in runs of the same layouts beside them. Every own check passed on the three blocks
 (`make own-checks`, `make own-checks-1150`, `make own-checks-4k`), flat timing included, and a clean
-checkout of commit 7a1b727 rebuilt the three mended tops' final DEFs byte for byte. No release run over
-all nine configurations was made for release 1.5.
+checkout of commit 7a1b727 rebuilt the three mended tops' final DEFs byte for byte. The release run,
+one `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7` on a clean checkout of commit 6cd63f2 with an
+empty home folder, built all nine configurations from the RTL to GDS and gave SIGNOFF PASS with the
+release bars for `nrt_shard` (30 passed), `nrt_top` (31), `nrt_top_eco1`, `nrt_top_eco2` and
+`nrt_top_eco3` (33 each), `nrt_shard_1150` (30), `nrt_top_1150` (33), `nrt_shard_4k` (30) and
+`nrt_top_4k` (33), with `rebuilt`, `record` and `lock` passing for all nine and every own check passing
+on the three mended blocks, in 265 min 14 s; every final DEF it built equals the signed-off one
+([runs/release_1.5.rst](runs/release_1.5.rst), section Release run).
 
 | target | 1.06 GHz block (`nrt_top_eco3`) | 1.15 GHz grade (`nrt_top_1150`) | 4K derivative (`nrt_top_4k`) | run |
 | --- | --- | --- | --- | --- |
